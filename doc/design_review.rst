@@ -1,0 +1,79 @@
+.. ============================================================================
+.. design_review.rst  Review findings of the ame plan and their cover
+.. ============================================================================
+
+=====================
+ame Design Review
+=====================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second set of cases was worked through it
+later. Each finding below gives the failing case, its severity, the fix and the
+test or run that covers it. Bench runs are named by their ``+test`` argument,
+and model tests are in ``model/test_model.py``.
+
+The findings and their cover are listed in the following table.
+
+======= ========= ================================================== ================================================== ==========================================
+ID      Severity  Failing case                                       Fix                                                Covered by
+======= ========= ================================================== ================================================== ==========================================
+DR-1    serious   A CTU of sixty-four 8x8 CUs: the fit wins slot 1   The fit is a candidate only from 16x16; an 8x8 CU  bench ``review`` and ``workload``; model
+                  and an 8x8 CU is sent as affine AMVP, which VVC    uses slot 1 for another merge entry.               test of slot assignment
+                  cannot code.
+DR-2    serious   The left CTU is one affine 64x64 CU, read by A1    The list is built unpruned in VVC order; a         bench ``review``; model test of the
+                  and B2: a pruned list gives the constructed        duplicate is skipped only in scoring and the       list order
+                  candidate the decoder's index 1.                   decision names the first occurrence.
+DR-3    serious   SbTMVP, TMVP or a 128x128 CTU in the encoder       The specification fixes the operating point        specification section 2; model test that
+                  shifts every merge index.                          (64x64 CTU, SbTMVP and TMVP off, BCW off).         no corner-3 candidate exists
+DR-4    serious   Sixty-four 8x8 CUs with ``result_ready`` low for   Decisions are written into their CU's entry of     bench ``stalls`` (seeds 1 and 2)
+                  240 cycles overrun a small output buffer.          ``u_control_points``; the next CTU's fit waits.
+DR-5    minor     A 16x16 CU, top half bi, bottom half list 0:       Slot 0 weights each subblock by its own            bench ``review``; model test of the
+                  per-list sums give the wrong distortion.           direction before one rounded halving.              weighting
+DR-6    serious   A commit during CTU n mixes two configurations,    Commit register, immediate copy to staging,        bench ``fabric``
+                  or holding the bus until the CTU boundary stalls   activation at the next CTU start, bounded wait
+                  it indefinitely.                                   for a commit during an open handshake.
+DR-7    serious   Core reset at motion beat 100 with the beat        The ``clock_gate`` wrapper opens during its        bench ``reset``; four-state simulation
+                  counter's gate closed: the reset gets no edge.     domain's reset for banks that have a reset.        (open, see README)
+DR-8    serious   Core reset in pass 0: the list-1 window is taken   First-beat markers and discard after reset; the    bench ``reset`` (all five phases)
+                  as the next CTU's first part.                      result header carries the CTU address.
+DR-9    serious   AHB write in the first cycle after ``hresetn``     ``hresetn`` is used directly as a synchronous      bench ``fabric``
+                  rises is lost behind a synchronizer.               reset, timed as an AHB input.
+DR-10   serious   The trial die sized on the unrepaired netlist      The trial floorplan assumes 12,500 um2 of routed   routed utilization of the first full pass
+                  lands at 58 to 63% after routing.                  cells; the outline is fixed from the first pass.   (open)
+DR-11   minor     An RVT list-0 store read in stage L takes about    The store is read while the candidate's            placed timing report of the store path
+                  888 ps of 889.                                     subblocks run.                                     (runs/)
+DR-12   minor     Clock insertion from a west clock pin is about     Insertion target under 400 ps at SS.               clock tree of the first full pass (open)
+                  400 ps against a 350 ps target.
+DR-13   minor     The plan said the kit has no views for two         The project writes behavioural models; the kit's   sign-off check ``macros``
+                  macros; only their behavioural models are empty.   LEF and Liberty are used.
+R2-1    serious   B2 of a CU at (0, 0) lies in the above-left CTU,   Line records 0 and 1 carry the above-left unit     bench ``review``; model test of the
+                  which the plan's state does not hold.              and the bottom-left unit of its CU.                above-left sources
+R2-2    serious   A candidate on another reference picture is        Each window's reference index comes in the         bench ``review``; model test of
+                  scored against the wrong window.                   header; such merge entries are not scored, the     eligibility
+                                                                     fit uses only matching units, and a slot-0
+                                                                     mismatch keeps the HEVC mode.
+R2-3    serious   A core reset between the pixel and motion first    Both headers carry a sequence number, and the      bench ``align``
+                  beats leaves the streams one CTU apart.            stream that is behind discards until they agree.
+R2-4    serious   A second commit while the core is held in reset    Such a commit ends with an ERROR response and the  bench ``fabric``
+                  hangs the bus.                                     first stays pending.
+R2-5    serious   After a core reset the left CTU is still           Merge decisions are not allowed at x = 0 while     bench ``reset``; result header bit 39
+                  available to the decoder, so lists that treat it   the left state is lost and the header says the
+                  as unavailable differ from the decoder's.          left CTU is available.
+R2-6    serious   A fabric reset, then a core reset, copies default  The commit, staging and active registers have no   bench ``fabric`` (reset sequence)
+                  shadow values into the active configuration        reset and their gates open only on their loads.
+                  through gates that open in reset.
+======= ========= ================================================== ================================================== ==========================================
+
+2. Budgets Recomputed
+=====================
+
+The budgets recomputed in review closed: throughput of 3,240 to 5,288 cycles
+for 4 to 8 slots against 5,514, memory sizes, the keep-out geometry, the bank
+row width, pin counts per edge, the SRAM read, the accumulator loop, the path
+around the keep-out, the 11-cycle cost latency, the RVT share and a static IR
+drop of about 1.7% when each net's M9 straps cover at least 11% of the die
+width. The measured figures replace these estimates in ``runs/`` as the runs
+are made.
