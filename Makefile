@@ -1,0 +1,122 @@
+# ============================================================================
+# Makefile  Synthesis, floorplan and placement of ame
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+include flow/config.mk
+
+THREADS  ?= 4
+BUILD    ?= build/ame
+PYTHON   ?= python3
+YOSYS    ?= yosys
+OPENROAD ?= openroad
+
+export THREADS BUILD
+export MAX_ROUTING_LAYER = M7
+
+# RTL and macros from design.json, without the behavioural macro models
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(f for f in d["files"] if not f.startswith("rtl/macros/")))')
+MACROS    ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+export RTL_FILES MACROS
+
+SDC_FILES   = $(wildcard constraints/*.sdc)
+STAMP       = $(PYTHON) scripts/stamp.py
+settings    = $(foreach name,$(1),--setting "$(name)=$($(name))")
+run_openroad = $(OPENROAD) -exit -no_init -threads $(THREADS)
+
+# Tool versions count as settings, so a new tool redoes the stages
+YOSYS_VERSION    := $(shell $(YOSYS) -V 2>/dev/null)
+OPENROAD_VERSION := $(shell $(OPENROAD) -version 2>/dev/null)
+
+SYNTH_SETTINGS     = DESIGN RTL_FILES VT_LIST CLOCK_PERIOD_PS DONT_USE_CELLS MACROS YOSYS_VERSION
+FLOORPLAN_SETTINGS = DESIGN VT_LIST DONT_USE_CELLS MACROS THREADS OPENROAD_VERSION DIE_AREA \
+                     DIE_ASPECT CORE_MARGIN KEEPOUT_SHARE CHANNEL_WIDTH MACRO_HALO TAP_DISTANCE
+PLACE_SETTINGS     = DESIGN VT_LIST DONT_USE_CELLS MACROS THREADS OPENROAD_VERSION \
+                     PLACE_DENSITY SCAN_CHAINS_CLK SCAN_CHAINS_HCLK MAX_ROUTING_LAYER
+
+.PHONY: all synth floorplan place ci-place check-floorplan check-floorplan-bad clean FORCE
+
+all: place
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+place: $(BUILD)/3_place.odb
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+# Each stage is redone when its stamp changes, which happens only when the
+# content of an input or a setting changes.
+
+$(BUILD)/1_synth.stamp: FORCE
+	@$(STAMP) $@ $(RTL_FILES) flow/synth.tcl $(call settings,$(SYNTH_SETTINGS))
+
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
+	@mkdir -p $(BUILD)/logs
+	$(YOSYS) -c flow/synth.tcl 2>&1 | tee $(BUILD)/logs/1_synth.log > /dev/null
+	@$(PYTHON) scripts/synth_summary.py $(BUILD)/1_synth.v | tee $(BUILD)/reports/1_synth_summary.txt
+
+$(BUILD)/2_floorplan.stamp: $(BUILD)/1_synth.v FORCE
+	@$(STAMP) $@ $(BUILD)/1_synth.v $(SDC_FILES) flow/setup.tcl flow/floorplan.tcl \
+	  flow/pdn.tcl flow/scan.tcl $(call settings,$(FLOORPLAN_SETTINGS))
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.stamp
+	@mkdir -p $(BUILD)/logs
+	$(run_openroad) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/2_floorplan.log > /dev/null
+
+$(BUILD)/3_place.stamp: $(BUILD)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $(BUILD)/2_floorplan.odb $(BUILD)/1_synth.sync $(SDC_FILES) flow/setup.tcl \
+	  flow/place.tcl flow/scan.tcl $(call settings,$(PLACE_SETTINGS))
+
+$(BUILD)/3_place.odb: $(BUILD)/3_place.stamp
+	@mkdir -p $(BUILD)/logs
+	$(run_openroad) flow/place.tcl 2>&1 | tee $(BUILD)/logs/3_place.log > /dev/null
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+$(BUILD)/3_place.floorplan.json: $(BUILD)/3_place.odb flow/dump_floorplan.tcl
+	DUMP_DB=$< DUMP_JSON=$@ $(run_openroad) flow/dump_floorplan.tcl 2>&1 \
+	  | tee $(BUILD)/logs/3_place.dump.log > /dev/null
+
+check-floorplan: $(BUILD)/3_place.floorplan.json
+	$(PYTHON) scripts/check_floorplan.py $<
+
+# The bad dump holds a cell in the keep-out, a pin on the wrong edge and more:
+# the check must fail, and print every expected line
+check-floorplan-bad:
+	@mkdir -p $(BUILD)
+	@if $(PYTHON) scripts/check_floorplan.py tests/cases/floorplan_bad/dump.json \
+	    > $(BUILD)/check_floorplan_bad.txt; then \
+	  cat $(BUILD)/check_floorplan_bad.txt; echo "check_floorplan.py passed a bad floorplan"; exit 1; \
+	fi
+	@while read -r line; do \
+	  grep -qxF "$$line" $(BUILD)/check_floorplan_bad.txt || { echo "missing: $$line"; exit 1; }; \
+	done < tests/cases/floorplan_bad/expected.txt
+	@echo "check_floorplan.py failed the bad floorplan as expected"
+
+ci-place: place check-floorplan check-floorplan-bad
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Tests
+# ----------------------------------------------------------------------------
+
+.PHONY: test cases
+
+# model unit tests, then lock, design and bench by the sign-off command
+test:
+	$(PYTHON) -m unittest discover -s model
+	signoff run signoff/ame.toml --only lock,design,bench --out build/signoff/function
+
+cases:
+	$(PYTHON) model/gen_cases.py

@@ -1,0 +1,38 @@
+# ============================================================================
+# config.mk  Design and flow settings of ame
+# ============================================================================
+
+export DESIGN          = ame
+export PLATFORM_DIR    = $(FLOW_HOME)/platforms/asap7
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# Vt flavours, the first one gives the flops
+export VT_LIST         = LVT RVT SLVT
+export CLOCK_PERIOD_PS = 889
+export DONT_USE_CELLS  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Die area in um2 at an aspect ratio of 1.5. At 54% of the core it holds
+# about 24,000 um2 of cells at the end of routing (16,980 from synthesis, with
+# scan, repair, tree and hold buffers) and 10,344 um2 of macros.
+export DIE_AREA        = 66000
+export DIE_ASPECT      = 1.5
+export CORE_MARGIN     = 2.16
+export KEEPOUT_SHARE   = 0.08
+export CHANNEL_WIDTH   = 8.1
+export MACRO_HALO      = 0.54
+export TAP_DISTANCE    = 25
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY   = 0.62
+export SCAN_CHAINS_CLK = 15
+export SCAN_CHAINS_HCLK = 1

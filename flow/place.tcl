@@ -1,0 +1,75 @@
+# ============================================================================
+# place.tcl  Scan stitching, timing-driven placement and repair
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+
+read_db $build/2_floorplan.odb
+read_libraries
+set_dont_use_cells
+read_constraints constraints/func.sdc
+set_parasitics
+
+set max_layer $::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+set_global_routing_layer_adjustment M2-$max_layer 0.25
+
+set density $::env(PLACE_DENSITY)
+
+# ----------------------------------------------------------------------------
+# Scan chains and pins
+# ----------------------------------------------------------------------------
+
+# A first placement without pins gives the flop locations for stitching
+global_placement -skip_io -density $density
+
+stitch_scan_chains $build/1_synth.sync $::env(SCAN_CHAINS_CLK) $::env(SCAN_CHAINS_HCLK) \
+  BUFx2_ASAP7_75t_$first_vt
+global_connect
+
+constrain_pins
+place_pins -hor_layers M4 -ver_layers M5
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+global_placement -timing_driven -density $density
+estimate_parasitics -placement
+report_stage 3_1_global_place
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+repair_design
+repair_timing -setup -repair_tns 20
+estimate_parasitics -placement
+report_stage 3_2_repair
+
+# ----------------------------------------------------------------------------
+# Detailed placement
+# ----------------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
+# Checks and output
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+check_constraints 3_place
+check_macros
+check_supplies
+
+set report $build/reports/3_place_paths.txt
+tee -file $report -quiet {report_checks -path_delay max -group_path_count 20 \
+  -format full_clock_expanded -fields {slew capacitance fanout} -digits 1}
+tee -file $report -append -quiet {report_checks -path_delay min -group_path_count 5 \
+  -format full_clock_expanded -digits 1}
+report_stage 3_place
+write_db $build/3_place.odb
