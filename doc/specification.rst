@@ -58,18 +58,18 @@ Motion of a position has a direction dir (0 none, 1 list 0, 2 list 1,
 ===============
 
 A CTU runs in the fixed order below, for S candidate slots per CU
-(``CAND_SLOTS``, 4 to 8, 6 in this design).
+(``CAND_SLOTS``, 4 to 8, 4 in this design).
 
 ======================== =============== ==========
-Phase                    Cycles          S = 6
+Phase                    Cycles          S = 4
 ======================== =============== ==========
 Load: header, source,    641             641
 list-0 window, motion
-Pass 0                   256 S + fill    1,556
+Pass 0                   256 S + fill    1,044
 List-1 window            512             512
-Pass 1                   256 S + fill    1,556
+Pass 1                   256 S + fill    1,044
 Decision drain           about 20        20
-Total                                    about 4,285
+Total                                    about 3,261
 ======================== =============== ==========
 
 The motion stream (292 beats) loads in parallel with pixel part 0. The next

@@ -3,7 +3,7 @@
 # ============================================================================
 """Bit-exact model of the ame decisions, streams and left state."""
 
-CAND_SLOTS = 6
+CAND_SLOTS = 4
 MOTION_BEATS = 292
 PIXEL_PART0_BEATS = 641
 PIXEL_PART1_BEATS = 512

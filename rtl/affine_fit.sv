@@ -194,7 +194,8 @@ module affine_fit
   assign centre_x = centred(column, size_now);
   assign centre_y = centred(row, size_now);
 
-  // sums per list and component, in order l0.x, l0.y, l1.x, l1.y
+  // Sums are kept in quarter pel, the unit's own precision, and widened by
+  // folding the factor 4 into the constants. Order l0.x, l0.y, l1.x, l1.y.
   logic signed [3:0][23:0] acc_sum;
   logic signed [3:0][26:0] acc_sum_x;
   logic signed [3:0][26:0] acc_sum_y;

@@ -5,7 +5,7 @@
 module ame
   import ame_pkg::*;
 #(
-  parameter int CAND_SLOTS = 6
+  parameter int CAND_SLOTS = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -471,7 +471,9 @@ module ame
   logic [11:0]   sad;
   score_t        score;
 
-  subblock_vectors u_subblock_vectors (
+  subblock_vectors #(
+    .CAND_SLOTS (CAND_SLOTS)
+  ) u_subblock_vectors (
     .clk                    (clk),
     .core_reset             (core_reset),
     .scan_en                (scan_en),

@@ -108,7 +108,7 @@ module ctu_sequencer
 
   assign seq_distance = header.seq - pixel_seq;
 
-  // A header counts only once its valid has been seen low after our own
+  // A header counts only once its valid has been seen low after the last
   // start or discard, so a level left over from the previous header is ignored.
   assign motion_held = motion_header_valid & motion_seen_low;
   assign pixel_held  = pixel_header_valid & pixel_seen_low;

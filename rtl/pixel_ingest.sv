@@ -183,7 +183,7 @@ module pixel_ingest
     end
   end
 
-  // source: 16 ty + tx of the left tile; window: 16 (ty >> 1) + (tx >> 1)
+  // source tile at 16 ty + tx, window tile at 16 (ty >> 1) + (tx >> 1)
   assign capture_address = capture_source ? {capture_index[7:1], 1'b0} : {window_pair[8:5], window_pair[3:0]};
 
   // --------------------------------------------------------------------------
