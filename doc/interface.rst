@@ -262,7 +262,9 @@ one configuration. A later commit replaces a staged one that is not yet active.
 
 A commit write that arrives while the handshake is open waits, with
 ``hreadyout`` low, until the handshake closes. The wait is a few ``hclk``
-cycles and never depends on CTU progress. If the core is in reset while the
+cycles and never depends on CTU progress. The slave decides on the wait in
+the address phase, before the write data is seen, so every write to byte 0 of
+CONTROL waits in the same way, whether it writes 1 or 0. If the core is in reset while the
 handshake is open, at the start of the transfer or during its wait, the
 transfer ends with the two-cycle ERROR response, and the commit already open
 stays pending until the core leaves reset.

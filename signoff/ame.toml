@@ -6,10 +6,14 @@ include = "signoff/ame.limits.toml"
 design  = "design.json"
 patience = 3
 
+# A run on an earlier stage takes -D final=build/ame/3_place, for example
+[vars]
+final = "build/ame/6_final"
+
 [files]
 synth = "build/ame/1_synth.v"
-odb   = "build/ame/6_final.odb"
-gds   = "build/ame/6_final.gds"
+odb   = "$final.odb"
+gds   = "$final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
