@@ -64,7 +64,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=stalls +case=workload +seed=3",
+      "+test=edge",
+      "+test=edge +seed=4",
+      "+test=review",
+      "+test=fabric",
+      "+test=fabric +seed=5",
+      "+test=fabric_then_core"
     ],
     "timescale": "1ns/1ps"
   },

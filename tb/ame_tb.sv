@@ -41,9 +41,12 @@ module ame_tb;
   localparam logic [1:0] TransIdle   = 2'b00;
   localparam logic [1:0] TransNonseq = 2'b10;
 
-  localparam int AhbWaitLimit    = 2000;
-  localparam int CommitPollLimit = 400;
-  localparam int IdleLimit       = 30000;
+  localparam int AhbWaitLimit      = 2000;
+  localparam int CommitPollLimit   = 400;
+  localparam int StatusPollLimit   = 1000;
+  localparam int IdleLimit         = 30000;
+  localparam int HoldCycles        = 6000;
+  localparam int MotionWaitMinimum = 1000;
 
   // ===========================================================================
   // Ports
@@ -318,11 +321,35 @@ module ame_tb;
 
   assign result_ready = result_ready_base && (result_index < result_stop || ignored_count < ignore_budget);
 
+  // DR-4 decisions held in their entries over a long result stall
+  int hold_ctu = -1;
+  bit hold_done = 1'b0;
+  int motion_wait = 0;
+  int longest_motion_wait = 0;
+
+  // the fit of the next CTU must hold the motion stream during the hold
+  always @(posedge clk) begin
+    if (hold_done && result_stall > 0 && motion_valid && !motion_ready)
+      motion_wait <= motion_wait + 1;
+    else
+      motion_wait <= 0;
+    if (motion_wait > longest_motion_wait)
+      longest_motion_wait <= motion_wait;
+  end
+
   // Random backpressure with stalls of hundreds of cycles while beats wait.
+  // The stalls run also holds result_ready low for longer than a CTU, once,
+  // from the first decision of the CTU with the most CUs, so that every
+  // decision entry fills and the next CTU's fit has to wait.
   always @(posedge clk) begin
     if (!random_traffic) begin
       result_ready_base <= 1'b1;
       result_stall      <= 0;
+    end else if (!hold_done && hold_ctu >= 0 && result_index == result_start[hold_ctu] + 1) begin
+      result_ready_base <= 1'b0;
+      result_stall      <= HoldCycles;
+      hold_done         <= 1'b1;
+      $display("CHECK result_ready held low for %0d cycles in CTU %0d", HoldCycles, hold_ctu);
     end else if (result_stall > 0) begin
       result_ready_base <= 1'b0;
       result_stall      <= result_stall - 1;
@@ -612,6 +639,7 @@ module ame_tb;
 
     program_config(set);
     write_register(RegControl, SizeWord, 32'h1);
+    // DR-6 commit during open handshake
     if (back_to_back) begin
       ahb_transfer(1'b1, RegControl, SizeWord, 32'h1, 1'b0, unused, error, waits);
       if (error)
@@ -648,6 +676,7 @@ module ame_tb;
     htrans   = TransIdle;
     repeat (3)
       @(negedge hclk);
+    // DR-9 write in the first cycle
     ahb_transfer(1'b1, RegLambda, SizeWord, marker, 1'b1, unused, error, waits);
     if (error)
       fail("write in the first cycle after hresetn gave ERROR");
@@ -709,6 +738,15 @@ module ame_tb;
     return has_flag(ctu, FlagMotionOnly) ? ctu + 1 : ctu;
   endfunction
 
+  function automatic int largest_ctu();
+    int largest;
+    largest = 0;
+    for (int ctu = 1; ctu < ctu_count; ctu++)
+      if (results_before[ctu + 1] - results_before[ctu] > results_before[largest + 1] - results_before[largest])
+        largest = ctu;
+    return largest;
+  endfunction
+
   function automatic int next_stop(input int ctu);
     for (int index = ctu; index < ctu_count; index++)
       if (has_flag(index, FlagAbandon))
@@ -748,9 +786,10 @@ module ame_tb;
       @(negedge clk);
   endtask
 
-  task automatic wait_motion(input int line);
-    while (motion_index < line)
-      @(negedge clk);
+  // A list-1 window beat is taken only after the CTU has started, so a
+  // commit from here on is staged for the next CTU.
+  task automatic wait_started(input int ctu);
+    wait_streams(motion_start[ctu + 1], pixel_start[ctu] + PartZeroBeats + 1);
   endtask
 
   task automatic wait_streams(input int motion_line, input int pixel_line);
@@ -785,6 +824,7 @@ module ame_tb;
     if (next_ctu < ctu_count && config_index[next_ctu] != current_config)
       commit_config(config_index[next_ctu], 1'b0);
 
+    // DR-7 DR-8 core reset in each phase
     wait_streams(motion_to, pixel_to);
     case (phase)
       1: repeat (150) @(negedge clk);
@@ -834,6 +874,10 @@ module ame_tb;
     check_defaults("after hresetn");
     write_register(RegId, SizeWord, 32'h1234_5678);
     check_register(RegId, IdValue, "ID after write");
+
+    // CONTROL written 0 opens no commit
+    write_register(RegControl, SizeWord, 32'hFFFF_FFFE);
+    check_register(RegStatus, 32'h0000_0002, "STATUS after CONTROL written 0");
 
     // byte lanes
     write_register(RegLambda, SizeWord, 32'hFFFF_1234);
@@ -899,6 +943,10 @@ module ame_tb;
     repeat (20)
       @(negedge hclk);
     check_register(RegStatus, 32'h0000_0003, "STATUS with a commit open in core reset");
+
+    // R2-4 second commit in core reset. LAMBDA is changed first, so a
+    // refused commit that still loads shows in the first CTU's costs.
+    write_register(RegLambda, SizeWord, ~config_lines[set * ConfigLines] & 32'hFFFF);
     ahb_transfer(1'b1, RegControl, SizeWord, 32'h1, 1'b0, unused, error, waits);
     if (!error)
       fail("COMMIT with an open handshake in core reset ended OKAY, expected ERROR");
@@ -917,10 +965,15 @@ module ame_tb;
   task automatic check_status(input int ctu);
     logic [31:0] status;
     logic [31:0] last_ctu;
-    repeat (40)
-      @(negedge hclk);
-    read_register(RegStatus, status);
-    read_register(RegLastCtu, last_ctu);
+    // A partial CTU sends its last result well before its pass 1 ends, and
+    // only the end of the pass completes it, so LAST_CTU is polled.
+    for (int poll = 0; poll < StatusPollLimit; poll++) begin
+      read_register(RegStatus, status);
+      read_register(RegLastCtu, last_ctu);
+      if (last_ctu[15:0] == motion_lines[motion_start[ctu]][15:0] &&
+          (!status_count_valid || status[31:16] == 16'(completions)))
+        break;
+    end
     if (status[1:0] != 2'b00)
       fail($sformatf("STATUS %h after CTU %0d, expected no commit open and core running", status, ctu));
     if (status_count_valid && status[31:16] != 16'(completions))
@@ -929,13 +982,31 @@ module ame_tb;
                 {16'h0, motion_lines[motion_start[ctu]][15:0]});
   endtask
 
-  task automatic fabric_reset_mid_traffic(input int ctu);
-    wait_streams(motion_start[ctu] + 50, pixel_start[ctu] + 200);
+  // Fabric reset in one phase of a CTU, found from the streams as for the
+  // core resets. The CTU's results and its status must be unaffected.
+  task automatic fabric_reset_mid_traffic(input int ctu, input int phase);
+    case (phase)
+      0: wait_streams(motion_start[ctu] + 50, pixel_start[ctu] + 200);
+      1: begin
+        wait_streams(motion_start[ctu + 1], pixel_start[ctu] + PartZeroBeats);
+        repeat (150) @(negedge clk);
+      end
+      2: wait_streams(motion_start[ctu + 1], pixel_start[ctu] + PartZeroBeats + 200);
+      3: begin
+        wait_streams(motion_start[ctu + 1], pixel_start[ctu + 1]);
+        repeat (200) @(negedge clk);
+      end
+      default: wait_results(results_before[ctu + 1] - 2);
+    endcase
     fabric_reset();
-    check_register(RegStatus, 32'h0, "STATUS after hresetn mid-traffic");
-    check_register(RegLastCtu, 32'h0, "LAST_CTU after hresetn mid-traffic");
     check_register(RegListSize, 32'd5, "LIST_SIZE after hresetn mid-traffic");
-    $display("CHECK fabric reset during CTU %0d", ctu);
+
+    // a completion may be delivered straight after the reset in the last phase
+    if (phase < 4) begin
+      check_register(RegStatus, 32'h0, "STATUS after hresetn mid-traffic");
+      check_register(RegLastCtu, 32'h0, "LAST_CTU after hresetn mid-traffic");
+    end
+    $display("CHECK fabric reset in phase %0d of CTU %0d", phase, ctu);
   endtask
 
   // The open commit carries the set already staged, so taken whole or
@@ -957,6 +1028,7 @@ module ame_tb;
     return 0;
   endfunction
 
+  // R2-6 active configuration kept
   task automatic fabric_then_core_reset(input int ctu);
     wait_results(results_before[ctu]);
     if (config_index[ctu] != current_config)
@@ -1093,9 +1165,11 @@ module ame_tb;
     // run options
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    // DR-1 DR-2 R2-1 R2-2 review case
+    // DR-3 merge indices in every case
     case (test_name)
       "workload", "stalls", "reset", "edge", "review", "align": case_name = test_name;
-      "fabric": case_name = "edge";
+      "fabric", "fabric_then_core": case_name = "edge";
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -1111,6 +1185,8 @@ module ame_tb;
     if (failed)
       wait (1'b0);
     watchdog_limit = 40000 + longint'(ctu_count) * (random_traffic ? 24000 : 12000);
+    if (test_name == "stalls")
+      hold_ctu = largest_ctu();
     first_ctu      = first_started(0);
     result_stop    = next_stop(0);
     motion_restart_index = motion_start[0];
@@ -1148,7 +1224,7 @@ module ame_tb;
       commit_config(config_index[first_ctu], 1'b0);
     end
 
-    boundary = fabric_mode ? fabric_boundary() : -1;
+    boundary = test_name == "fabric_then_core" ? fabric_boundary() : -1;
     if (boundary == 0) begin
       fabric_reset();
       core_reset(motion_start[0], pixel_start[first_ctu], first_ctu);
@@ -1159,7 +1235,7 @@ module ame_tb;
     last_started = -1;
     for (int ctu = 0; ctu < ctu_count; ctu++) begin
 
-      // a motion-only CTU follows a reset and is discarded by the engine
+      // R2-3 motion sent alone after reset, discarded by the engine
       if (has_flag(ctu, FlagMotionOnly)) begin
         if (last_started >= 0) begin
           reset_before(ctu);
@@ -1168,6 +1244,7 @@ module ame_tb;
         continue;
       end
 
+      // R2-5 left state lost after reset
       if (has_flag(ctu, FlagAfterReset) && last_started >= 0) begin
         reset_before(ctu);
         last_started = -1;
@@ -1178,10 +1255,10 @@ module ame_tb;
         last_started = -1;
       end
 
-      // configuration change, staged while the previous CTU runs
+      // DR-6 commit mid-CTU, active from the next
       if (config_index[ctu] != current_config) begin
         if (last_started >= 0)
-          wait_motion(motion_start[last_started + 1]);
+          wait_started(last_started);
         commit_config(config_index[ctu], 1'b0);
       end
 
@@ -1200,10 +1277,11 @@ module ame_tb;
       last_started = ctu;
 
       if (fabric_mode) begin
-        if (ctu == 1)
-          fabric_reset_mid_traffic(ctu);
+        // DR-9 hresetn in each phase, write in the first cycle after it
+        if (ctu >= 1 && ctu <= 5)
+          fabric_reset_mid_traffic(ctu, ctu - 1);
         if (ctu + 1 < ctu_count && ctu_flags[ctu + 1] == 0) begin
-          wait_motion(motion_start[ctu + 1]);
+          wait_started(ctu);
           commit_config(config_index[ctu + 1], 1'b1);
           if (ctu == 2)
             fabric_reset_in_commit(config_index[ctu + 1]);
@@ -1229,6 +1307,15 @@ module ame_tb;
       $display("CHECK commits: %0d, fabric resets: %0d, STATUS and LAST_CTU after every CTU",
                commit_count, fabric_resets);
     $display("CHECK stream assertions held over %0d clk cycles", cycle);
+
+    if (hold_ctu >= 0 && random_traffic) begin
+      if (!hold_done)
+        fail($sformatf("result hold in CTU %0d never started", hold_ctu));
+      if (longest_motion_wait < MotionWaitMinimum)
+        fail($sformatf("motion stream held for at most %0d cycles during the result hold, expected %0d",
+                       longest_motion_wait, MotionWaitMinimum));
+      $display("CHECK motion stream held for %0d cycles during the result hold", longest_motion_wait);
+    end
 
     if (workload_mode) begin
       if (completions < 2)
