@@ -63,16 +63,17 @@ find the start of a CTU after a reset or a discard.
 
 One CTU takes 292 motion beats in the order below.
 
-====== ============ =============================================================
-Beat   Content      Notes
-====== ============ =============================================================
-0      header       ``motion_first`` high
-1      line record 0 bottom-left unit of the above-left CU
-2      line record 1 unit at x = -4 of the row above the CTU
-3..34  line records  units at x = 0, 4, ..., 124 of the row above
-35     CU tree      split flags
-36..291 units       HEVC motion of the 256 4x4 units in z-order; ``motion_last`` on beat 291
-====== ============ =============================================================
+======= ============= ============================================================
+Beat    Content       Notes
+======= ============= ============================================================
+0       header        ``motion_first`` high
+1       line record 0 bottom-left unit of the above-left CU
+2       line record 1 unit at x = -4 of the row above the CTU
+3..34   line records  units at x = 0, 4, ..., 124 of the row above
+35      CU tree       split flags
+36..291 units         HEVC motion of the 256 4x4 units in z-order; ``motion_last``
+                      on beat 291
+======= ============= ============================================================
 
 3.2 Header Beat
 ---------------
@@ -238,7 +239,7 @@ Offset         Name      Access Bits                                            
 0x000          ID        RO     0x414D_0001                                         
 0x004          CONTROL   WO     [0] COMMIT, write 1 to commit                       
 0x008          STATUS    RO     [0] commit open, [1] core in reset,                  0
-                                [31:16] completed CTUs
+                                [31:16] CTUs completed since the last core reset
 0x00C          LAST_CTU  RO     [7:0] ctu_x, [15:8] ctu_y of the last completed CTU  0
 0x010          LAMBDA    RW     [15:0] lambda, unsigned Q8.8                         0x0400
 0x014          LIST_SIZE RW     [2:0] merge list size, 1 to 5                        5
@@ -276,7 +277,8 @@ STATUS[1] through a synchronizer.
 7. Resets
 =========
 
-The two domains reset independently. Their outcomes are listed below.
+The two domains reset independently, and ``rst_n`` sampled low at a single
+``clk`` edge is a complete core reset. The outcomes are listed below.
 
 =========================== ==================================================================
 Event                       Outcome
@@ -284,11 +286,15 @@ Event                       Outcome
 ``rst_n`` low               ``motion_ready``, ``pixel_ready`` and ``result_valid`` fall within
                             two ``clk`` edges. The CTU in flight and its unsent decisions are
                             dropped. The active configuration is kept, and a staged
-                            configuration becomes active during the reset.
+                            configuration becomes active during the reset. The CTU count and
+                            the last CTU position are cleared in the core.
 ``rst_n`` high              After two ``clk`` edges each input takes beats again and discards
                             them until its first-beat marker. The first CTU sees the left CTU
                             as lost (result header bit 39) if the motion header says it is
-                            available.
+                            available. The cleared count and position are then sent to the
+                            fabric side, so STATUS[31:16] and LAST_CTU read 0 within a few
+                            ``hclk`` cycles, also when the status of the last CTU was still
+                            crossing at the reset. Until then they keep their last values.
 ``hresetn`` low             The RW registers return to their reset values, STATUS and
                             LAST_CTU read 0. The core and its configuration are unchanged. A
                             commit whose handshake is open is either taken whole by the core

@@ -281,7 +281,7 @@ The fetch position of subblock (i, j) is
 rx = clamp(x + 4i + 32 + ((mv.x + 8) >> 4), 0, 124) and
 ry = clamp(y + 4j + 32 + ((mv.y + 8) >> 4), 0, 124), in window samples.
 The SAD is the sum over r, c = 0..3 of
-|W(rx + c, ry + r) - S(x + 4i + c, y + 4j + r)|, with W the window of the pass
+abs(W(rx + c, ry + r) - S(x + 4i + c, y + 4j + r)), with W the window of the pass
 and S the source.
 
 10.4 Cost

@@ -380,12 +380,14 @@ class AboveRow:
                 mv.append((0, 0))
         return AboveCu(x, width, direction, ref, 0, 0, model.zero_points(), tuple(mv))
 
-    def place(self, scene, x, width, direction, ref, affine, six_param):
-        """Put a CU of the given kind at x, replacing the CUs it overlaps."""
+    def place(self, scene, x, width, direction, ref, affine, six_param, cp=None):
+        """Put a CU at x in place of the CUs it overlaps, with cp or the scene's points."""
         top = self.row_y - width
-        cp = model.zero_points()
         mv = ((0, 0), (0, 0))
-        if affine:
+        if cp is not None:
+            cp = [list(points) for points in cp]
+        elif affine:
+            cp = model.zero_points()
             for lst in range(2):
                 if direction >> lst & 1:
                     corners = [(x, top), (x + width, top), (x, top + width)][:2 + six_param]
@@ -393,6 +395,7 @@ class AboveRow:
                                sixteenth_pel(scene.motion(cx, cy, lst)[1])) for cx, cy in corners]
                     cp[lst] = points + [(0, 0)] * (1 - six_param)
         else:
+            cp = model.zero_points()
             centre = [scene.motion(x + width / 2, top + width / 2, lst) for lst in range(2)]
             mv = tuple((4 * quarter_pel(centre[lst][0], None, 0),
                         4 * quarter_pel(centre[lst][1], None, 0))
@@ -644,7 +647,8 @@ def case_edge(root):
     saturating = model.Config(0xFFFF, 5, [[0xFFFF] * 7 for _ in range(4)])
     single = model.Config(0x0200, 1, [[6, 30, 2, 3, 4, 5, 6] for _ in range(4)])
     normal = model.Config(0x0300, 5, [[8, 24, 1, 2, 3, 4, 5] for _ in range(4)])
-    configs = [normal, saturating, single]
+    hevc_only = model.Config(0x4000, 5, [[0] + [0xFFFF] * 6 for _ in range(4)])
+    configs = [normal, saturating, single, hevc_only]
     picture = Picture(51, 200, 136, max_translation=40.0, max_slope=0.06, region_pitch=48)
     plan = [
         (0, 1, 1, 0, None), (1, 1, 1, 1, 0), (2, 1, 1, 2, None), (3, 1, 1, 2, None),
@@ -662,38 +666,57 @@ def case_edge(root):
         tree = picture_edge_tree(tree, header)
         ctu = picture.ctu(header, tree, style, above_available=ctu_y == 1)
         entries.append(CaseCtu(ctu, config_index))
+
+    # Two pictures with motion beyond every window edge, away from the picture
+    # edges, and HEVC motion forced so that the clamped fetches set the cost.
+    # The second CTU has 13 CUs and follows one of 22, so stale CU table
+    # entries lie just past its count.
+    busy = 1 | 0xF << 1 | 1 << 5 | 1 << 14
+    sparse = 1 | 1 << 3 | 1 << (5 + 8) | 1 << (5 + 11)
+    far = [(53, (44.0, 44.0), busy), (54, (-44.0, -40.0), sparse)]
+    for seq, (seed, translation, tree) in enumerate(far, start=0x0300 + len(plan)):
+        picture = Picture(seed, 640, 384)
+        picture.scene = AffineScene(seed, 640, 384, translation, (0.02, -0.01, 0.01, 0.02))
+        header = picture.header(2, 2, seq, left_avail=0)
+        entries.append(CaseCtu(picture.ctu(header, tree, CuStyle(intra=0.0, other_ref=0.0)), 3))
     modes, _ = write_case(root, "edge", entries, configs)
 
     decisions = [d for entry in entries for d in entry.result.decisions]
     assert any(d.cost == model.COST_MAX for d in decisions), "no saturated cost"
     assert any(d.cu.size == 64 for d in decisions), "no 64x64 CU"
-    clamped = 0
+    sides = collections.Counter()
     for entry in entries:
         for decision in entry.result.decisions:
             if decision.mode in (model.MODE_HEVC, model.MODE_FIT, model.MODE_MERGE):
-                clamped += window_clamps(entry.result.context, decision)
-    assert clamped, "no fetch leaves the window"
+                sides.update(window_clamps(entry.result.context, decision))
+    assert all(sides[side] for side in ("left", "right", "top", "bottom")), sides
     partial = [entry for entry in entries
                if len(entry.result.decisions) < len(entry.result.context.cus)]
     assert len(partial) >= 4, "too few partial CTUs"
     assert any(entry.ctu.tree != canonical_tree(entry.ctu.tree) for entry in entries)
+    counts = [len(entry.result.decisions) for entry in entries[-2:]]
+    assert counts[0] >= 16 and 11 <= counts[1] <= 15, counts
 
 
 def window_clamps(ctx, decision):
-    """Subblocks of the chosen slot whose fetch position was clamped."""
+    """Clamped fetches of the chosen slot, counted by window edge."""
     cu = decision.cu
-    count = 0
+    sides = collections.Counter()
     motion = model.slot_motion(ctx, cu, decision.chosen)
     for j in range(cu.n):
         for i in range(cu.n):
+            if not ctx.header.inside(cu.x + 4 * i, cu.y + 4 * j):
+                continue
             direction, mv = motion[j][i]
             for lst in range(2):
                 if direction >> lst & 1:
                     raw_x = cu.x + 4 * i + 32 + ((mv[lst][0] + 8) >> 4)
                     raw_y = cu.y + 4 * j + 32 + ((mv[lst][1] + 8) >> 4)
-                    if not (0 <= raw_x <= 124 and 0 <= raw_y <= 124):
-                        count += 1
-    return count
+                    sides["left"] += raw_x < 0
+                    sides["right"] += raw_x > 124
+                    sides["top"] += raw_y < 0
+                    sides["bottom"] += raw_y > 124
+    return sides
 
 
 class AffineScene(Scene):
@@ -769,9 +792,9 @@ def case_review(root):
     whole = [(0, 0, 8, 8)]
     entries = []
 
-    def add(ctu_x, tree, overrides, left_avail=None):
+    def add(ctu_x, tree, overrides, left_avail=None, config_index=0):
         header = picture.header(ctu_x, ctu_y, 0x0400 + ctu_x, left_avail=left_avail)
-        entries.append(CaseCtu(picture.ctu(header, tree, style, overrides), 0))
+        entries.append(CaseCtu(picture.ctu(header, tree, style, overrides), config_index))
 
     # 0: one 64x64 CU in two halves, decided affine
     add(0, 0, {0: dict(direction=1, ref=[0, 0], partition=[(0, 0, 16, 8), (0, 8, 16, 8)])})
@@ -792,7 +815,18 @@ def case_review(root):
     # 5: an affine decision at the origin blocks the merge of the CU on its right
     add(5, 1, {0: dict(direction=1, ref=[0, 0], partition=whole),
                1: dict(direction=1, ref=[0, 0], partition=whole)})
-    write_case(root, "review", entries, [config])
+
+    # 6 to 9, at ctu_x 8 to 11: every CU above is affine and differs from its neighbours, with
+    # wide list-1 control points. Merge index 0 is forced wherever the merge
+    # rule allows it, so the inherited points reach the result. Intra CUs
+    # between the top 16x16 CUs keep their merges allowed.
+    spread_above(above, scene, row, random.Random(62))
+    top_row = 1 | 0x3 << 1
+    add(8, top_row, {0: intra, 4: intra}, left_avail=0, config_index=1)
+    add(9, 0, {}, left_avail=0, config_index=1)
+    add(10, 0, {}, config_index=1)
+    add(11, top_row, {0: intra, 4: intra}, config_index=1)
+    write_case(root, "review", entries, [config, merge_first_config()])
     results = [entry.result for entry in entries]
 
     big = results[0].decisions[0]
@@ -833,6 +867,59 @@ def case_review(root):
     assert first.mode in (model.MODE_FIT, model.MODE_MERGE), first.mode
     assert not blocked.merge_allowed and blocked.mode != model.MODE_MERGE
     assert min(merge_costs) < blocked.cost, (merge_costs, blocked.cost)
+
+    # B0 inherited where B1 is another affine CU, and wide list-1 points of both signs
+    other_b1 = 0
+    slopes = []
+    for result in results[6:]:
+        ctx = result.context
+        for decision in result.decisions:
+            if decision.mode != model.MODE_MERGE:
+                continue
+            candidate = decision.entries[decision.merge_index]
+            if candidate.origin == "B0":
+                b1_x = decision.cu.x + decision.cu.size - 1
+                b1 = model.inherited_from_line(ctx, decision.cu, 2 + (b1_x >> 2), "B1")
+                other_b1 += b1.cp != candidate.cp
+            if candidate.uses(1):
+                slopes.append(candidate.cp[1][1][0] - candidate.cp[1][0][0])
+    assert other_b1 >= 4, other_b1
+    assert max(slopes) > 16384 and min(slopes) < -16384, slopes
+
+
+def merge_first_config():
+    """Merge index 0 wins wherever it is scored and allowed."""
+    return model.Config(0x4000, 5, [[0xFFFF, 0xFFFF, 0] + [0xFFFF] * 4 for _ in range(4)])
+
+
+def spread_above(above, scene, row, rng):
+    """Affine CUs of mixed widths above ctu_x 8 to 11 with wide list-1 points."""
+    widths = [16, 16, 8, 8, 32, 16, 16, 32, 8, 8, 16]
+    x = 496
+    index = 0
+    while x < 832:
+        width = widths[index % len(widths)]
+        while x % width:
+            width //= 2
+        direction = (3, 2)[index % 2]
+        six_param = index % 3 == 1
+        top = row - width
+        cp = model.zero_points()
+        corners = [(x, top), (x + width, top), (x, top + width)]
+        cp[0] = [(sixteenth_pel(scene.motion(cx, cy, 0)[0]),
+                  sixteenth_pel(scene.motion(cx, cy, 0)[1])) for cx, cy in corners]
+        sign = 1 if index % 4 < 2 else -1
+        base = (rng.randint(-2000, 2000), rng.randint(-2000, 2000))
+        spread = sign * rng.randint(20000, 60000) * width // 16
+        shear = rng.randint(-3000, 3000) * width // 16
+        cp[1] = [base, (base[0] + spread, base[1] + shear),
+                 (base[0] - shear, base[1] + spread // 2)]
+        for lst in range(2):
+            if not six_param:
+                cp[lst][2] = (0, 0)
+        above.place(scene, x, width, direction, (0, 0), 1, int(six_param), cp)
+        x += width
+        index += 1
 
 
 CASES = {

@@ -41,6 +41,9 @@ module ame_tb;
   localparam logic [1:0] TransIdle   = 2'b00;
   localparam logic [1:0] TransNonseq = 2'b10;
 
+  localparam real HclkOffsetNs = 0.313;
+  localparam real HclkHalfNs   = 1.0;
+
   localparam int AhbWaitLimit      = 2000;
   localparam int CommitPollLimit   = 400;
   localparam int StatusPollLimit   = 1000;
@@ -147,9 +150,10 @@ module ame_tb;
   // Clocks
   // ===========================================================================
 
-  real period_ns;
-  real clk_high_ns;
-  real clk_low_ns;
+  real     period_ns;
+  real     clk_high_ns;
+  real     clk_low_ns;
+  realtime clk_rise_ns = 0.0;
 
   initial begin
     clk = 1'b0;
@@ -160,6 +164,7 @@ module ame_tb;
     forever begin
       #(clk_low_ns);
       clk = 1'b1;
+      clk_rise_ns = $realtime;
       #(clk_high_ns);
       clk = 1'b0;
     end
@@ -168,12 +173,12 @@ module ame_tb;
   // hclk starts on an odd offset so that its edges drift against clk
   initial begin
     hclk = 1'b0;
-    #0.313;
+    #(HclkOffsetNs);
     forever begin
       hclk = 1'b1;
-      #1.0;
+      #(HclkHalfNs);
       hclk = 1'b0;
-      #1.0;
+      #(HclkHalfNs);
     end
   end
 
@@ -659,6 +664,7 @@ module ame_tb;
 
   int core_resets;
   int fabric_resets;
+  int status_resets;
   bit status_count_valid;
 
   // The fabric reset ends with a write to LAMBDA in the first hclk cycle
@@ -1038,6 +1044,47 @@ module ame_tb;
     $display("CHECK fabric reset then core reset before CTU %0d", ctu);
   endtask
 
+  // Single-cycle core reset while the status of the previous CTU crosses to
+  // hclk. The engine raises motion_ready and the status request on the same
+  // clk edge, and the fabric side takes the status on the third hclk edge
+  // after it. Offset 0 aims the reset at the first clk edge after that load,
+  // before the acknowledge is synchronized back, and offset 1 one edge later.
+  // Either way the count and LAST_CTU must come back as 0.
+  task automatic status_reset_before(input int ctu, input int offset);
+    realtime     request_ns;
+    realtime     load_ns;
+    int          edges;
+    logic [31:0] status;
+    logic [31:0] last_ctu;
+
+    wait_results(results_before[ctu]);
+    while (!motion_ready)
+      @(negedge clk);
+    request_ns = clk_rise_ns;
+    load_ns    = HclkOffsetNs + 2.0 * HclkHalfNs
+                 * ($floor((request_ns - HclkOffsetNs) / (2.0 * HclkHalfNs)) + 3.0);
+    edges      = int'($ceil((load_ns - request_ns) / period_ns)) + offset;
+
+    // rst_n is sampled low at one edge, so core_reset lasts one cycle
+    repeat (edges - 3)
+      @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    core_resets++;
+
+    for (int poll = 0; poll < StatusPollLimit; poll++) begin
+      read_register(RegStatus, status);
+      read_register(RegLastCtu, last_ctu);
+      if (status == 32'h0 && last_ctu == 32'h0)
+        break;
+    end
+    expect_word($sformatf("STATUS after core reset before CTU %0d", ctu), status, 32'h0);
+    expect_word($sformatf("LAST_CTU after core reset before CTU %0d", ctu), last_ctu, 32'h0);
+    $display("CHECK STATUS and LAST_CTU cleared by a core reset %0d clk edges after the status request, before CTU %0d",
+             edges, ctu);
+  endtask
+
   // ===========================================================================
   // Case loading
   // ===========================================================================
@@ -1161,6 +1208,7 @@ module ame_tb;
     core_resets            = 0;
     fabric_resets          = 0;
     status_count_valid     = 1'b1;
+    status_resets          = 0;
 
     // run options
     if (!$value$plusargs("test=%s", test_name))
@@ -1255,6 +1303,14 @@ module ame_tb;
         last_started = -1;
       end
 
+      // core reset during the status return, before a later CTU without a left CTU
+      if (boundary > 0 && ctu > boundary + 1 && last_started == ctu - 1 && ctu_flags[ctu] == 0 &&
+          !motion_lines[motion_start[ctu]][65]) begin
+        status_reset_before(ctu, status_resets % 2);
+        status_resets++;
+        last_started = -1;
+      end
+
       // DR-6 commit mid-CTU, active from the next
       if (config_index[ctu] != current_config) begin
         if (last_started >= 0)
@@ -1303,6 +1359,8 @@ module ame_tb;
     $display("CHECK results: %0d CTUs completed, %0d beats compared", completions, result_index);
     if (core_resets > 0)
       $display("CHECK core resets: %0d", core_resets);
+    if (test_name == "fabric_then_core" && status_resets < 2)
+      fail($sformatf("%0d core resets during a status return, expected 2", status_resets));
     if (fabric_mode)
       $display("CHECK commits: %0d, fabric resets: %0d, STATUS and LAST_CTU after every CTU",
                commit_count, fabric_resets);
