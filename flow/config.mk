@@ -36,3 +36,19 @@ export TAP_DISTANCE    = 25
 export PLACE_DENSITY   = 0.62
 export SCAN_CHAINS_CLK = 15
 export SCAN_CHAINS_HCLK = 1
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and final
+# ----------------------------------------------------------------------------
+
+# Tree buffers in the first Vt, the last one also drives each root
+export CTS_BUFFERS      = BUFx12_ASAP7_75t_L
+export SETUP_REPAIR_TNS = 20
+export HOLD_MARGIN_PS   = 10
+
+# Global route capacity taken off each layer, most where the pins are reached
+export GRT_ADJUSTMENTS  = M2 0.4 M3 0.3 M4 0.1 M5 0.1 M6 0.1 M7 0.1
+export GRT_CONGESTION_ITERATIONS = 100
+export ROUTE_THREADS    = 8
+
+export FILL_CELLS       = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

@@ -76,17 +76,38 @@ proc read_constraints {sdc} {
   }
 }
 
+# Modules are mapped before flattening, so a constant at a module's port
+# stays as a tie cell and blocks the arcs of the gates that it feeds. Such a
+# pin ends no real path, so it is left out when every arc from it is
+# disabled by a constant.
+proc constant_blocked_pins {} {
+  global build
+  set report $build/reports/disabled_edges.txt
+  report_disabled_edges > $report
+  set blocked [dict create]
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^(\S+) (\S+) \S+ constant } $line -> inst pin]} {
+      dict set blocked $inst/$pin 1
+    }
+  }
+  close $file
+  return $blocked
+}
+
 # check_setup prints nothing when every endpoint is constrained and clocked.
 # It does not see an output port without a delay, which the unconstrained
 # path group does. Clock pins behind a clock gate and unloaded macro outputs
 # end unconstrained paths too, and are no data endpoints.
 proc unconstrained_endpoints {} {
+  set blocked [constant_blocked_pins]
   set found {}
   foreach path [find_timing_paths -unconstrained -path_group unconstrained \
                   -group_path_count 1000000 -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
     if {![$path is_unconstrained] || [get_property $pin is_register_clock]} continue
     set name [get_full_name $pin]
+    if {[dict exists $blocked $name]} continue
     if {[get_property $pin direction] eq "input" || [string first / $name] < 0} {
       lappend found $name
     }
@@ -258,4 +279,83 @@ proc report_stage {stage} {
   }
   close $file
   puts [read [set file [open $build/reports/${stage}_summary.txt]]][close $file]
+}
+
+# ============================================================================
+# Clock tree, routing and final stages
+# ============================================================================
+
+# Procs below serve the stages after placement only
+
+# Slow and fast views in one session, for setup and hold repair together.
+# Files are named by release as sign-off names them. The macros have a
+# typical view only, which serves both corners.
+proc read_corner_libraries {} {
+  global lib_dir
+  set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
+  define_corners slow fast
+  foreach {corner tag} {slow SS fast FF} {
+    foreach vt $::env(VT_LIST) {
+      foreach {group release} $releases {
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$release
+      }
+    }
+    foreach macro $::env(MACROS) {
+      read_liberty -corner $corner $lib_dir/$macro.lib
+    }
+  }
+}
+
+# Constraints with propagated clocks and port budgets from the built tree
+proc read_tree_constraints {sdc} {
+  set ::clock_tree_built 1
+  read_constraints $sdc
+}
+
+proc peak_memory_mb {} {
+  set file [open /proc/self/status]
+  set text [read $file]
+  close $file
+  if {![regexp {VmHWM:\s+(\d+) kB} $text -> kilobytes]} {
+    error "peak_memory_mb: no VmHWM in /proc/self/status"
+  }
+  return [expr {$kilobytes / 1024}]
+}
+
+# Insertion delay and skew of each clock at its registers' clock pins, from
+# the latest arrival (slow corner)
+proc clock_figures {} {
+  set figures {}
+  foreach clock [get_clocks *] {
+    set name [get_name $clock]
+    set arrivals {}
+    foreach pin [get_pins -of_objects [all_registers -clock $name -edge_triggered] \
+                   -filter "is_clock==1"] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival ne ""} {
+        lappend arrivals $arrival
+      }
+    }
+    if {![llength $arrivals]} {
+      error "clock_figures: no register of $name has a clock arrival"
+    }
+    set arrivals [lsort -real $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    lappend figures ${name}_insertion_ps [format %.1f $mean] \
+      ${name}_skew_ps [format %.1f [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+  }
+  return $figures
+}
+
+# Stage summary with the peak memory and any extra figures appended
+proc report_stage_figures {stage {figures {}}} {
+  global build
+  report_stage $stage
+  set file [open $build/reports/${stage}_summary.txt a]
+  foreach {name value} [concat [list peak_memory_mb [peak_memory_mb]] $figures] {
+    set line [format "%-18s %s" $name $value]
+    puts $file $line
+    puts $line
+  }
+  close $file
 }

@@ -60,20 +60,7 @@ hierarchy -check -top $top
 # ----------------------------------------------------------------------------
 
 set extra_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -flatten -top $top -run :fine -noabc -extra-map $extra_map
-
-# Synchronizer instances, so that no scan chain ends on one of their flops
-set sync_file [open $build/1_synth.sync w]
-foreach cell [tee -q -s result.string select -list t:\$scopeinfo] {
-  set name [string range $cell [string length $top/] end]
-  set module [rtlil::get_attr -string $top $name module]
-  if {[regexp {^(reset_synchronizer|bit_synchronizer)(\$|$)} $module]} {
-    puts $sync_file [join [rtlil::get_attr -string $top $name hdlname] .]
-  }
-}
-close $sync_file
-
-synth -top $top -run fine: -noabc -extra-map $extra_map
+synth -top $top -noabc -extra-map $extra_map
 
 # ----------------------------------------------------------------------------
 # Mapping
@@ -94,8 +81,24 @@ set file [open $constr w]
 puts $file "set_driving_cell BUFx2_ASAP7_75t_$first_vt"
 puts $file "set_load 3.898"
 close $file
+
+# ABC maps each module alone and flattening follows. ABC relaxes every path
+# up to the longest one it sees, so on the flat design the units with short
+# logic were mapped as slowly as the slowest unit.
 abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args {*}$dont_use_args \
   -constr $constr -D $::env(CLOCK_PERIOD_PS)
+flatten
+
+# Synchronizer instances, so that no scan chain ends on one of their flops
+set sync_file [open $build/1_synth.sync w]
+foreach cell [tee -q -s result.string select -list t:\$scopeinfo] {
+  set name [string range $cell [string length $top/] end]
+  set module [rtlil::get_attr -string $top $name module]
+  if {[regexp {^(reset_synchronizer|bit_synchronizer)(\$|$)} $module]} {
+    puts $sync_file [join [rtlil::get_attr -string $top $name hdlname] .]
+  }
+}
+close $sync_file
 
 splitnets
 opt_clean -purge

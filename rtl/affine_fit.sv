@@ -45,17 +45,46 @@ module affine_fit
     return result;
   endfunction
 
-  // (2c + 1) v with shifts and adds
-  function automatic logic signed [26:0] weighted(input logic signed [26:0] value, input logic [3:0] centre);
-    logic signed [26:0] term1;
-    logic signed [26:0] term2;
-    logic signed [26:0] term3;
-    logic signed [26:0] term4;
-    term1 = centre[0] ? value <<< 1 : 27'sd0;
-    term2 = centre[1] ? value <<< 2 : 27'sd0;
-    term3 = centre[2] ? value <<< 3 : 27'sd0;
-    term4 = centre[3] ? value <<< 4 : 27'sd0;
-    return value + term1 + term2 + term3 - term4;
+  // (2c + 1) v as five rows, the last one negated, whose +1 goes in bit 0 of
+  // a carry row
+  typedef logic [4:0][26:0] weight_rows_t;
+
+  function automatic weight_rows_t weight_rows(input logic signed [26:0] value, input logic [3:0] centre);
+    weight_rows_t rows;
+    rows[0] = value;
+    rows[1] = centre[0] ? value <<< 1 : 27'sd0;
+    rows[2] = centre[1] ? value <<< 2 : 27'sd0;
+    rows[3] = centre[2] ? value <<< 3 : 27'sd0;
+    rows[4] = centre[3] ? ~(value <<< 4) : 27'sd0;
+    return rows;
+  endfunction
+
+  // carry-save adder, carry row shifted up with carry_in in bit 0
+  typedef struct packed {
+    logic [26:0] carry;
+    logic [26:0] sum;
+  } redundant_t;
+
+  function automatic redundant_t compress(input logic [26:0] a, input logic [26:0] b, input logic [26:0] c,
+                                          input logic carry_in);
+    redundant_t result;
+    result.sum   = a ^ b ^ c;
+    result.carry = {(a[25:0] & b[25:0]) | (a[25:0] & c[25:0]) | (b[25:0] & c[25:0]), carry_in};
+    return result;
+  endfunction
+
+  // (S, C) + (2c + 1) v, in four carry-save levels
+  function automatic redundant_t accumulate_weighted(input redundant_t total, input weight_rows_t rows,
+                                                     input logic negate);
+    redundant_t level1_terms;
+    redundant_t level1_total;
+    redundant_t level2;
+    redundant_t level3;
+    level1_terms = compress(rows[1], rows[2], rows[3], negate);
+    level1_total = compress(total.sum, total.carry, rows[0], 1'b0);
+    level2       = compress(level1_terms.sum, level1_terms.carry, rows[4], 1'b0);
+    level3       = compress(level2.sum, level2.carry, level1_total.sum, 1'b0);
+    return compress(level3.sum, level3.carry, level1_total.carry, 1'b0);
   endfunction
 
   function automatic logic [17:0] clip18(input logic signed [22:0] value);
@@ -121,6 +150,7 @@ module affine_fit
   logic [7:0]        in_index;
   logic [5:0]        in_cu_index;
   logic              in_first;
+  logic              in_restart;
   logic              in_last;
   logic              in_clk;
   logic              acc_full;
@@ -153,6 +183,15 @@ module affine_fit
     .gated_clk   (in_clk)
   );
 
+  // A copy of in_first on the free-running clock drives the wide accumulator
+  // muxes, which keeps their buffer tree off unit_ready. Being built
+  // differently, the copy is not merged with in_first by synthesis.
+  always_ff @(posedge clk) begin
+    if (unit_handshake) begin
+      in_restart <= unit_cu_first;
+    end
+  end
+
   // list p counts when the unit uses it with the window reference
   always_ff @(posedge in_clk) begin
     in_values   <= unit_word[63:0];
@@ -177,7 +216,7 @@ module affine_fit
   logic [3:0] centre_x;
   logic [3:0] centre_y;
 
-  assign size_now   = in_first ? next_size : cu_size;
+  assign size_now   = in_restart ? next_size : cu_size;
   assign fit_now    = in_first ? next_present && next_size != 2'd0 : cu_fit;
   assign accumulate = in_valid && in_advance && fit_now;
 
@@ -196,9 +235,11 @@ module affine_fit
 
   // Sums are kept in quarter pel, the unit's own precision, and widened by
   // folding the factor 4 into the constants. Order l0.x, l0.y, l1.x, l1.y.
+  // The weighted sums stay in carry-save form until the snapshot, which keeps
+  // the carry-propagate add out of the accumulate cycle.
   logic signed [3:0][23:0] acc_sum;
-  logic signed [3:0][26:0] acc_sum_x;
-  logic signed [3:0][26:0] acc_sum_y;
+  redundant_t [3:0]        acc_sum_x;
+  redundant_t [3:0]        acc_sum_y;
   logic [1:0]              acc_uses;
   logic [5:0]              acc_cu_index;
   logic [1:0]              acc_size;
@@ -223,14 +264,16 @@ module affine_fit
     assign value = 27'(signed'(in_values[combo]));
 
     always_ff @(posedge acc_clk) begin
-      acc_sum[combo]   <= (in_first ? 24'sd0 : acc_sum[combo]) + 24'(value);
-      acc_sum_x[combo] <= (in_first ? 27'sd0 : acc_sum_x[combo]) + weighted(value, centre_x);
-      acc_sum_y[combo] <= (in_first ? 27'sd0 : acc_sum_y[combo]) + weighted(value, centre_y);
+      acc_sum[combo]   <= (in_restart ? 24'sd0 : acc_sum[combo]) + 24'(value);
+      acc_sum_x[combo] <= accumulate_weighted(in_restart ? '0 : acc_sum_x[combo], weight_rows(value, centre_x),
+                                              centre_x[3]);
+      acc_sum_y[combo] <= accumulate_weighted(in_restart ? '0 : acc_sum_y[combo], weight_rows(value, centre_y),
+                                              centre_y[3]);
     end
   end
 
   always_ff @(posedge acc_clk) begin
-    acc_uses <= (in_first ? 2'b11 : acc_uses) & in_uses;
+    acc_uses <= (in_restart ? 2'b11 : acc_uses) & in_uses;
   end
 
   clock_gate #(
@@ -290,8 +333,10 @@ module affine_fit
 
   always_ff @(posedge snap_clk) begin
     snap_sum      <= acc_sum;
-    snap_sum_x    <= acc_sum_x;
-    snap_sum_y    <= acc_sum_y;
+    for (int combo = 0; combo < 4; combo++) begin
+      snap_sum_x[combo] <= acc_sum_x[combo].sum + acc_sum_x[combo].carry;
+      snap_sum_y[combo] <= acc_sum_y[combo].sum + acc_sum_y[combo].carry;
+    end
     snap_uses     <= acc_uses;
     snap_cu_index <= acc_cu_index;
     snap_size     <= acc_size;
@@ -363,21 +408,27 @@ module affine_fit
     operand_step   <= step;
   end
 
-  // product stage
-  logic [33:0]        product_wire;
-  logic signed [33:0] product;
+  // Product stage, kept as two rows. The operand is sign-extended to the
+  // width of the slope sum, so that the rows are exact modulo 2^38 and the
+  // carry-propagate add moves into the next stage.
+  logic [37:0]        product_sum_wire;
+  logic [37:0]        product_carry_wire;
+  logic [37:0]        product_sum;
+  logic [37:0]        product_carry;
   logic               product_valid;
   logic [3:0]         product_step;
   logic               product_clk;
 
   dadda_multiplier #(
-    .A_WIDTH  (27),
+    .A_WIDTH  (31),
     .B_WIDTH  (7),
     .A_SIGNED (1'b1)
   ) u_multiplier (
-    .a       (operand),
-    .b       (operand_factor),
-    .product (product_wire)
+    .a          ({{4{operand[26]}}, operand}),
+    .b          (operand_factor),
+    .product    (),
+    .sum_row    (product_sum_wire),
+    .carry_row  (product_carry_wire)
   );
 
   clock_gate #(
@@ -391,8 +442,9 @@ module affine_fit
   );
 
   always_ff @(posedge product_clk) begin
-    product      <= product_wire;
-    product_step <= operand_step;
+    product_sum   <= product_sum_wire;
+    product_carry <= product_carry_wire;
+    product_step  <= operand_step;
   end
 
   always_ff @(posedge clk) begin
@@ -406,7 +458,7 @@ module affine_fit
   end
 
   // low half kept, high half completes D1 (Sx) or D2 (Sy)
-  logic signed [33:0] low_product;
+  logic signed [37:0] low_product;
   logic signed [37:0] full_product;
   logic signed [37:0] rounding;
   logic signed [20:0] slope;
@@ -418,8 +470,9 @@ module affine_fit
   logic               slope_y_done;
   logic [1:0]         slope_y_combo;
 
+  // the rounding constant is added to the low half as it is stored
   assign rounding     = snap_size == 2'd1 ? 38'sd16384 : 38'sd65536;
-  assign full_product = 38'(low_product) + (38'(product) <<< 7) + rounding;
+  assign full_product = low_product + (product_sum << 7) + (product_carry << 7);
   assign slope        = snap_size == 2'd1 ? 21'(full_product >>> 15) : 21'(full_product >>> 17);
 
   clock_gate #(
@@ -433,7 +486,7 @@ module affine_fit
   );
 
   always_ff @(posedge low_clk) begin
-    low_product <= product;
+    low_product <= product_sum + product_carry + rounding;
   end
 
   clock_gate #(

@@ -29,17 +29,23 @@ module cost_store
   // --------------------------------------------------------------------------
 
   logic        rate_select;
-  logic        rate_product;
+  logic        rate_rows;
+  logic        rate_split;
   logic [2:0]  kind_index;
   logic [15:0] bits_value;
   logic [15:0] lambda_value;
-  logic [23:0] low_product;
-  logic [23:0] high_product;
-  logic [23:7] low_register;
-  logic [23:0] high_register;
+  logic [23:0] low_sum_row;
+  logic [23:0] low_carry_row;
+  logic [23:0] high_sum_row;
+  logic [23:0] high_carry_row;
+  logic [23:0] low_sum_register;
+  logic [23:0] low_carry_register;
+  logic [23:0] high_sum_register;
+  logic [23:0] high_carry_register;
   logic [23:0] rate;
   logic        select_clk;
-  logic        product_clk;
+  logic        rows_clk;
+  logic        split_clk;
   logic        rate_clk;
 
   always_comb begin
@@ -52,11 +58,13 @@ module cost_store
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      rate_select  <= 1'b0;
-      rate_product <= 1'b0;
+      rate_select <= 1'b0;
+      rate_rows   <= 1'b0;
+      rate_split  <= 1'b0;
     end else begin
-      rate_select  <= slot_first & sad_token.pass;
-      rate_product <= rate_select;
+      rate_select <= slot_first & sad_token.pass;
+      rate_rows   <= rate_select;
+      rate_split  <= rate_rows;
     end
   end
 
@@ -75,14 +83,18 @@ module cost_store
     lambda_value <= active_config.lambda;
   end
 
+  // Both multipliers stop at their reduced rows. The carry-propagate adds of
+  // the two products and of the rate are merged into one split add below.
   dadda_multiplier #(
     .A_WIDTH  (16),
     .B_WIDTH  (8),
     .A_SIGNED (1'b0)
   ) u_low_multiplier (
-    .a       (lambda_value),
-    .b       (bits_value[7:0]),
-    .product (low_product)
+    .a          (lambda_value),
+    .b          (bits_value[7:0]),
+    .product    (),
+    .sum_row    (low_sum_row),
+    .carry_row  (low_carry_row)
   );
 
   dadda_multiplier #(
@@ -90,39 +102,88 @@ module cost_store
     .B_WIDTH  (8),
     .A_SIGNED (1'b0)
   ) u_high_multiplier (
-    .a       (lambda_value),
-    .b       (bits_value[15:8]),
-    .product (high_product)
+    .a          (lambda_value),
+    .b          (bits_value[15:8]),
+    .product    (),
+    .sum_row    (high_sum_row),
+    .carry_row  (high_carry_row)
   );
 
   clock_gate #(
     .OPEN_IN_RESET (1'b0)
-  ) u_product_gate (
+  ) u_rows_gate (
     .clk         (clk),
     .enable      (rate_select),
     .reset       (core_reset),
     .test_enable (scan_en),
-    .gated_clk   (product_clk)
+    .gated_clk   (rows_clk)
   );
 
-  always_ff @(posedge product_clk) begin
-    low_register  <= low_product[23:7];
-    high_register <= high_product;
+  always_ff @(posedge rows_clk) begin
+    low_sum_register    <= low_sum_row;
+    low_carry_register  <= low_carry_row;
+    high_sum_register   <= high_sum_row;
+    high_carry_register <= high_carry_row;
+  end
+
+  // (lambda b + 128) >> 8 is added from the four rows, with the rounding bit
+  // in the empty low byte of the last row. A row pair never exceeds its 24
+  // columns, because an unsigned 16 x 8 product fits them.
+  logic [31:0] rate_row_a;
+  logic [31:0] rate_row_b;
+  logic [31:0] rate_row_c;
+  logic [31:0] rate_row_d;
+  logic [31:0] first_sum;
+  logic [31:0] first_carry;
+  logic [31:0] rate_sum;
+  logic [31:0] rate_carry;
+  logic [16:0] rate_low;
+  logic [7:0]  rate_low_register;
+  logic        rate_low_carry;
+  logic [15:0] rate_sum_high;
+  logic [15:0] rate_carry_high;
+
+  assign rate_row_a  = {8'd0, low_sum_register};
+  assign rate_row_b  = {8'd0, low_carry_register};
+  assign rate_row_c  = {high_sum_register, 8'd0};
+  assign rate_row_d  = {high_carry_register, 8'h80};
+  assign first_sum   = rate_row_a ^ rate_row_b ^ rate_row_c;
+  assign first_carry = {(rate_row_a[30:0] & rate_row_b[30:0]) | (rate_row_a[30:0] & rate_row_c[30:0])
+                        | (rate_row_b[30:0] & rate_row_c[30:0]), 1'b0};
+  assign rate_sum    = first_sum ^ first_carry ^ rate_row_d;
+  assign rate_carry  = {(first_sum[30:0] & first_carry[30:0]) | (first_sum[30:0] & rate_row_d[30:0])
+                        | (first_carry[30:0] & rate_row_d[30:0]), 1'b0};
+  assign rate_low    = {1'b0, rate_sum[15:0]} + {1'b0, rate_carry[15:0]};
+
+  clock_gate #(
+    .OPEN_IN_RESET (1'b0)
+  ) u_split_gate (
+    .clk         (clk),
+    .enable      (rate_rows),
+    .reset       (core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (split_clk)
+  );
+
+  always_ff @(posedge split_clk) begin
+    rate_low_register <= rate_low[15:8];
+    rate_low_carry    <= rate_low[16];
+    rate_sum_high     <= rate_sum[31:16];
+    rate_carry_high   <= rate_carry[31:16];
   end
 
   clock_gate #(
     .OPEN_IN_RESET (1'b0)
   ) u_rate_gate (
     .clk         (clk),
-    .enable      (rate_product),
+    .enable      (rate_split),
     .reset       (core_reset),
     .test_enable (scan_en),
     .gated_clk   (rate_clk)
   );
 
-  // (lambda b + 128) >> 8 = high + low[23:8] + low[7]
   always_ff @(posedge rate_clk) begin
-    rate <= high_register + {8'h00, low_register[23:8]} + {23'd0, low_register[7]};
+    rate <= {rate_sum_high + rate_carry_high + {15'd0, rate_low_carry}, rate_low_register};
   end
 
   // --------------------------------------------------------------------------
@@ -181,11 +242,20 @@ module cost_store
   // Stage K: slot sum
   // --------------------------------------------------------------------------
 
-  token_t              sum_token;
-  logic [SUM_BITS-1:0] sum;
-  logic [12:0]         weighted;
-  logic                mismatch;
-  logic                sum_clk;
+  localparam int LOW_BITS = 13;
+
+  // The sum is kept as a low part, its carry and a high part that takes the
+  // carry one cycle later, so that the loop holds a 13-bit add only. A
+  // weighted SAD is below 2^13, which makes one carry a cycle enough.
+  token_t                       sum_token;
+  logic [LOW_BITS-1:0]          sum_low;
+  logic                         sum_carry;
+  logic [SUM_BITS-LOW_BITS-1:0] sum_high;
+  logic [SUM_BITS-1:0]          sum;
+  logic [LOW_BITS:0]            low_next;
+  logic [12:0]                  weighted;
+  logic                         mismatch;
+  logic                         sum_clk;
 
   always_comb begin
     if (!sad_token.active) begin
@@ -214,15 +284,23 @@ module cost_store
     .gated_clk   (sum_clk)
   );
 
+  assign low_next = {1'b0, sum_low} + {1'b0, weighted};
+
   always_ff @(posedge sum_clk) begin
     if (sad_token.first) begin
-      sum      <= SUM_BITS'(weighted);
-      mismatch <= sad_token.ref_mismatch;
+      sum_low   <= weighted;
+      sum_carry <= 1'b0;
+      sum_high  <= '0;
+      mismatch  <= sad_token.ref_mismatch;
     end else begin
-      sum      <= sum + SUM_BITS'(weighted);
-      mismatch <= mismatch | sad_token.ref_mismatch;
+      sum_low   <= low_next[LOW_BITS-1:0];
+      sum_carry <= low_next[LOW_BITS];
+      sum_high  <= sum_high + (SUM_BITS-LOW_BITS)'(sum_carry);
+      mismatch  <= mismatch | sad_token.ref_mismatch;
     end
   end
+
+  assign sum = {sum_high + (SUM_BITS-LOW_BITS)'(sum_carry), sum_low};
 
   // --------------------------------------------------------------------------
   // Pass 0: row assembly and store write
@@ -293,18 +371,34 @@ module cost_store
   // Stage L: mean of both passes
   // --------------------------------------------------------------------------
 
+  // 2 (D + rate) = stored sum + sum + 1 + 2 rate, in carry-save form, of
+  // which stage L adds the low 13 bits and stage Q the rest.
   logic                mean_valid;
   logic [5:0]          mean_cu_index;
   logic [2:0]          mean_slot;
   logic                mean_cand_valid;
   logic [1:0]          mean_kind;
   logic [2:0]          mean_merge_index;
-  logic [SUM_BITS-1:0] distortion;
   logic                mean_mismatch;
   logic                mean_clk;
-  logic [SUM_BITS:0]   both_passes;
+  logic [25:0]         mean_row_a;
+  logic [25:0]         mean_row_b;
+  logic [25:0]         mean_row_c;
+  logic [25:0]         mean_sum;
+  logic [25:0]         mean_carry;
+  logic [LOW_BITS:0]   mean_low;
+  logic [LOW_BITS-1:0] total_low;
+  logic                total_low_carry;
+  logic [25:LOW_BITS]  total_sum_high;
+  logic [25:LOW_BITS]  total_carry_high;
 
-  assign both_passes = {1'b0, stored_sum} + {1'b0, sum} + {{SUM_BITS{1'b0}}, 1'b1};
+  assign mean_row_a = {5'd0, stored_sum};
+  assign mean_row_b = {5'd0, sum};
+  assign mean_row_c = {1'b0, rate, 1'b1};
+  assign mean_sum   = mean_row_a ^ mean_row_b ^ mean_row_c;
+  assign mean_carry = {(mean_row_a[24:0] & mean_row_b[24:0]) | (mean_row_a[24:0] & mean_row_c[24:0])
+                       | (mean_row_b[24:0] & mean_row_c[24:0]), 1'b0};
+  assign mean_low   = {1'b0, mean_sum[LOW_BITS-1:0]} + {1'b0, mean_carry[LOW_BITS-1:0]};
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -330,17 +424,22 @@ module cost_store
     mean_cand_valid  <= sum_token.cand_valid;
     mean_kind        <= sum_token.kind;
     mean_merge_index <= sum_token.merge_index;
-    distortion       <= both_passes[SUM_BITS:1];
+    total_low        <= mean_low[LOW_BITS-1:0];
+    total_low_carry  <= mean_low[LOW_BITS];
+    total_sum_high   <= mean_sum[25:LOW_BITS];
+    total_carry_high <= mean_carry[25:LOW_BITS];
     mean_mismatch    <= (sum_token.slot == 3'd0) & (mismatch | stored_mismatch);
   end
 
   // --------------------------------------------------------------------------
-  // Stage Q: rate and saturation
+  // Stage Q: high half and saturation
   // --------------------------------------------------------------------------
 
-  logic [24:0] total;
+  logic [25:LOW_BITS] total_high;
+  logic [24:0]        total;
 
-  assign total = {4'd0, distortion} + {1'b0, rate};
+  assign total_high = total_sum_high + total_carry_high + (26-LOW_BITS)'(total_low_carry);
+  assign total      = {total_high, total_low[LOW_BITS-1:1]};
 
   always_ff @(posedge clk) begin
     score.valid        <= mean_valid;

@@ -81,6 +81,9 @@ module ctu_sequencer
   logic [6:0]         limit_y;
   logic [5:0]         last_cu;
   logic [15:0]        seq_distance;
+  logic               seq_equal;
+  logic               seq_pixel_behind;
+  logic               headers_compared;
   logic               motion_held;
   logic               pixel_held;
 
@@ -112,6 +115,19 @@ module ctu_sequencer
   // start or discard, so a level left over from the previous header is ignored.
   assign motion_held = motion_header_valid & motion_seen_low;
   assign pixel_held  = pixel_header_valid & pixel_seen_low;
+
+  // The sequence compare is registered, which keeps the 16-bit subtract off
+  // the schedule flops. Both numbers are stable while both headers are held,
+  // so the registered result is used from the second held cycle on.
+  always_ff @(posedge clk) begin
+    seq_equal        <= seq_distance == 16'd0;
+    seq_pixel_behind <= !seq_distance[15];
+    if (core_reset) begin
+      headers_compared <= 1'b0;
+    end else begin
+      headers_compared <= motion_held & pixel_held;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Token counters
@@ -298,12 +314,12 @@ module ctu_sequencer
 
         // header alignment
         STATE_HEADERS: begin
-          if (motion_held && pixel_held) begin
-            if (seq_distance == 16'd0) begin
+          if (motion_held && pixel_held && headers_compared) begin
+            if (seq_equal) begin
               motion_accept_body <= 1'b1;
               pixel_accept_body  <= 1'b1;
               state              <= STATE_LOAD;
-            end else if (!seq_distance[15]) begin
+            end else if (seq_pixel_behind) begin
               pixel_discard  <= 1'b1;
               pixel_seen_low <= 1'b0;
             end else begin

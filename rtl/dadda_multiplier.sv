@@ -9,7 +9,9 @@ module dadda_multiplier #(
 ) (
   input  logic [A_WIDTH-1:0]         a,
   input  logic [B_WIDTH-1:0]         b,
-  output logic [A_WIDTH+B_WIDTH-1:0] product
+  output logic [A_WIDTH+B_WIDTH-1:0] product,
+  output logic [A_WIDTH+B_WIDTH-1:0] sum_row,
+  output logic [A_WIDTH+B_WIDTH-1:0] carry_row
 );
 
   localparam int COLUMNS = A_WIDTH + B_WIDTH;
@@ -223,8 +225,6 @@ module dadda_multiplier #(
   // --------------------------------------------------------------------------
 
   logic [stage_dots(STAGES)-1:0] reduced;
-  logic [COLUMNS-1:0]            first_sum_row;
-  logic [COLUMNS-1:0]            second_sum_row;
 
   if (STAGES == 0) begin : g_unreduced
     assign reduced = partial;
@@ -237,18 +237,20 @@ module dadda_multiplier #(
     localparam int BASE   = plan_value(STAGES, column, BASE_FIELD);
 
     if (HEIGHT > 0) begin : g_first
-      assign first_sum_row[column] = reduced[BASE];
+      assign sum_row[column] = reduced[BASE];
     end else begin : g_first_empty
-      assign first_sum_row[column] = 1'b0;
+      assign sum_row[column] = 1'b0;
     end
 
     if (HEIGHT > 1) begin : g_second
-      assign second_sum_row[column] = reduced[BASE + 1];
+      assign carry_row[column] = reduced[BASE + 1];
     end else begin : g_second_empty
-      assign second_sum_row[column] = 1'b0;
+      assign carry_row[column] = 1'b0;
     end
   end
 
-  assign product = first_sum_row + second_sum_row;
+  // The rows are also brought out, so that a pipelined user can register them
+  // and fold the carry-propagate add into its next sum.
+  assign product = sum_row + carry_row;
 
 endmodule

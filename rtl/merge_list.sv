@@ -299,6 +299,7 @@ module merge_list
   // ==========================================================================
 
   logic       building;
+  logic       build_load;
   logic       cu_clk;
   cu_t        build_entry;
   logic [5:0] build_cu;
@@ -318,6 +319,14 @@ module merge_list
     build_cu    <= list_build_cu;
   end
 
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      build_load <= 1'b0;
+    end else begin
+      build_load <= list_build;
+    end
+  end
+
   // ==========================================================================
   // Neighbour positions
   // ==========================================================================
@@ -326,66 +335,97 @@ module merge_list
   logic [5:0] cu_u;
   logic [5:0] cu_v;
   logic [5:0] span;
-  logic [7:0] first_z;
-  logic [5:0] pos_u     [POSITIONS];
-  logic [5:0] pos_v     [POSITIONS];
-  logic [7:0] pos_z     [POSITIONS];
-  logic [1:0] pos_class [POSITIONS];
+  logic [5:0] new_u     [POSITIONS];
+  logic [5:0] new_v     [POSITIONS];
+  logic [7:0] new_z     [POSITIONS];
+  logic [1:0] new_class [POSITIONS];
+  logic [7:0] new_first_z;
 
-  assign cu_u    = {2'b00, build_entry.x8, 1'b0};
-  assign cu_v    = {2'b00, build_entry.y8, 1'b0};
-  assign span    = 6'd2 << build_entry.size_code;
-  assign first_z = z_index(cu_u[3:0], cu_v[3:0]);
+  assign cu_u        = {2'b00, build_entry.x8, 1'b0};
+  assign cu_v        = {2'b00, build_entry.y8, 1'b0};
+  assign span        = 6'd2 << build_entry.size_code;
+  assign new_first_z = z_index(cu_u[3:0], cu_v[3:0]);
 
   always_comb begin
-    pos_u[POS_A0] = cu_u - 6'd1;
-    pos_v[POS_A0] = cu_v + span;
-    pos_u[POS_A1] = cu_u - 6'd1;
-    pos_v[POS_A1] = cu_v + span - 6'd1;
-    pos_u[POS_A2] = cu_u - 6'd1;
-    pos_v[POS_A2] = cu_v;
-    pos_u[POS_B0] = cu_u + span;
-    pos_v[POS_B0] = cu_v - 6'd1;
-    pos_u[POS_B1] = cu_u + span - 6'd1;
-    pos_v[POS_B1] = cu_v - 6'd1;
-    pos_u[POS_B2] = cu_u - 6'd1;
-    pos_v[POS_B2] = cu_v - 6'd1;
-    pos_u[POS_B3] = cu_u;
-    pos_v[POS_B3] = cu_v - 6'd1;
+    new_u[POS_A0] = cu_u - 6'd1;
+    new_v[POS_A0] = cu_v + span;
+    new_u[POS_A1] = cu_u - 6'd1;
+    new_v[POS_A1] = cu_v + span - 6'd1;
+    new_u[POS_A2] = cu_u - 6'd1;
+    new_v[POS_A2] = cu_v;
+    new_u[POS_B0] = cu_u + span;
+    new_v[POS_B0] = cu_v - 6'd1;
+    new_u[POS_B1] = cu_u + span - 6'd1;
+    new_v[POS_B1] = cu_v - 6'd1;
+    new_u[POS_B2] = cu_u - 6'd1;
+    new_v[POS_B2] = cu_v - 6'd1;
+    new_u[POS_B3] = cu_u;
+    new_v[POS_B3] = cu_v - 6'd1;
   end
 
   always_comb begin
     for (int p = 0; p < POSITIONS; p++) begin
-      pos_z[p]     = z_index(pos_u[p][3:0], pos_v[p][3:0]);
-      pos_class[p] = CLASS_NONE;
-      if (pos_v[p] == 6'h3f) begin
-        if (above_exists && (pos_u[p] == 6'h3f ? left_exists : pos_u[p][4:0] < width_units)) begin
-          pos_class[p] = CLASS_LINE;
+      new_z[p]     = z_index(new_u[p][3:0], new_v[p][3:0]);
+      new_class[p] = CLASS_NONE;
+      if (new_v[p] == 6'h3f) begin
+        if (above_exists && (new_u[p] == 6'h3f ? left_exists : new_u[p][4:0] < width_units)) begin
+          new_class[p] = CLASS_LINE;
         end
-      end else if (pos_u[p] == 6'h3f) begin
-        if (!pos_v[p][4] && left_exists && left_usable && pos_v[p][4:0] < height_units) begin
-          pos_class[p] = CLASS_LEFT;
+      end else if (new_u[p] == 6'h3f) begin
+        if (!new_v[p][4] && left_exists && left_usable && new_v[p][4:0] < height_units) begin
+          new_class[p] = CLASS_LEFT;
         end
-      end else if (!pos_u[p][4] && !pos_v[p][4] && pos_z[p] < first_z
-                   && pos_u[p][4:0] < width_units && pos_v[p][4:0] < height_units) begin
-        pos_class[p] = CLASS_FIELD;
+      end else if (!new_u[p][4] && !new_v[p][4] && new_z[p] < new_first_z
+                   && new_u[p][4:0] < width_units && new_v[p][4:0] < height_units) begin
+        new_class[p] = CLASS_FIELD;
       end
     end
   end
 
   // left CTU availability straight from the edge records
-  logic [POSITIONS-1:0] left_avail;
-  logic [POSITIONS-1:0] left_affine;
+  logic [POSITIONS-1:0] new_left_avail;
+  logic [POSITIONS-1:0] new_left_affine;
 
   always_comb begin
     for (int p = 0; p < POSITIONS; p++) begin
-      left_avail[p]  = 1'b0;
-      left_affine[p] = 1'b0;
+      new_left_avail[p]  = 1'b0;
+      new_left_affine[p] = 1'b0;
       if (p == POS_A0 || p == POS_A1 || p == POS_A2 || p == POS_B2) begin
-        left_avail[p]  = pos_class[p] == CLASS_LEFT && left_unit[pos_v[p][3:0]].dir != DIR_NONE;
-        left_affine[p] = left_cu[pos_v[p][3:1]].affine;
+        new_left_avail[p]  = new_class[p] == CLASS_LEFT && left_unit[new_v[p][3:0]].dir != DIR_NONE;
+        new_left_affine[p] = left_cu[new_v[p][3:1]].affine;
       end
     end
+  end
+
+  // Positions are registered in the cycle after list_build, and the build waits
+  // for them. This keeps the class decode out of every fetch and inherit path.
+  logic                 neighbour_clk;
+  logic [5:0]           pos_u     [POSITIONS];
+  logic [5:0]           pos_v     [POSITIONS];
+  logic [7:0]           pos_z     [POSITIONS];
+  logic [1:0]           pos_class [POSITIONS];
+  logic [7:0]           first_z;
+  logic [POSITIONS-1:0] left_avail;
+  logic [POSITIONS-1:0] left_affine;
+
+  clock_gate #(
+    .OPEN_IN_RESET (1'b0)
+  ) u_neighbour_gate (
+    .clk         (clk),
+    .enable      (build_load),
+    .reset       (core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (neighbour_clk)
+  );
+
+  always_ff @(posedge neighbour_clk) begin
+    pos_u       <= new_u;
+    pos_v       <= new_v;
+    pos_z       <= new_z;
+    pos_class   <= new_class;
+    first_z     <= new_first_z;
+    left_avail  <= new_left_avail;
+    left_affine <= new_left_affine;
   end
 
   // ==========================================================================
@@ -550,15 +590,35 @@ module merge_list
   assign bl_record = above_cu_x4[5] ? 6'd0 : above_cu_x4 + 6'd2;
   assign br_record = above_cu_x4 + 6'd1 + 6'((7'd1 << above_log2_width) >> 2);
 
+  // The corner reads of the above CU are issued a cycle after it resolves, from
+  // registered addresses, to keep the resolve chain off the line port address.
+  logic       above_settled;
+  logic       corner_high_needed;
+  logic       corner_low_needed;
+  logic [5:0] bl_address;
+  logic [5:0] br_address;
+
+  always_ff @(posedge clk) begin
+    if (core_reset || list_build) begin
+      above_settled <= 1'b0;
+    end else begin
+      above_settled <= building && above_resolved;
+    end
+    corner_high_needed <= above_found && !above_from_left && above_dir[1];
+    corner_low_needed  <= above_found && !above_from_left;
+    bl_address         <= bl_record;
+    br_address         <= br_record;
+  end
+
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       line_slot_address[LINE_HIGH_SLOT[i]] = {pos_u[POS_B0 + i] + 6'd2, 1'b1};
       line_slot_address[LINE_LOW_SLOT[i]]  = {pos_u[POS_B0 + i] + 6'd2, 1'b0};
     end
-    line_slot_address[LINE_BL_HIGH] = {bl_record, 1'b1};
-    line_slot_address[LINE_BL_LOW]  = {bl_record, 1'b0};
-    line_slot_address[LINE_BR_HIGH] = {br_record, 1'b1};
-    line_slot_address[LINE_BR_LOW]  = {br_record, 1'b0};
+    line_slot_address[LINE_BL_HIGH] = {bl_address, 1'b1};
+    line_slot_address[LINE_BL_LOW]  = {bl_address, 1'b0};
+    line_slot_address[LINE_BR_HIGH] = {br_address, 1'b1};
+    line_slot_address[LINE_BR_LOW]  = {br_address, 1'b0};
   end
 
   always_comb begin
@@ -570,14 +630,14 @@ module merge_list
       line_ready[LINE_LOW_SLOT[i]]     = line_received[i];
     end
     line_ready[LINE_B3_HIGH]    = pos_class[POS_B2] != CLASS_LINE || line_received[2];
-    line_required[LINE_BL_HIGH] = !above_resolved || (above_found && !above_from_left && above_dir[1]);
-    line_required[LINE_BL_LOW]  = !above_resolved || (above_found && !above_from_left);
+    line_required[LINE_BL_HIGH] = !above_settled || corner_high_needed;
+    line_required[LINE_BL_LOW]  = !above_settled || corner_low_needed;
     line_required[LINE_BR_HIGH] = line_required[LINE_BL_HIGH];
     line_required[LINE_BR_LOW]  = line_required[LINE_BL_LOW];
-    line_ready[LINE_BL_HIGH]    = above_resolved;
-    line_ready[LINE_BL_LOW]     = above_resolved;
-    line_ready[LINE_BR_HIGH]    = above_resolved;
-    line_ready[LINE_BR_LOW]     = above_resolved;
+    line_ready[LINE_BL_HIGH]    = above_settled;
+    line_ready[LINE_BL_LOW]     = above_settled;
+    line_ready[LINE_BR_HIGH]    = above_settled;
+    line_ready[LINE_BR_LOW]     = above_settled;
     line_required               = build_entry.present ? line_required : '0;
     line_request                = line_pending & line_required & line_ready;
 
@@ -824,7 +884,7 @@ module merge_list
   assign left_found = (left_avail[POS_A0] && left_affine[POS_A0]) || (left_avail[POS_A1] && left_affine[POS_A1]);
   assign left_band  = left_avail[POS_A0] && left_affine[POS_A0] ? pos_v[POS_A0][3:1] : pos_v[POS_A1][3:1];
 
-  logic [2:0] stage_valid;
+  logic [4:0] stage_valid;
   logic       unit_idle;
   logic       left_started;
   logic       above_started;
@@ -833,31 +893,35 @@ module merge_list
   logic       start_left;
   logic       start_above;
   logic       start_any;
+  logic       left_first;
 
-  assign unit_idle   = stage_valid == 3'd0;
+  assign unit_idle   = stage_valid == 5'd0;
   assign start_left  = building && build_entry.present && left_found && !left_started && unit_idle;
   assign start_above = building && build_entry.present && unit_idle && (left_started || !left_found)
                        && above_resolved && above_found && !above_started
                        && (above_from_left || (bl_received && br_received));
   assign start_any   = start_left || start_above;
 
-  // stage 1: control point differences
-  edge_cu_t          inherit_record;
-  logic              inherit_from_left;
-  logic              inherit_six;
-  logic [18:0]       diff_a [2];
-  logic [18:0]       diff_b [2];
-  logic [18:0]       diff_c [2];
-  logic [18:0]       diff_d [2];
-  mv_t [1:0]         inherit_base;
-  logic [7:0]        inherit_factor;
-  logic [2:0]        inherit_shift;
-  logic [1:0]        inherit_dir;
-  logic [3:0]        inherit_ref0;
-  logic [3:0]        inherit_ref1;
+  // One candidate is in flight at a time, so every stage register holds its
+  // value until the result is taken and later stages read earlier ones freely.
 
-  assign inherit_record    = left_cu[start_above ? pos_v[POS_B2][3:1] : left_band];
-  assign inherit_from_left = start_above ? above_from_left : 1'b1;
+  // stage 1: neighbour points, position factor and shifts
+  edge_cu_t       inherit_record;
+  logic           inherit_from_left;
+  logic           inherit_six;
+  mv_t [1:0][2:0] inherit_point;
+  logic [7:0]     inherit_factor;
+  logic [2:0]     inherit_shift;
+  logic [1:0]     inherit_dir;
+  logic [3:0]     inherit_ref0;
+  logic [3:0]     inherit_ref1;
+
+  // The left neighbour always goes first, so its pending start alone selects
+  // the record. Decoding start_above here would put the whole start logic in
+  // front of the wide record mux.
+  assign left_first        = left_found && !left_started;
+  assign inherit_record    = left_cu[left_first ? left_band : pos_v[POS_B2][3:1]];
+  assign inherit_from_left = left_first || above_from_left;
   assign inherit_six       = inherit_from_left ? inherit_record.six_param : above_six;
   assign inherit_dir       = inherit_from_left ? inherit_record.dir : above_dir;
   assign inherit_ref0      = inherit_from_left ? inherit_record.ref0 : above_ref0;
@@ -871,39 +935,24 @@ module merge_list
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      mv_t point0;
-      mv_t point1;
-      mv_t point2;
-      point0 = inherit_from_left ? inherit_record.cp[l][0] : bl_vectors[l];
-      point1 = inherit_from_left ? inherit_record.cp[l][1] : br_vectors[l];
-      point2 = inherit_record.cp[l][2];
-      diff_a[l] = difference(point1.x, point0.x);
-      diff_b[l] = difference(point1.y, point0.y);
-      if (inherit_from_left && inherit_record.six_param) begin
-        diff_c[l] = difference(point2.x, point0.x);
-        diff_d[l] = difference(point2.y, point0.y);
-      end else begin
-        diff_c[l] = difference(point0.y, point1.y);
-        diff_d[l] = difference(point1.x, point0.x);
-      end
-      inherit_base[l] = inherit_from_left ? point1 : point0;
+      inherit_point[l][0] = inherit_from_left ? inherit_record.cp[l][0] : bl_vectors[l];
+      inherit_point[l][1] = inherit_from_left ? inherit_record.cp[l][1] : br_vectors[l];
+      inherit_point[l][2] = inherit_record.cp[l][2];
     end
   end
 
-  logic              stage1_clk;
-  logic [18:0]       s1_a [2];
-  logic [18:0]       s1_b [2];
-  logic [18:0]       s1_c [2];
-  logic [18:0]       s1_d [2];
-  mv_t [1:0]         s1_base;
-  logic [7:0]        s1_factor;
-  logic [2:0]        s1_shift;
-  logic              s1_from_left;
-  logic              s1_six;
-  logic [1:0]        s1_dir;
-  logic [3:0]        s1_ref0;
-  logic [3:0]        s1_ref1;
-  logic              s1_above;
+  logic           stage1_clk;
+  mv_t [1:0][2:0] s1_point;
+  logic [7:0]     s1_factor;
+  logic [3:0]     s1_shift_product;
+  logic [3:0]     s1_shift_side;
+  logic           s1_from_left;
+  logic           s1_three_points;
+  logic           s1_six;
+  logic [1:0]     s1_dir;
+  logic [3:0]     s1_ref0;
+  logic [3:0]     s1_ref1;
+  logic           s1_above;
 
   clock_gate #(
     .OPEN_IN_RESET (1'b0)
@@ -916,50 +965,61 @@ module merge_list
   );
 
   always_ff @(posedge stage1_clk) begin
-    s1_a         <= diff_a;
-    s1_b         <= diff_b;
-    s1_c         <= diff_c;
-    s1_d         <= diff_d;
-    s1_base      <= inherit_base;
-    s1_factor    <= inherit_factor;
-    s1_shift     <= inherit_shift;
-    s1_from_left <= inherit_from_left;
-    s1_six       <= inherit_six;
-    s1_dir       <= inherit_dir;
-    s1_ref0      <= inherit_ref0;
-    s1_ref1      <= inherit_ref1;
-    s1_above     <= start_above;
+    s1_point         <= inherit_point;
+    s1_factor        <= inherit_factor;
+    s1_shift_product <= {1'b0, inherit_shift} + 4'd2;
+    s1_shift_side    <= {1'b0, inherit_shift} + {2'b00, build_entry.size_code} + 4'd3;
+    s1_from_left     <= inherit_from_left;
+    s1_three_points  <= inherit_from_left && inherit_record.six_param;
+    s1_six           <= inherit_six;
+    s1_dir           <= inherit_dir;
+    s1_ref0          <= inherit_ref0;
+    s1_ref1          <= inherit_ref1;
+    s1_above         <= start_above;
   end
 
-  // stage 2: slope times position difference
+  // stage 2: control point differences
   logic        stage2_clk;
-  logic [26:0] product [2][2];
-  logic [26:0] s2_product [2][2];
+  logic [18:0] diff_a [2];
+  logic [18:0] diff_b [2];
+  logic [18:0] diff_c [2];
+  logic [18:0] diff_d [2];
+  logic [18:0] slope [2][2];
+  mv_t [1:0]   base;
+  logic [31:0] side_term [2][2][2];
+  logic [18:0] s2_slope [2][2];
+  mv_t [1:0]   s2_base;
+  logic [31:0] s2_side_term [2][2][2];
 
-  for (genvar l = 0; l < 2; l++) begin : g_list_multiply
-    for (genvar c = 0; c < 2; c++) begin : g_component
-      logic [18:0] slope;
-      logic [34:0] full_product;
-
-      // left: dHorY and dVerY; above: dHorX and dVerX
-      if (c == 0) begin : g_x
-        assign slope = s1_from_left ? s1_c[l] : s1_a[l];
-      end else begin : g_y
-        assign slope = s1_from_left ? s1_d[l] : s1_b[l];
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      mv_t point0;
+      mv_t point1;
+      mv_t point2;
+      point0 = s1_point[l][0];
+      point1 = s1_point[l][1];
+      point2 = s1_point[l][2];
+      diff_a[l] = difference(point1.x, point0.x);
+      diff_b[l] = difference(point1.y, point0.y);
+      if (s1_three_points) begin
+        diff_c[l] = difference(point2.x, point0.x);
+        diff_d[l] = difference(point2.y, point0.y);
+      end else begin
+        diff_c[l] = difference(point0.y, point1.y);
+        diff_d[l] = difference(point1.x, point0.x);
       end
 
-      // the slope enters sign-extended as unsigned, exact modulo 2^27
-      dadda_multiplier #(
-        .A_WIDTH  (8),
-        .B_WIDTH  (27),
-        .A_SIGNED (1'b1)
-      ) u_multiplier (
-        .a       (s1_factor),
-        .b       ({{8{slope[18]}}, slope}),
-        .product (full_product)
-      );
+      // left: dHorY and dVerY; above: dHorX and dVerX
+      slope[l][0] = s1_from_left ? diff_c[l] : diff_a[l];
+      slope[l][1] = s1_from_left ? diff_d[l] : diff_b[l];
+      base[l]     = s1_from_left ? point1 : point0;
 
-      assign product[l][c] = full_product[26:0];
+      // side terms of cp1 and cp2, shifted here so that the wide shift selects
+      // are buffered while the differences settle
+      side_term[l][0][0] = {{13{diff_a[l][18]}}, diff_a[l]} << s1_shift_side;
+      side_term[l][1][0] = {{13{diff_b[l][18]}}, diff_b[l]} << s1_shift_side;
+      side_term[l][0][1] = {{13{diff_c[l][18]}}, diff_c[l]} << s1_shift_side;
+      side_term[l][1][1] = {{13{diff_d[l][18]}}, diff_d[l]} << s1_shift_side;
     end
   end
 
@@ -974,40 +1034,37 @@ module merge_list
   );
 
   always_ff @(posedge stage2_clk) begin
-    s2_product <= product;
+    s2_slope     <= slope;
+    s2_base      <= base;
+    s2_side_term <= side_term;
   end
 
-  // stage 3: sums at the three control points
+  // stage 3: slope times position difference, kept as two shifted rows
   logic        stage3_clk;
-  logic [3:0]  shift_product;
-  logic [3:0]  shift_side;
-  logic [25:0] sum_prepared [2][3][2];
-  logic [25:0] s3_prepared  [2][3][2];
+  logic [31:0] product_row    [2][2][2];
+  logic [31:0] s3_product_row [2][2][2];
 
-  assign shift_product = {1'b0, s1_shift} + 4'd2;
-  assign shift_side    = {1'b0, s1_shift} + {2'b00, build_entry.size_code} + 4'd3;
+  for (genvar l = 0; l < 2; l++) begin : g_list_multiply
+    for (genvar c = 0; c < 2; c++) begin : g_component
+      logic [39:0] sum_row;
+      logic [39:0] carry_row;
 
-  always_comb begin
-    for (int l = 0; l < 2; l++) begin
-      for (int c = 0; c < 2; c++) begin
-        logic [17:0] base_component;
-        logic [18:0] side_one;
-        logic [18:0] side_two;
-        logic [31:0] base_term;
-        logic [31:0] product_term;
-        logic [31:0] point_one_term;
-        logic [31:0] point_two_term;
-        base_component = c == 0 ? s1_base[l].x : s1_base[l].y;
-        side_one       = c == 0 ? s1_a[l] : s1_b[l];
-        side_two       = c == 0 ? s1_c[l] : s1_d[l];
-        base_term      = {{7{base_component[17]}}, base_component, 7'd0};
-        product_term   = {{5{s2_product[l][c][26]}}, s2_product[l][c]} << shift_product;
-        point_one_term = {{13{side_one[18]}}, side_one} << shift_side;
-        point_two_term = {{13{side_two[18]}}, side_two} << shift_side;
-        sum_prepared[l][0][c] = round_prepare(base_term + product_term);
-        sum_prepared[l][1][c] = round_prepare(base_term + product_term + point_one_term);
-        sum_prepared[l][2][c] = round_prepare(base_term + product_term + point_two_term);
-      end
+      // The slope enters sign-extended to the sum width, so each row is exact
+      // modulo 2^32 and the carry-propagate add moves into stage 4.
+      dadda_multiplier #(
+        .A_WIDTH  (8),
+        .B_WIDTH  (32),
+        .A_SIGNED (1'b1)
+      ) u_multiplier (
+        .a          (s1_factor),
+        .b          ({{13{s2_slope[l][c][18]}}, s2_slope[l][c]}),
+        .product    (),
+        .sum_row    (sum_row),
+        .carry_row  (carry_row)
+      );
+
+      assign product_row[l][c][0] = sum_row[31:0] << s1_shift_product;
+      assign product_row[l][c][1] = carry_row[31:0] << s1_shift_product;
     end
   end
 
@@ -1022,10 +1079,49 @@ module merge_list
   );
 
   always_ff @(posedge stage3_clk) begin
-    s3_prepared <= sum_prepared;
+    s3_product_row <= product_row;
   end
 
-  // stage 4: round, clip and drop unused lists and points
+  // stage 4: sums at the three control points
+  logic        stage4_clk;
+  logic [25:0] sum_prepared [2][3][2];
+  logic [25:0] s4_prepared  [2][3][2];
+
+  // Each sum is written with its own leading term. Shared partial sums would
+  // be merged into a chain of carry-propagate adds instead of one carry-save tree.
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      for (int c = 0; c < 2; c++) begin
+        logic [17:0] base_component;
+        logic [31:0] base_term;
+        logic [31:0] row_one;
+        logic [31:0] row_two;
+        base_component = c == 0 ? s2_base[l].x : s2_base[l].y;
+        base_term      = {{7{base_component[17]}}, base_component, 7'd0};
+        row_one        = s3_product_row[l][c][0];
+        row_two        = s3_product_row[l][c][1];
+        sum_prepared[l][0][c] = round_prepare(base_term + row_one + row_two);
+        sum_prepared[l][1][c] = round_prepare(s2_side_term[l][c][0] + base_term + row_one + row_two);
+        sum_prepared[l][2][c] = round_prepare(s2_side_term[l][c][1] + base_term + row_one + row_two);
+      end
+    end
+  end
+
+  clock_gate #(
+    .OPEN_IN_RESET (1'b0)
+  ) u_stage4_gate (
+    .clk         (clk),
+    .enable      (stage_valid[2]),
+    .reset       (core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (stage4_clk)
+  );
+
+  always_ff @(posedge stage4_clk) begin
+    s4_prepared <= sum_prepared;
+  end
+
+  // stage 5: round, clip and drop unused lists and points
   logic   result_clk;
   entry_t inherit_entry;
   entry_t inherit_result;
@@ -1038,8 +1134,8 @@ module merge_list
     for (int l = 0; l < 2; l++) begin
       for (int k = 0; k < 3; k++) begin
         if (s1_dir[l] && (k < 2 || s1_six)) begin
-          inherit_entry.cp[l][k].x = round_clip(s3_prepared[l][k][0]);
-          inherit_entry.cp[l][k].y = round_clip(s3_prepared[l][k][1]);
+          inherit_entry.cp[l][k].x = round_clip(s4_prepared[l][k][0]);
+          inherit_entry.cp[l][k].y = round_clip(s4_prepared[l][k][1]);
         end else begin
           inherit_entry.cp[l][k] = '0;
         end
@@ -1051,7 +1147,7 @@ module merge_list
     .OPEN_IN_RESET (1'b0)
   ) u_result_gate (
     .clk         (clk),
-    .enable      (stage_valid[2]),
+    .enable      (stage_valid[3]),
     .reset       (core_reset),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
@@ -1061,28 +1157,62 @@ module merge_list
     inherit_result <= inherit_entry;
   end
 
+  // stage 6: a six-parameter result is consistent when its cp2 equals the
+  // four-parameter model of cp0 and cp1
+  logic consistency_clk;
+  logic result_consistent;
+  logic inherit_consistent;
+
+  always_comb begin
+    result_consistent = inherit_result.six_param;
+    for (int l = 0; l < 2; l++) begin
+      wide_mv_t third;
+      third.x = extend20(inherit_result.cp[l][0].x) + extend20(inherit_result.cp[l][0].y)
+                - extend20(inherit_result.cp[l][1].y);
+      third.y = extend20(inherit_result.cp[l][0].y) + extend20(inherit_result.cp[l][1].x)
+                - extend20(inherit_result.cp[l][0].x);
+      if (extend20(inherit_result.cp[l][2].x) != third.x || extend20(inherit_result.cp[l][2].y) != third.y) begin
+        result_consistent = 1'b0;
+      end
+    end
+  end
+
+  clock_gate #(
+    .OPEN_IN_RESET (1'b0)
+  ) u_consistency_gate (
+    .clk         (clk),
+    .enable      (stage_valid[4]),
+    .reset       (core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (consistency_clk)
+  );
+
+  always_ff @(posedge consistency_clk) begin
+    inherit_consistent <= result_consistent;
+  end
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      stage_valid        <= 3'd0;
+      stage_valid        <= 5'd0;
       left_started       <= 1'b0;
       above_started      <= 1'b0;
       left_result_ready  <= 1'b0;
       above_result_ready <= 1'b0;
     end else if (list_build) begin
-      stage_valid        <= 3'd0;
+      stage_valid        <= 5'd0;
       left_started       <= 1'b0;
       above_started      <= 1'b0;
       left_result_ready  <= 1'b0;
       above_result_ready <= 1'b0;
     end else begin
-      stage_valid <= {stage_valid[1:0], start_any};
+      stage_valid <= {stage_valid[3:0], start_any};
       if (start_left) begin
         left_started <= 1'b1;
       end
       if (start_above) begin
         above_started <= 1'b1;
       end
-      if (stage_valid[2]) begin
+      if (stage_valid[4]) begin
         left_result_ready  <= !s1_above;
         above_result_ready <= s1_above;
       end
@@ -1099,19 +1229,48 @@ module merge_list
   logic [2:0][1:0][3:0] corner_reference;
   logic [1:0]    combination_dir [3];
   logic [1:0]    s_combination_dir [3];
+  logic [19:0]   corner_sum [2];
+  logic [19:0]   corner_difference [2];
+  logic [19:0]   s_corner_sum [2];
+  logic [19:0]   s_corner_difference [2];
   mv_t [1:0]     corners_02_point1;
   mv_t [1:0]     s_corners_02_point1;
+  logic          corners_consistent;
+  logic          s_corners_consistent;
+  logic [POSITIONS-1:0] corner_pick;
+  logic          capture;
+  logic          captured;
+  logic          capture_clk;
+  logic          prepare_started;
+  logic          prepare_finish;
   logic          prepared;
   logic          prepare;
   logic          prepare_clk;
+  logic          finish_clk;
+
+  // The corner muxes select on a copy of pos_avail taken once the fetch is
+  // done, because pos_avail also drives the fetch logic and its buffer trees.
+  clock_gate #(
+    .OPEN_IN_RESET (1'b0)
+  ) u_capture_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .reset       (core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    corner_pick <= pos_avail;
+  end
 
   always_comb begin
-    corner[0] = pos_avail[POS_B2] ? pos_motion[POS_B2] : pos_avail[POS_B3] ? pos_motion[POS_B3] : pos_motion[POS_A2];
-    corner[1] = pos_avail[POS_B1] ? pos_motion[POS_B1] : pos_motion[POS_B0];
-    corner[2] = pos_avail[POS_A1] ? pos_motion[POS_A1] : pos_motion[POS_A0];
-    corner_avail[0] = pos_avail[POS_B2] | pos_avail[POS_B3] | pos_avail[POS_A2];
-    corner_avail[1] = pos_avail[POS_B1] | pos_avail[POS_B0];
-    corner_avail[2] = pos_avail[POS_A1] | pos_avail[POS_A0];
+    corner[0] = corner_pick[POS_B2] ? pos_motion[POS_B2] : corner_pick[POS_B3] ? pos_motion[POS_B3] : pos_motion[POS_A2];
+    corner[1] = corner_pick[POS_B1] ? pos_motion[POS_B1] : pos_motion[POS_B0];
+    corner[2] = corner_pick[POS_A1] ? pos_motion[POS_A1] : pos_motion[POS_A0];
+    corner_avail[0] = corner_pick[POS_B2] | corner_pick[POS_B3] | corner_pick[POS_A2];
+    corner_avail[1] = corner_pick[POS_B1] | corner_pick[POS_B0];
+    corner_avail[2] = corner_pick[POS_A1] | corner_pick[POS_A0];
     for (int k = 0; k < 3; k++) begin
       corner_vector[k]    = {corner[k].mv1, corner[k].mv0};
       corner_reference[k] = {corner[k].ref1, corner[k].ref0};
@@ -1123,7 +1282,6 @@ module merge_list
       logic match1;
       logic match2;
       mv_t  vector0;
-      mv_t  vector2;
       match1 = corner_avail[0] && corner_avail[1] && corner[0].dir[l] && corner[1].dir[l]
                && corner_reference[0][l] == corner_reference[1][l];
       match2 = corner_avail[0] && corner_avail[2] && corner[0].dir[l] && corner[2].dir[l]
@@ -1132,13 +1290,15 @@ module merge_list
       combination_dir[1][l] = match1;
       combination_dir[2][l] = match2;
       vector0 = corner_vector[0][l];
-      vector2 = corner_vector[2][l];
-      corners_02_point1[l].x = clip18(extend20(vector0.x) + extend20(vector2.y) - extend20(vector0.y));
-      corners_02_point1[l].y = clip18(extend20(vector0.y) - extend20(vector2.x) + extend20(vector0.x));
+      corner_sum[l]        = extend20(vector0.x) + extend20(vector0.y);
+      corner_difference[l] = extend20(vector0.x) - extend20(vector0.y);
     end
   end
 
-  assign prepare = fetch_done && !prepared;
+  // The three-operand sums are split over prepare and the cycle after it, so
+  // that each cycle holds one carry-propagate add.
+  assign capture = fetch_done && !captured;
+  assign prepare = captured && !prepare_started;
 
   clock_gate #(
     .OPEN_IN_RESET (1'b0)
@@ -1152,14 +1312,63 @@ module merge_list
 
   always_ff @(posedge prepare_clk) begin
     s_combination_dir   <= combination_dir;
-    s_corners_02_point1 <= corners_02_point1;
+    s_corner_sum        <= corner_sum;
+    s_corner_difference <= corner_difference;
+  end
+
+  // cp1 of corners 0 and 2, and the four-parameter model of corners 0 and 1
+  // against corner 2
+  always_comb begin
+    corners_02_point1  = '0;
+    corners_consistent = 1'b1;
+    for (int l = 0; l < 2; l++) begin
+      wide_mv_t point1;
+      wide_mv_t third;
+      point1.x = s_corner_difference[l] + extend20(corner_vector[2][l].y);
+      point1.y = s_corner_sum[l] - extend20(corner_vector[2][l].x);
+      third.x  = s_corner_sum[l] - extend20(corner_vector[1][l].y);
+      third.y  = extend20(corner_vector[1][l].x) - s_corner_difference[l];
+      corners_02_point1[l].x = clip18(point1.x);
+      corners_02_point1[l].y = clip18(point1.y);
+      if (s_combination_dir[0][l] && (extend20(corner_vector[2][l].x) != third.x
+                                      || extend20(corner_vector[2][l].y) != third.y)) begin
+        corners_consistent = 1'b0;
+      end
+    end
+  end
+
+  clock_gate #(
+    .OPEN_IN_RESET (1'b0)
+  ) u_finish_gate (
+    .clk         (clk),
+    .enable      (prepare_finish),
+    .reset       (core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (finish_clk)
+  );
+
+  always_ff @(posedge finish_clk) begin
+    s_corners_02_point1  <= corners_02_point1;
+    s_corners_consistent <= corners_consistent;
   end
 
   always_ff @(posedge clk) begin
     if (core_reset || list_build) begin
-      prepared <= 1'b0;
-    end else if (prepare) begin
-      prepared <= 1'b1;
+      captured        <= 1'b0;
+      prepare_started <= 1'b0;
+      prepare_finish  <= 1'b0;
+      prepared        <= 1'b0;
+    end else begin
+      prepare_finish <= prepare;
+      if (capture) begin
+        captured <= 1'b1;
+      end
+      if (prepare) begin
+        prepare_started <= 1'b1;
+      end
+      if (prepare_finish) begin
+        prepared <= 1'b1;
+      end
     end
   end
 
@@ -1173,7 +1382,7 @@ module merge_list
   logic       source_exists;
   entry_t     source_entry;
   logic       source_eligible;
-  wide_mv_t   source_third [2];
+  logic       source_consistent;
   logic       step;
   logic       load;
 
@@ -1226,12 +1435,11 @@ module merge_list
                       && (!source_entry.dir[0] || source_entry.ref0 == header.ref0)
                       && (!source_entry.dir[1] || (source_entry.ref1 == header.ref1 && header.slice_b));
 
-    for (int l = 0; l < 2; l++) begin
-      source_third[l].x = extend20(source_entry.cp[l][0].x) + extend20(source_entry.cp[l][0].y)
-                          - extend20(source_entry.cp[l][1].y);
-      source_third[l].y = extend20(source_entry.cp[l][0].y) + extend20(source_entry.cp[l][1].x)
-                          - extend20(source_entry.cp[l][0].x);
-    end
+    case (source)
+      SRC_LEFT, SRC_ABOVE: source_consistent = inherit_consistent;
+      SRC_CORNERS_012:     source_consistent = s_corners_consistent;
+      default:             source_consistent = 1'b0;
+    endcase
   end
 
   assign step = building && source != SRC_END && source_ready;
@@ -1244,8 +1452,8 @@ module merge_list
   logic [1:0]     entry_dir;
   mv_t [1:0][2:0] entry_cp;
   logic       entry_eligible;
+  logic       entry_consistent;
   logic [2:0] entry_index;
-  wide_mv_t   entry_third [2];
 
   clock_gate #(
     .OPEN_IN_RESET (1'b0)
@@ -1258,12 +1466,12 @@ module merge_list
   );
 
   always_ff @(posedge entry_clk) begin
-    entry_six      <= source_entry.six_param;
-    entry_dir      <= source_entry.dir;
-    entry_cp       <= source_entry.cp;
-    entry_eligible <= source_eligible;
-    entry_index    <= entry_count;
-    entry_third    <= source_third;
+    entry_six        <= source_entry.six_param;
+    entry_dir        <= source_entry.dir;
+    entry_cp         <= source_entry.cp;
+    entry_eligible   <= source_eligible;
+    entry_index      <= entry_count;
+    entry_consistent <= source_consistent;
   end
 
   always_ff @(posedge clk) begin
@@ -1302,23 +1510,12 @@ module merge_list
   logic [CAND_SLOTS-1:1]  slot_consistent;
   logic [CAND_SLOTS-1:1]  duplicate;
   logic [3:0]             write_slot;
-  logic                   entry_consistent;
   logic                   write_merge;
   slot_t                  merge_data;
   slot_t                  fit_data;
   logic                   fit_issue;
   logic                   fit_issued;
   logic                   fit_response;
-
-  // a six-parameter entry equal to the four-parameter model of its cp0 and cp1
-  always_comb begin
-    entry_consistent = entry_six;
-    for (int l = 0; l < 2; l++) begin
-      if (extend20(entry_cp[l][2].x) != entry_third[l].x || extend20(entry_cp[l][2].y) != entry_third[l].y) begin
-        entry_consistent = 1'b0;
-      end
-    end
-  end
 
   // scored slots share the window references, so dir and points decide
   always_comb begin
@@ -1428,6 +1625,8 @@ module merge_list
       list_built <= 1'b0;
     end else begin
       if (list_build) begin
+        building <= 1'b0;
+      end else if (build_load) begin
         building <= 1'b1;
       end else if (build_finish) begin
         building <= 1'b0;

@@ -442,12 +442,13 @@ module mode_decision
   logic                   engine_step;
   logic                   engine_clk;
   logic [3:0][26:0]       accumulator;
-  logic [3:0][18:0]       slope;
   logic [3:0][18:0]       difference;
   logic [3:0][26:0]       addend;
+  logic [3:0][26:0]       next_addend;
   logic [3:0][26:0]       next_accumulator;
   logic [3:0][17:0]       row_vector;
   logic [2:0]             slope_shift;
+  logic                   subtract;
   motion_t                row_motion;
   logic                   edge_unit_enable;
   logic                   edge_unit_clk;
@@ -473,7 +474,6 @@ module mode_decision
 
   assign row_step    = unit_busy & (unit_phase == PHASE_ROWS) & !edge_tap_valid;
   assign engine_step = unit_busy & ((unit_phase != PHASE_ROWS) | !edge_tap_valid);
-  assign slope_shift = (unit_phase == PHASE_ROWS) ? 3'd6 - 3'(unit_size) : 3'd5 - 3'(unit_size);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -501,6 +501,13 @@ module mode_decision
     end
   end
 
+  // The addend is registered already shifted, d << (5 - L) for the first two
+  // phases and doubled for the rows, so no shifter sits in front of the
+  // accumulator. One adder serves both directions, a subtraction being an
+  // inverted addend plus one.
+  assign slope_shift = 3'd5 - 3'(unit_size);
+  assign subtract    = unit_phase == PHASE_SUBTRACT;
+
   // slopes and accumulators, component c is list c / 2, y when c is odd
   always_comb begin
     for (int c = 0; c < 4; c++) begin
@@ -518,13 +525,16 @@ module mode_decision
                       - 19'(point(decision_write_data.cp, c / 2, 1, 1'b1));
       end
 
-      addend[c] = 27'($signed(slope[c])) << slope_shift;
+      if (unit_phase == PHASE_ADD) begin
+        next_addend[c] = addend[c] << 1;
+      end else begin
+        next_addend[c] = 27'($signed(difference[c])) << slope_shift;
+      end
+
       if (unit_phase == PHASE_START) begin
         next_accumulator[c] = 27'(point(decision_write_data.cp, c / 2, 1, c[0])) << 7;
-      end else if (unit_phase == PHASE_SUBTRACT) begin
-        next_accumulator[c] = accumulator[c] - addend[c];
       end else begin
-        next_accumulator[c] = accumulator[c] + addend[c];
+        next_accumulator[c] = accumulator[c] + (addend[c] ^ {27{subtract}}) + 27'(subtract);
       end
 
       row_vector[c] = round_clip(accumulator[c]);
@@ -543,8 +553,8 @@ module mode_decision
 
   always_ff @(posedge engine_clk) begin
     accumulator <= next_accumulator;
-    if (unit_phase != PHASE_ADD && unit_phase != PHASE_ROWS) begin
-      slope <= difference;
+    if (unit_phase != PHASE_ROWS) begin
+      addend <= next_addend;
     end
   end
 

@@ -88,12 +88,26 @@ module motion_ingest
 
   logic        capture;
   logic        consume;
+  logic        consume_early;
+  logic        beat_free;
+  logic        beat_load;
+  logic        hold_load;
   logic        header_capture;
   logic        tree_consume;
   logic        unit_handshake;
   logic        capture_cu_first;
   logic        capture_cu_last;
   logic [1:0]  capture_size;
+
+  // holding register, filled only while a unit beat waits for the fit
+  logic         holding_valid;
+  logic [127:0] holding_data;
+  logic         holding_first;
+  beat_kind_t   holding_kind;
+  logic [7:0]   holding_index;
+  logic [5:0]   holding_cu_index;
+  logic         holding_cu_first;
+  logic         holding_cu_last;
 
   // beat register
   logic [127:0] beat_data;
@@ -124,16 +138,34 @@ module motion_ingest
     end
   end
 
+  // motion_ready is formed from local flops only. A unit beat counts as leaving
+  // before the fit has answered, and a beat that arrives while it stays goes to
+  // the holding register, so unit_ready never reaches the port.
+  always_comb begin
+    consume_early = consume;
+    if (state == STATE_BODY && beat_kind == KIND_UNIT) begin
+      consume_early = 1'b1;
+    end
+  end
+
+  assign beat_free = !beat_valid || consume;
+  assign beat_load = beat_free && (holding_valid || capture);
+  assign hold_load = capture && !beat_free;
+
   // The cycle after the CU tree beat takes no beat, so that CU 0 is in the
-  // table one cycle before its first unit is offered to the fit.
+  // table one cycle before its first unit is offered to the fit. Ready drops
+  // with core_reset itself, since the state register clears one edge later.
   always_comb begin
     motion_ready = 1'b0;
-    if (state == STATE_SEARCH) begin
+    if (core_reset) begin
+      motion_ready = 1'b0;
+    end else if (state == STATE_SEARCH) begin
       motion_ready = !(beat_valid && beat_first);
     end else if (state == STATE_BODY) begin
       motion_ready = capture_kind != KIND_COMPLETE
                      && !tree_consume
-                     && (!beat_valid || consume);
+                     && !holding_valid
+                     && (!beat_valid || consume_early);
     end
   end
 
@@ -170,10 +202,20 @@ module motion_ingest
   always_ff @(posedge clk) begin
     if (core_reset) begin
       beat_valid <= 1'b0;
-    end else if (capture) begin
+    end else if (beat_load) begin
       beat_valid <= 1'b1;
     end else if (consume) begin
       beat_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      holding_valid <= 1'b0;
+    end else if (hold_load) begin
+      holding_valid <= 1'b1;
+    end else if (beat_free) begin
+      holding_valid <= 1'b0;
     end
   end
 
@@ -268,29 +310,60 @@ module motion_ingest
   end
 
   // --------------------------------------------------------------------------
-  // Beat register
+  // Holding and beat registers
   // --------------------------------------------------------------------------
 
+  logic holding_clk;
   logic beat_clk;
+
+  clock_gate #(
+    .OPEN_IN_RESET (1'b0)
+  ) u_holding_gate (
+    .clk         (clk),
+    .enable      (hold_load),
+    .reset       (core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (holding_clk)
+  );
+
+  always_ff @(posedge holding_clk) begin
+    holding_data     <= motion_data;
+    holding_first    <= motion_first;
+    holding_kind     <= capture_kind;
+    holding_index    <= capture_index;
+    holding_cu_index <= capture_cu;
+    holding_cu_first <= capture_cu_first;
+    holding_cu_last  <= capture_cu_last;
+  end
 
   clock_gate #(
     .OPEN_IN_RESET (1'b0)
   ) u_beat_gate (
     .clk         (clk),
-    .enable      (capture),
+    .enable      (beat_load),
     .reset       (core_reset),
     .test_enable (scan_en),
     .gated_clk   (beat_clk)
   );
 
   always_ff @(posedge beat_clk) begin
-    beat_data     <= motion_data;
-    beat_first    <= motion_first;
-    beat_kind     <= capture_kind;
-    beat_index    <= capture_index;
-    beat_cu_index <= capture_cu;
-    beat_cu_first <= capture_cu_first;
-    beat_cu_last  <= capture_cu_last;
+    if (holding_valid) begin
+      beat_data     <= holding_data;
+      beat_first    <= holding_first;
+      beat_kind     <= holding_kind;
+      beat_index    <= holding_index;
+      beat_cu_index <= holding_cu_index;
+      beat_cu_first <= holding_cu_first;
+      beat_cu_last  <= holding_cu_last;
+    end else begin
+      beat_data     <= motion_data;
+      beat_first    <= motion_first;
+      beat_kind     <= capture_kind;
+      beat_index    <= capture_index;
+      beat_cu_index <= capture_cu;
+      beat_cu_first <= capture_cu_first;
+      beat_cu_last  <= capture_cu_last;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -368,6 +441,7 @@ module motion_ingest
   // walk the 8x8 positions in z-order, one CU a cycle
   logic       building;
   logic [5:0] build_position;
+  logic [5:0] table_position;
   logic [1:0] build_size;
   logic [6:0] build_step;
   logic [6:0] build_next;
@@ -378,9 +452,20 @@ module motion_ingest
   assign build_step = 7'd1 << {build_size, 1'b0};
   assign build_next = {1'b0, build_position} + build_step;
 
-  assign build_entry.x8        = {build_position[4], build_position[2], build_position[0]};
-  assign build_entry.y8        = {build_position[5], build_position[3], build_position[1]};
-  assign build_entry.size_code = build_size;
+  // The 64 table entries load from a copy of the position, so that their
+  // fanout stays off the walk. The copy is clocked differently and is
+  // therefore not merged with build_position by synthesis.
+  always_ff @(posedge clk) begin
+    if (core_reset || tree_consume) begin
+      table_position <= 6'd0;
+    end else if (building) begin
+      table_position <= build_next[5:0];
+    end
+  end
+
+  assign build_entry.x8        = {table_position[4], table_position[2], table_position[0]};
+  assign build_entry.y8        = {table_position[5], table_position[3], table_position[1]};
+  assign build_entry.size_code = size_at(split, table_position[5:2]);
   assign build_entry.present   = inside_x[build_entry.x8] & inside_y[build_entry.y8];
 
   always_ff @(posedge clk) begin

@@ -70,10 +70,13 @@ module pixel_ingest
   assign header_capture = state == STATE_SEARCH && beat_valid && beat_first;
   assign beat_write     = loading && beat_valid;
 
-  // every body beat is written in the cycle after it is taken
+  // Every body beat is written in the cycle after it is taken. Ready drops
+  // with core_reset itself, since the state register clears one edge later.
   always_comb begin
     pixel_ready = 1'b0;
-    if (state == STATE_SEARCH) begin
+    if (core_reset) begin
+      pixel_ready = 1'b0;
+    end else if (state == STATE_SEARCH) begin
       pixel_ready = !(beat_valid && beat_first);
     end else if (loading) begin
       pixel_ready = !capture_complete;

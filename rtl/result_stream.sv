@@ -388,7 +388,7 @@ module result_stream
   logic [2:0]           queue_high;
   logic [2:0][5:0]      queue_index;
 
-  assign queue_pop = queue_valid[0] & result_ready;
+  assign queue_pop = result_valid & result_ready;
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
@@ -425,9 +425,12 @@ module result_stream
     logic         high;
     logic [5:0]   index;
 
+    // The queue is packed, so an entry that loads takes its neighbour above
+    // when that one is valid and the returning beat otherwise. The select is a
+    // flop and result_ready reaches only the gate enables.
     if (i < 2) begin : g_shift
       always_ff @(posedge queue_clk[i]) begin
-        if (queue_shift[i]) begin
+        if (queue_valid[i + 1]) begin
           data  <= queue_data[i + 1];
           last  <= queue_last[i + 1];
           high  <= queue_high[i + 1];
@@ -462,7 +465,8 @@ module result_stream
     end
   end
 
-  assign result_valid = queue_valid[0];
+  // valid drops with core_reset itself, since the queue clears one edge later
+  assign result_valid = queue_valid[0] & !core_reset;
   assign result_data  = queue_data[0];
   assign result_last  = queue_last[0];
 

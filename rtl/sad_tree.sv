@@ -25,10 +25,9 @@ module sad_tree
 
   // Column compression with 3:2 and 2:2 counters to Dadda's heights 13, 9, 6,
   // 4, 3, 2 (Bickerstaff, Swartzlander and Schulte, Analysis of Column
-  // Compression Multipliers, section 2). Stages 0 to 3 run in S1, the rest and
-  // the final add in S2.
+  // Compression Multipliers, section 2). Every stage runs in S1, which starts
+  // from a register, and S2 holds the final add alone.
   localparam int STAGES      = 6;
-  localparam int SPLIT_STAGE = 4;
   localparam int FIELD_BITS  = 12;
 
   localparam int HEIGHT = 0;
@@ -135,8 +134,8 @@ module sad_tree
   // Stages S1 and S2: compression and final add
   // --------------------------------------------------------------------------
 
-  logic [dot_count(0)-1:0]           heap;
-  logic [dot_count(SPLIT_STAGE)-1:0] split_heap;
+  logic [dot_count(0)-1:0]      heap;
+  logic [dot_count(STAGES)-1:0] split_heap;
 
   for (genvar column = 0; column < WIDTH; column++) begin : g_heap
     for (genvar term = 0; term < TERMS; term++) begin : g_term
@@ -150,8 +149,6 @@ module sad_tree
 
     if (stage == 0) begin : g_first
       assign inputs = heap;
-    end else if (stage == SPLIT_STAGE) begin : g_split
-      assign inputs = split_heap;
     end else begin : g_chain
       assign inputs = g_stage[stage - 1].outputs;
     end
@@ -220,7 +217,7 @@ module sad_tree
   );
 
   always_ff @(posedge compress_clk) begin
-    split_heap <= g_stage[SPLIT_STAGE - 1].outputs;
+    split_heap <= g_stage[STAGES - 1].outputs;
   end
 
   // two rows of the reduced heap
@@ -232,13 +229,13 @@ module sad_tree
     localparam int ROW_BASE   = field(STAGES, column, BASE);
 
     if (ROW_HEIGHT > 0) begin : g_first
-      assign first_row[column] = g_stage[STAGES - 1].outputs[ROW_BASE];
+      assign first_row[column] = split_heap[ROW_BASE];
     end else begin : g_first_empty
       assign first_row[column] = 1'b0;
     end
 
     if (ROW_HEIGHT > 1) begin : g_second
-      assign second_row[column] = g_stage[STAGES - 1].outputs[ROW_BASE + 1];
+      assign second_row[column] = split_heap[ROW_BASE + 1];
     end else begin : g_second_empty
       assign second_row[column] = 1'b0;
     end

@@ -66,14 +66,30 @@ module tile_align
   end
 
   // --------------------------------------------------------------------------
-  // Stage C: transfer to the convergence
+  // Stage C: transfer to the convergence and tile select
   // --------------------------------------------------------------------------
 
+  // The tile select by parity is done here rather than in stage T, because
+  // the transfer has the slack and its wide select fanout is off stage T.
+  // sub_x and sub_y hold the low bits of the top-left tile column and row.
+  logic              column_parity;
+  logic              row_parity;
+  logic [3:0][127:0] capture_tile;
   token_t            transfer_token;
   logic [3:0]        transfer_offset;
-  logic [3:0][127:0] transfer_bank;
+  logic [3:0][127:0] tile;
   logic [127:0]      transfer_source;
   logic              transfer_clk;
+
+  assign column_parity = capture_token.sub_x[0];
+  assign row_parity    = capture_token.sub_y[0];
+
+  // tile 0 top-left, 1 top-right, 2 bottom-left, 3 bottom-right
+  always_comb begin
+    for (int position = 0; position < 4; position++) begin
+      capture_tile[position] = capture_bank[{row_parity ^ position[1], column_parity ^ position[0]}];
+    end
+  end
 
   always_ff @(posedge clk) begin
     transfer_token  <= capture_token;
@@ -94,35 +110,22 @@ module tile_align
   );
 
   always_ff @(posedge transfer_clk) begin
-    transfer_bank   <= capture_bank;
+    tile            <= capture_tile;
     transfer_source <= capture_source;
   end
 
   // --------------------------------------------------------------------------
-  // Stage T: tile select, horizontal and vertical align
+  // Stage T: horizontal and vertical align
   // --------------------------------------------------------------------------
 
-  // sub_x and sub_y hold the low bits of the top-left tile column and row
-  logic              column_parity;
-  logic              row_parity;
   logic [1:0]        offset_x;
   logic [1:0]        offset_y;
-  logic [3:0][127:0] tile;
   logic [7:0][63:0]  area;
   logic [7:0][31:0]  area_shifted;
   logic [127:0]      block;
 
-  assign column_parity = transfer_token.sub_x[0];
-  assign row_parity    = transfer_token.sub_y[0];
-  assign offset_x      = transfer_offset[1:0];
-  assign offset_y      = transfer_offset[3:2];
-
-  // tile 0 top-left, 1 top-right, 2 bottom-left, 3 bottom-right
-  always_comb begin
-    for (int position = 0; position < 4; position++) begin
-      tile[position] = transfer_bank[{row_parity ^ position[1], column_parity ^ position[0]}];
-    end
-  end
+  assign offset_x = transfer_offset[1:0];
+  assign offset_y = transfer_offset[3:2];
 
   // 8x8 sample area, row r at bits 64 r, sample c of a row at bits 8 c
   always_comb begin
