@@ -6,14 +6,14 @@ include = "signoff/ame.limits.toml"
 design  = "design.json"
 patience = 3
 
-# A run on an earlier stage takes -D final=build/ame/3_place, for example
+# A run on another build folder takes -D build=FOLDER
 [vars]
-final = "build/ame/6_final"
+build = "build/ame"
 
 [files]
-synth = "build/ame/1_synth.v"
-odb   = "$final.odb"
-gds   = "$final.gds"
+synth = "$build/1_synth.v"
+odb   = "$build/6_final.odb"
+gds   = "$build/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
