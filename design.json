@@ -73,7 +73,9 @@
       "+test=review",
       "+test=fabric",
       "+test=fabric +seed=5",
-      "+test=fabric_then_core"
+      "+test=fabric_then_core",
+      "+test=reset",
+      "+test=align"
     ],
     "timescale": "1ns/1ps"
   },

@@ -409,13 +409,13 @@ I       ctu_sequencer     issue, slot-0 motion field read
 V       subblock_vectors  accumulator (one add and a restart mux), weights
 A       fetch_address     round to full pel, add position, clamp, bank and source addresses
 R       tile_align        SRAM read, 640 bits captured beside the bank pins
-C       tile_align        transfer to the convergence
-T       tile_align        tile select by parity and horizontal byte align
+C       tile_align        transfer to the convergence, tile select by parity
+T       tile_align        horizontal byte align
 D       sad_tree          vertical align and sixteen absolute differences
 S1, S2  sad_tree          column compression and final add
 K       cost_store        per-candidate sum
-L       cost_store        mean with the stored list-0 sum, in pass 1
-Q       cost_store        add the rate term and saturate
+L       cost_store        mean with the stored list-0 sum in pass 1, low half of the rate add
+Q       cost_store        high half of the rate add, saturation
 ======= ================= ==============================================================
 
 The cost is registered 11 cycles after the candidate's last subblock vector,

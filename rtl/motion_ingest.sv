@@ -141,12 +141,7 @@ module motion_ingest
   // motion_ready is formed from local flops only. A unit beat counts as leaving
   // before the fit has answered, and a beat that arrives while it stays goes to
   // the holding register, so unit_ready never reaches the port.
-  always_comb begin
-    consume_early = consume;
-    if (state == STATE_BODY && beat_kind == KIND_UNIT) begin
-      consume_early = 1'b1;
-    end
-  end
+  assign consume_early = beat_kind != KIND_RECORD || record_half;
 
   assign beat_free = !beat_valid || consume;
   assign beat_load = beat_free && (holding_valid || capture);

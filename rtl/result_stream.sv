@@ -465,10 +465,11 @@ module result_stream
     end
   end
 
-  // valid drops with core_reset itself, since the queue clears one edge later
+  // Valid drops with core_reset itself, since the queue clears one edge later.
+  // The queue's last bits have no reset, so last is qualified by valid.
   assign result_valid = queue_valid[0] & !core_reset;
   assign result_data  = queue_data[0];
-  assign result_last  = queue_last[0];
+  assign result_last  = queue_valid[0] & queue_last[0];
 
   // --------------------------------------------------------------------------
   // Pending entries

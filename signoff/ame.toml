@@ -6,14 +6,15 @@ include = "signoff/ame.limits.toml"
 design  = "design.json"
 patience = 3
 
-# A run on another build folder takes -D build=FOLDER
+# A run on another build folder or stage takes -D build=FOLDER -D final=STAGE
 [vars]
 build = "build/ame"
+final = "6_final"
 
 [files]
 synth = "$build/1_synth.v"
-odb   = "$build/6_final.odb"
-gds   = "$build/6_final.gds"
+odb   = "$build/$final.odb"
+gds   = "$build/$final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
