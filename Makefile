@@ -113,10 +113,10 @@ FORCE:
 
 .PHONY: test cases
 
-# model unit tests, then lock, design and bench by the sign-off command
+# model unit tests, then lock, design, bench and coverage by the sign-off command
 test:
 	$(PYTHON) -m unittest discover -s model
-	signoff run signoff/ame.toml --only lock,design,bench --out build/signoff/function
+	signoff run signoff/ame.toml --only lock,design,bench,coverage --out build/signoff/function
 
 cases:
 	$(PYTHON) model/gen_cases.py

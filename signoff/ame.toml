@@ -45,6 +45,41 @@ name  = "fakeram7_128x64"
 model = ["rtl/macros/fakeram7_128x64.sv"]
 
 # ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.first_stage"]
+modes  = ["func"]
+reason = "rst_n is asynchronous and enters the core through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.second_stage"]
+modes  = ["func"]
+reason = "the core reset state reaches STATUS[1] through a two-flop synchronizer on hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_crossing.acknowledge", "u_config_crossing.commit_request",
+          "u_config_crossing.status_acknowledge", "u_config_crossing.status_request"]
+reason = "four-phase handshakes of the commit and status transfers, two flops each way"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_crossing.commit_config"]
+to     = ["u_config_crossing.staging_config"]
+reason = "the commit register is held while the request is high, and the staging load follows the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_crossing.status_hold"]
+to     = ["u_config_crossing.status_sync"]
+reason = "the status register is held while the request is high, and the hclk load follows the synchronized request"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
