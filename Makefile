@@ -122,7 +122,8 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 # ----------------------------------------------------------------------------
-# Project checks
+# Clock tree, routing and final stages; project checks
 # ----------------------------------------------------------------------------
 
+include flow/backend.mk
 include scripts/checks.mk

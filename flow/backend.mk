@@ -1,0 +1,92 @@
+# ============================================================================
+# backend.mk  Clock tree, routing and final stages of ame
+# ============================================================================
+
+KLAYOUT    ?= klayout
+PYTHON_EXE ?= python3
+
+KLAYOUT_VERSION := $(shell $(KLAYOUT) -v 2>/dev/null)
+
+CTS_SETTINGS   = DESIGN VT_LIST DONT_USE_CELLS MACROS THREADS OPENROAD_VERSION \
+                 MAX_ROUTING_LAYER CTS_BUFFERS SETUP_REPAIR_TNS HOLD_MARGIN_PS
+ROUTE_SETTINGS = DESIGN VT_LIST DONT_USE_CELLS MACROS ROUTE_THREADS OPENROAD_VERSION \
+                 MAX_ROUTING_LAYER GRT_ADJUSTMENTS GRT_CONGESTION_ITERATIONS
+FINAL_SETTINGS = DESIGN VT_LIST MACROS THREADS OPENROAD_VERSION FILL_CELLS
+
+VT_TAGS     = $(patsubst %VT,%,$(VT_LIST))
+CELL_LEFS   = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+CELL_GDS    = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+MACRO_LEFS  = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+.PHONY: cts route final gds
+
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+final: $(BUILD)/6_final.gds $(BUILD)/reports/6_final.png
+gds: $(BUILD)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+$(BUILD)/4_cts.stamp: $(BUILD)/3_place.odb FORCE
+	@$(STAMP) $@ $(BUILD)/3_place.odb $(SDC_FILES) flow/setup.tcl flow/cts.tcl \
+	  $(call settings,$(CTS_SETTINGS))
+
+$(BUILD)/4_cts.odb: $(BUILD)/4_cts.stamp
+	@mkdir -p $(BUILD)/logs
+	$(run_openroad) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/4_cts.log > /dev/null
+
+$(BUILD)/5_route.stamp: $(BUILD)/4_cts.odb FORCE
+	@$(STAMP) $@ $(BUILD)/4_cts.odb $(SDC_FILES) flow/setup.tcl flow/route.tcl \
+	  $(call settings,$(ROUTE_SETTINGS))
+
+$(BUILD)/5_route.odb $(BUILD)/5_route.spef &: $(BUILD)/5_route.stamp
+	@mkdir -p $(BUILD)/logs
+	$(run_openroad) flow/route.tcl 2>&1 | tee $(BUILD)/logs/5_route.log > /dev/null
+
+$(BUILD)/6_final.stamp: $(BUILD)/5_route.odb $(BUILD)/5_route.spef FORCE
+	@$(STAMP) $@ $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(SDC_FILES) flow/setup.tcl \
+	  flow/final.tcl $(call settings,$(FINAL_SETTINGS))
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/6_final.stamp
+	@mkdir -p $(BUILD)/logs
+	$(run_openroad) flow/final.tcl 2>&1 | tee $(BUILD)/logs/6_final.log > /dev/null
+
+# ----------------------------------------------------------------------------
+# Stream
+# ----------------------------------------------------------------------------
+
+# KLayout finds the LEFs relative to the DEF, so the technology file is made
+# in the DEF's folder. A DEF streamed from elsewhere loses its vias with a
+# warning only.
+$(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --reference-dir $(BUILD) \
+	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)
+
+# The SRAMs ship no layout and stay empty cells, which sign-off reads as
+# black boxes by their LEF pins
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def $(BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$(DESIGN) \
+	  -rd in_def=$< -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/6_final_gds.log > /dev/null
+
+define layout_image
+import sys
+import klayout.lay as lay
+
+gds, properties, png = sys.argv[1:]
+view = lay.LayoutView()
+view.load_layout(gds)
+view.load_layer_props(properties)
+view.max_hier()
+view.zoom_fit()
+box = view.active_cellview().cell.dbbox()
+view.save_image(png, 1200, round(1200 * box.height() / box.width()))
+endef
+export layout_image
+
+$(BUILD)/reports/6_final.png: $(BUILD)/6_final.gds
+	$(PYTHON_EXE) -c "$$layout_image" $< $(PLATFORM_DIR)/KLayout/asap7.lyp $@

@@ -1,0 +1,185 @@
+# ============================================================================
+# cts.tcl  Clock trees, setup and hold repair at two corners
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $build/3_place.odb
+read_corner_libraries
+set_dont_use_cells
+read_constraints constraints/func.sdc
+set_parasitics
+
+# The kit estimates clock wires at 51 ohm/um, while the trunks run on M5 at 19
+set_wire_rc -clock -layer M5
+
+set max_layer $::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+
+# The tree builder puts macros on a tree of their own, which clocks them well
+# ahead of the registers and costs hold buffers at every SRAM input. Their
+# clock pins are taken off here and joined to the register tree afterwards.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm clk]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "cts: [$inst getName] has no connected clk pin"
+  }
+  lappend sram_clocks $iterm [[$iterm getNet] getName]
+  $iterm disconnect
+}
+puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off the tree"
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# With two corners loaded the builder picks dummy loads from the fast
+# library, which it cannot map to a master (CTS-0118), so none are used.
+# Without level balancing the branches behind the 308 clock gates arrived
+# up to 350 ps apart from the free ones, against 115 ps with it.
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+  -balance_levels -buf_list $::env(CTS_BUFFERS) -root_buf [lindex $::env(CTS_BUFFERS) end]
+
+# ----------------------------------------------------------------------------
+# SRAMs onto the register tree
+# ----------------------------------------------------------------------------
+
+# Buffers below a root, through the tree's buffers and inverters, that clock
+# registers directly. Clock gates end the search, since an SRAM must not be
+# gated.
+proc leaf_buffers {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set driver NULL
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      set name [[[$iterm getInst] getMaster] getName]
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![regexp {^ICG} $name]} {
+        incr registers
+      } elseif {[regexp {^(BUF|INV|CKINV)} $name]} {
+        set output [[$iterm getInst] getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+    if {$registers && $driver ne "NULL"} {
+      lappend leaves $driver
+    }
+  }
+  return $leaves
+}
+
+# Each SRAM gets a twin of the nearest leaf buffer, fed from the same net and
+# placed beside it. The SRAM clock pin loads a leaf as much as a dozen
+# registers do, so it is given a buffer of its own instead of a place on a
+# leaf net.
+set dbu [$block getDbUnitsPerMicron]
+set leaves {}
+foreach {iterm root_name} $sram_clocks {
+  if {![dict exists $leaves $root_name]} {
+    dict set leaves $root_name [leaf_buffers [$block findNet $root_name]]
+  }
+}
+
+set report [open $build/reports/4_cts_sram_clocks.txt w]
+foreach {iterm root_name} $sram_clocks {
+  lassign [lrange [$iterm getAvgXY] 1 2] pin_x pin_y
+  set best NULL
+  set best_distance 0
+  foreach buffer [dict get $leaves $root_name] {
+    lassign [$buffer getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $buffer
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "cts: no leaf buffer below $root_name for [[$iterm getInst] getName]"
+  }
+
+  $iterm connect [[$best findITerm A] getNet]
+  set pin [get_pins [[$iterm getInst] getName]/clk]
+  lassign [$best getLocation] x y
+  set name [get_full_name [insert_buffer -buffer_cell [[$best getMaster] getName] \
+    -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name sram_clkbuf -net_name sram_clknet]]
+  [[[$block findInst $name] getFirstOutput] getNet] setSigType CLOCK
+
+  set line [format "%-28s %-18s beside %-32s %8.1f um" [[$iterm getInst] getName] $name \
+              [$best getName] [expr {double($best_distance) / $dbu}]]
+  puts $report $line
+  puts "cts: $line"
+}
+close $report
+
+# ----------------------------------------------------------------------------
+# Legalization and tree timing
+# ----------------------------------------------------------------------------
+
+detailed_placement
+estimate_parasitics -placement
+
+# Port budgets now count from the tree's mean arrival
+read_tree_constraints constraints/func.sdc
+report_stage_figures 4_1_tree [clock_figures]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+repair_timing -setup -repair_tns $::env(SETUP_REPAIR_TNS)
+
+# Scan chains cross between gated branches, so thousands of shift paths miss
+# hold. The delay cells, barred with the other *xp* cells for placement, do
+# the work of several BUFx2 each and are freed for this repair only.
+unset_dont_use [get_lib_cells HB*]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+set_dont_use_cells
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
+# Checks and output
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+check_constraints 4_cts
+check_macros
+check_supplies
+
+set report $build/reports/4_cts_clocks.txt
+close [open $report w]
+foreach corner {slow fast} {
+  tee -file $report -append -quiet "report_clock_latency -scenes $corner -digits 1"
+  tee -file $report -append -quiet "report_clock_skew -setup -scenes $corner -digits 1"
+  tee -file $report -append -quiet "report_clock_skew -hold -scenes $corner -digits 1"
+}
+
+set report $build/reports/4_cts_paths.txt
+tee -file $report -quiet {report_checks -path_delay max -group_path_count 20 \
+  -format full_clock_expanded -fields {slew capacitance fanout} -digits 1}
+tee -file $report -append -quiet {report_checks -path_delay min -group_path_count 20 \
+  -format full_clock_expanded -digits 1}
+
+report_stage_figures 4_cts [clock_figures]
+write_db $build/4_cts.odb
