@@ -83,7 +83,7 @@ KLayout.
 | `make checks` | four-state simulation, Vt shares, clock skew and scan shift |
 | `make checks-bad` | each of those checks on its bad input, which must fail |
 
-CI (`.ci/run`) runs `make test`, `make ci-place`, the four-state simulation,
-the Vt share check, the bad inputs of those and of the clock check, and
-`signoff run --early` on the placed database. It took 37 minutes on a clean
-clone.
+CI (`.ci/run`) runs `make test`, the mutant check, `make ci-place`, the
+four-state simulation, the Vt share check, the bad inputs of those and of the
+clock check, and `signoff run --early` on the placed database. Without the
+mutant check (about 9 minutes) it took 37 minutes on a clean clone.
