@@ -21,6 +21,8 @@ Run   Stage       WNS (ps)  TNS (ns)    Hold (ps) Overflow   DRC   Area (um2)  C
 4     3_place     -6.9      -0.01       -8.5      not run    -     18,338      117,716
 5     4_cts       -177.4    -5.8        -33.7     not run    -     20,827      137,376
 6     3_place     -34.0     -0.06       -8.2      not run    -     18,321      117,526
+7     4_cts       -394.7    -351.2      -48.3     not run    -     20,216      135,945
+8     5_1_grt     -783.9    -474.3      -104.5    0          -     20,216      135,945
 ===== =========== ========= =========== ========= ========== ===== =========== =========
 
 Run 2 changed two flow settings against run 1 at once and was slower, so both
@@ -36,6 +38,16 @@ held commit and status words", at 8 threads with an empty HOME; its RTL
 differs from run 4's in the reset gating of the ready and valid outputs and
 the motion holding register. It passed the stage checks, the floorplan check
 and ``signoff run --early``.
+
+Runs 7 and 8 brought up the clock tree and routing stages on run 3's
+placement, the netlist before pipelining, at 8 threads. Run 7 built the trees
+with level balancing (clk skew 198 ps, insertion 574 ps). Run 8 routed it
+globally on M2 to M7 with no overflow (20% of the derated resources, 1.25 m of
+wire) and went on into detailed routing. That was stopped at 20% of its first
+pass, with no violations so far, because its memory had grown from 15 GB to
+32 GB in five minutes on a 47 GB machine where other runs had to finish. Its
+slack is that of the unpipelined RTL and decides nothing about timing. The
+next detailed route needs fewer threads or the machine to itself.
 
 Synthesized cell counts against CAND_SLOTS are given in the next table
 (``make synth``, figures from ``build/ame/reports/1_synth_summary.txt``).
