@@ -11,8 +11,15 @@ are in `doc/interface.rst`, and the review findings with their tests are in
 
 The block is not signed off. The full-size design is synthesized and placed
 on the designed floorplan with placed timing inside the 44 ps allowance, and
-its clock trees are built. Routing and GDS are not done, so there is no
-layout picture yet.
+its clock trees are built. Routing and GDS are not done.
+
+![Placement of run 4](doc/figures/ame_place.png)
+
+The picture shows run 4's placement on the trial die of 66,000 um2 (about 315 x 210 um) with its
+power grid: the SRAM bank row on the south edge, the stream pins on the west
+edge, and the keep-out square a third of the width in from the east edge. It
+was made by `scripts/layout_picture.py` from a DEF that OpenROAD wrote from
+`build/ame/3_place.odb`.
 
 ## Targets and Measured Results
 
@@ -86,4 +93,5 @@ KLayout.
 CI (`.ci/run`) runs `make test`, the mutant check, `make ci-place`, the
 four-state simulation, the Vt share check, the bad inputs of those and of the
 clock check, and `signoff run --early` on the placed database. Without the
-mutant check (about 9 minutes) it took 37 minutes on a clean clone.
+mutant check (about 9 minutes) it took 37 and 40 minutes in two runs on clean
+clones.
