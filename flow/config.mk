@@ -52,7 +52,10 @@ export HOLD_MARGIN_PS   = 10
 # Global route capacity taken off each layer, most where the pins are reached
 export GRT_ADJUSTMENTS  = M2 0.4 M3 0.3 M4 0.1 M5 0.1 M6 0.1 M7 0.1
 export GRT_CONGESTION_ITERATIONS = 100
-export ROUTE_THREADS    = 4
+export ROUTE_THREADS    = 8
+# At 4 threads run 9 took 73, 94 and about 65 minutes for its first three
+# passes, so the router stops after its sixth
+export ROUTE_END_ITERATION = 6
 
 # One set for each Vt, since a gap takes the implant of its neighbours
 export FILL_CELLS       = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \

@@ -10,7 +10,8 @@ set_dont_use_cells
 read_tree_constraints constraints/func.sdc
 set_parasitics
 
-# Each worker held up to 5 GB at 8 threads, and the stage was killed at 47 GB
+# The router's memory follows its regions more than its threads: its peak
+# was 43.8 GB at 4 threads, so it runs with swap at 8
 set_thread_count $::env(ROUTE_THREADS)
 
 set max_layer $::env(MAX_ROUTING_LAYER)
@@ -20,7 +21,10 @@ set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 # Detailed route
 # ----------------------------------------------------------------------------
 
+# The passes stop at ROUTE_END_ITERATION, and what is left stays in the DRC
+# report and the stage's figures
 detailed_route -verbose 1 -drc_report_iter_step 5 \
+  -droute_end_iter $::env(ROUTE_END_ITERATION) \
   -output_drc $build/reports/5_route_drc.rpt
 set violations [drt::detailed_route_num_drvs]
 
