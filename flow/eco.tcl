@@ -81,7 +81,10 @@ global_connect
 # Detailed route
 # ----------------------------------------------------------------------------
 
-detailed_route -verbose 1 -output_drc $build/reports/5_2_eco_drc.rpt
+# The violations that the routing stage left are worked again here, so the
+# passes stop where that stage's did
+detailed_route -verbose 1 -droute_end_iter $::env(ROUTE_END_ITERATION) \
+  -output_drc $build/reports/5_2_eco_drc.rpt
 set violations [drt::detailed_route_num_drvs]
 
 if {![design_is_routed -verbose]} {
