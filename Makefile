@@ -80,15 +80,20 @@ $(BUILD)/3_place.odb: $(BUILD)/3_place.stamp
 # Checks
 # ----------------------------------------------------------------------------
 
-# The check reads any stage: FLOORPLAN_STAGE=6_final for the routed database
+# The check reads any stage: FLOORPLAN_STAGE=6_final for the routed database.
+# The database is given, not built: as a prerequisite it had make remake the
+# stages before it whenever their stamps were renewed.
 FLOORPLAN_STAGE ?= 3_place
+FLOORPLAN_DB    = $(BUILD)/$(FLOORPLAN_STAGE).odb
+FLOORPLAN_JSON  = $(BUILD)/$(FLOORPLAN_STAGE).floorplan.json
 
-$(BUILD)/$(FLOORPLAN_STAGE).floorplan.json: $(BUILD)/$(FLOORPLAN_STAGE).odb flow/dump_floorplan.tcl
-	DUMP_DB=$< DUMP_JSON=$@ $(run_openroad) flow/dump_floorplan.tcl 2>&1 \
+check-floorplan:
+	@test -f $(FLOORPLAN_DB) || { echo "check-floorplan: no database $(FLOORPLAN_DB)"; exit 1; }
+	@mkdir -p $(BUILD)/logs
+	@rm -f $(FLOORPLAN_JSON)
+	DUMP_DB=$(FLOORPLAN_DB) DUMP_JSON=$(FLOORPLAN_JSON) $(run_openroad) flow/dump_floorplan.tcl 2>&1 \
 	  | tee $(BUILD)/logs/$(FLOORPLAN_STAGE).dump.log > /dev/null
-
-check-floorplan: $(BUILD)/$(FLOORPLAN_STAGE).floorplan.json
-	$(PYTHON) scripts/check_floorplan.py $<
+	$(PYTHON) scripts/check_floorplan.py $(FLOORPLAN_JSON)
 
 # The bad dump holds a cell in the keep-out, a pin on the wrong edge and more:
 # the check must fail, and print every expected line

@@ -61,7 +61,10 @@ foreach inst [$block getInsts] {
   } else {
     set kind cell
   }
-  dict set area $kind [expr {[dict get $area $kind] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  # Fill cells take the space that utilization leaves, so they are not counted
+  if {[$master getType] ne "CORE_SPACER"} {
+    dict set area $kind [expr {[dict get $area $kind] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
   set placed [expr {[$inst getPlacementStatus] ne "NONE" && [$inst getPlacementStatus] ne "UNPLACED"}]
   lappend instances "\[[quote [$inst getName]], \"$kind\", $placed, [string range [box_json [$inst getBBox]] 1 end]"
 }
@@ -126,20 +129,25 @@ foreach net [$block getNets] {
   }
 }
 
+# Tcl has no wire shape iterator, so the wires are read path by path
 set signal_layers [dict create]
-set shape [odb::dbShape]
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  set shape_iterator [odb::dbWireShapeItr]
-  $shape_iterator begin $wire
-  while {[$shape_iterator next $shape]} {
-    if {[$shape isVia]} continue
-    set layer [[$shape getTechLayer] getName]
-    dict incr signal_layers $layer
-    if {$layer in $low_layers && [is_near [$shape getBox]]} {
-      lappend shapes "{\"net\": [quote [$net getName]], \"layer\": \"$layer\", \"box\": [box_json [$shape getBox]]}"
+  $path_iterator begin $wire
+  while {[$path_iterator getNextPath $path]} {
+    while {[$path_iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} continue
+      set layer [[$shape getTechLayer] getName]
+      dict incr signal_layers $layer
+      if {$layer in $low_layers && [is_near [$shape getBox]]} {
+        lappend shapes "{\"net\": [quote [$net getName]], \"layer\": \"$layer\", \"box\": [box_json [$shape getBox]]}"
+      }
     }
   }
 }

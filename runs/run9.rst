@@ -64,7 +64,9 @@ two, so that detailed routing starts from the saved global route, and was run
 again at 4 threads. Its first pass took 73 minutes and ended with 43,583
 violations, at a peak of 43.8 GB, which the machine held only with swap
 space added for the run. The second pass took 94 minutes and left 6,517
-violations, and the third was running when this record was written. Most of
+violations. The third pass had reached 5,605 violations at 40% when the
+run was stopped with the machine's session, so run 9 has no routed database;
+its global route was routed again as run 10's netlist instead. Most of
 what is left lies on M2 and M3, end-of-line keep-out and spacing first:
 
 ::
@@ -119,7 +121,7 @@ not been through the equivalence check.
 6. Not Done
 ===========
 
-The detailed route, the ECO stage, fill, GDS, the project's checks on the
-routed database and the whole sign-off run had not been made when this record
-was written. Setup and hold after the tree are not met, and the tree misses
+The detailed route was stopped in its third pass, so run 9 has no ECO, fill,
+GDS, project checks on a routed database or whole sign-off run. Run 10 made
+them from the next netlist on the declared outline. Setup and hold after the tree are not met, and the tree misses
 its skew and insertion targets by 99 and 151 ps.
