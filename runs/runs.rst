@@ -29,6 +29,8 @@ Run   Stage       WNS (ps)  TNS (ns)    Hold (ps) Overflow   DRC    Area (um2)  
 9     5_route     -         -           -         -          6,517  21,257      138,924
 10    3_place     -8.4      -0.01       8.7       not run    -      18,686      121,462
 10    4_cts       -32.0     -5.7        5.8       not run    -      21,348      142,041
+10    5_1_grt     -161.0    -28.7       -31.5     0          -      21,348      142,041
+10    5_route     -204.6    -25.7       -31.8     0          0      21,348      142,041
 ===== =========== ========= =========== ========= ========== ====== =========== =========
 
 Run 2 changed two flow settings against run 1 at once and was slower, so both
@@ -57,7 +59,7 @@ next detailed route needs fewer threads or the machine to itself.
 
 Run 9 is the first routed pass of the frozen RTL, recorded in ``run9.rst``.
 Its DRC figure is the count after the detailed router's second pass; the
-route had not finished when this table was written.
+route was stopped in its third pass and has no result.
 
 Run 10 tries the next pass's flow at 4 threads on the declared outline: the
 placement of commit "Outline for 54% routed utilization", then the tree stage
@@ -66,6 +68,11 @@ Its tree gave clk skew 26.9 ps and insertion 463.6 to 490.5 ps with the
 project's check, against 127.0 ps and 482.4 to 609.4 ps for the previous tree
 stage on the same placement. It added 47 gate copies and 1,499 balancing
 cells, and hold was met. Equivalence and crossings passed on its database.
+
+Run 10 then routed that tree (global routing at 4 threads, detailed routing
+at 8, no violation after six passes in 2 h 42 min, peak 44.0 GB), made the
+final database and GDS, and went through the project's checks and the whole
+sign-off run. It is recorded in ``run10.rst``, with excerpts in ``run10/``.
 
 Synthesized cell counts against CAND_SLOTS are given in the next table
 (``make synth``, figures from ``build/ame/reports/1_synth_summary.txt``).
