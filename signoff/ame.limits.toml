@@ -107,3 +107,8 @@ top_layer = "M7"
 [[goal]]
 figure = "bench_ctu_cycles"
 max    = 5514
+
+[[goal]]
+figure = "die_area_um2"
+min    = 64496
+max    = 64498
