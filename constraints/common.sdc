@@ -31,16 +31,6 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # ----------------------------------------------------------------------------
-# Reset
-# ----------------------------------------------------------------------------
-
-# rst_n is asynchronous and enters the two-flop reset synchronizer, so only its
-# skew to the first stage is bounded
-set_max_delay -ignore_clock_latency 889 -from [get_ports rst_n]
-# The synchronizer resolves the arrival of rst_n, so it has no hold check
-set_false_path -hold -from [get_ports rst_n]
-
-# ----------------------------------------------------------------------------
 # Clock crossings
 # ----------------------------------------------------------------------------
 

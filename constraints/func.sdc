@@ -62,8 +62,13 @@ set_input_delay  {*}$clk_outside -min 0   $scan_inputs_clk
 set_output_delay {*}$clk_outside -max 400 $scan_outputs_clk
 set_output_delay {*}$clk_outside -min 0   $scan_outputs_clk
 
-# rst_n is bounded by its maximum delay alone
+# rst_n is asynchronous and enters the two-flop reset synchronizer, so only its
+# skew to the first stage is bounded. The bound stays in this mode, because in
+# test mode the reset bypass carries rst_n on, timed by the shift clock.
 set_input_delay  {*}$clk_outside 0 [get_ports rst_n]
+set_max_delay -ignore_clock_latency 889 -from [get_ports rst_n]
+# The synchronizer resolves the arrival of rst_n, so it has no hold check
+set_false_path -hold -from [get_ports rst_n]
 
 # ----------------------------------------------------------------------------
 # AHB clock ports

@@ -47,7 +47,9 @@ set_input_delay  {*}$clk_outside -min 0    $clk_inputs
 set_output_delay {*}$clk_outside -max 5000 $clk_outputs
 set_output_delay {*}$clk_outside -min 0    $clk_outputs
 
-# rst_n is bounded by its maximum delay alone
+# The reset bypass takes rst_n on to the reset flops and the reset-gated
+# outputs, where the shift clock times it. The tester holds rst_n steady
+# through a shift, so it counts from the clock edge.
 set_input_delay  {*}$clk_outside 0 [get_ports rst_n]
 
 # ----------------------------------------------------------------------------

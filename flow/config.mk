@@ -31,6 +31,11 @@ export CHANNEL_WIDTH   = 8.1
 export MACRO_HALO      = 0.54
 export TAP_DISTANCE    = 25
 
+# clk enters on M5 of the north edge. Run 10's clk sinks have their centroid
+# at x = 161.864 um, 0.47 um too close to the keep-out (west side at
+# 171.396 um), so the pin sits on the last M5 track 10 um west of it.
+export CLOCK_PIN_X     = 161.388
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------

@@ -220,6 +220,15 @@ add_missing_taps TAPCELL_ASAP7_75t_$first_vt [expr {round($::env(TAP_DISTANCE) *
 # Pins
 # ----------------------------------------------------------------------------
 
+# clk sits at a fixed place on the north edge, above the tree's top buffer
+set clock_x [expr {$::env(CLOCK_PIN_X) * $dbu}]
+if {$clock_x > $keepout_x1 - 10 * $dbu} {
+  error "floorplan: clk at x = $::env(CLOCK_PIN_X) um lies within 10 um of the keep-out"
+}
+set m5_width [expr {[[[ord::get_db_tech] findLayer M5] getWidth] / double($dbu)}]
+place_pin -pin_name clk -layer M5 -location [list $::env(CLOCK_PIN_X) [um $die_height]] \
+  -pin_size [list $m5_width 0.084] -force_to_die_boundary
+
 constrain_pins
 place_pins -hor_layers M4 -ver_layers M5
 

@@ -155,7 +155,7 @@ proc constrain_pins {} {
   set west_low  [{*}$um [expr {$bank_top + 2 * $dbu}] $dbu]
   set west_high [{*}$um [expr {[$die yMax] - 2 * $dbu}] $dbu]
   set_io_pin_constraint -region left:$west_low-$west_high \
-    -pin_names [get_ports {clk rst_n motion_* pixel_*}]
+    -pin_names [get_ports {rst_n motion_* pixel_*}]
   set_io_pin_constraint -region right:[{*}$um [$keepout yMin] $dbu]-[{*}$um [$keepout yMax] $dbu] \
     -pin_names [get_ports result_*]
   set_io_pin_constraint -region top:* -pin_names [get_ports {h* scan_*}]

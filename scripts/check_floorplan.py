@@ -33,10 +33,14 @@ CHANNEL = (6.0, 10.0)
 SOUTH_OF_KEEPOUT = ("u_control_points", "u_above_line")
 
 PIN_SIDES = (
-    ("west", ("clk", "rst_n", "motion_*", "pixel_*")),
+    ("west", ("rst_n", "motion_*", "pixel_*")),
     ("east", ("result_*",)),
-    ("north", ("h*", "scan_*")),
+    ("north", ("clk", "h*", "scan_*")),
 )
+
+# clk on M5 at the specification's coordinate
+CLOCK_PIN = ("clk", "M5", 161.388)
+CLOCK_PIN_TOLERANCE = 0.024
 
 CHAIN_CLOCKS = ["clk"] * 15 + ["hclk"]
 CHAIN_SPREAD = 4
@@ -132,6 +136,11 @@ def check_pins(dump):
                      "expected M9 strap ends on the north and south edges")
             continue
         seen.add(name)
+        if name == CLOCK_PIN[0]:
+            center = (box[0] + box[2]) / 2
+            if pin["layer"] != CLOCK_PIN[1] or abs(center - CLOCK_PIN[2]) > CLOCK_PIN_TOLERANCE:
+                fail(f"pins: {name} at x = {center:.3f} um on {pin['layer']}, "
+                     f"expected x = {CLOCK_PIN[2]:.3f} um on {CLOCK_PIN[1]}")
         if pin["layer"] in SUPPLY_ONLY_LAYERS:
             fail(f"pins: {name} is on {pin['layer']}, which carries supply only")
         for expected, patterns in PIN_SIDES:
