@@ -108,6 +108,22 @@ foreach inst [$block getInsts] {
 puts "cts: $chains delay buffers taken out of clk"
 
 # ----------------------------------------------------------------------------
+# Top buffer under the clock pin
+# ----------------------------------------------------------------------------
+
+# The builder leaves the wire from the north pin to its root unbuffered. A
+# buffer just below the pin drives that trunk instead.
+set clock_pin [$block findBTerm clk]
+set clock_box [lindex [[lindex [$clock_pin getBPins] 0] getBoxes] 0]
+set top_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+set top_y [expr {[[$block getCoreArea] yMax] / double([$block getDbUnitsPerMicron]) - 1.5}]
+set top_loads [get_pins -of_objects [get_nets -of_objects [get_ports clk]] -filter "direction==input"]
+set name [get_full_name [insert_buffer -buffer_cell [lindex $::env(CTS_BUFFERS) end] \
+  -load_pins $top_loads -location [list $top_x $top_y] -buffer_name clk_top_buf -net_name clk_trunk]]
+[[[$block findInst $name] getFirstOutput] getNet] setSigType CLOCK
+puts "cts: $name at ($top_x, $top_y) drives [llength $top_loads] pins"
+
+# ----------------------------------------------------------------------------
 # SRAMs onto the register tree
 # ----------------------------------------------------------------------------
 
