@@ -176,11 +176,14 @@ module ctu_sequencer
     upcoming <= cu_table[6'(cu + 6'd1)][7:0];
   end
 
-  // CU entry, loaded at every CU change
-  logic entry_load;
+  // CU entry, loaded at every CU change. The gate opens in the issuing states
+  // and the CU end decode selects on the data side, where it has the time.
+  logic       entry_open;
+  logic       entry_load;
   logic [7:0] entry_next;
-  logic entry_clk;
+  logic       entry_clk;
 
+  assign entry_open = (state == STATE_BUILD) | (state == STATE_PART1) | (state == STATE_PASS);
   assign entry_load = (state == STATE_BUILD) | (state == STATE_PART1) | ((state == STATE_PASS) & cu_live & cu_end);
   assign entry_next = state == STATE_PASS ? upcoming : cu_table[0][7:0];
 
@@ -188,14 +191,16 @@ module ctu_sequencer
     .OPEN_IN_RESET (1'b0)
   ) u_entry_gate (
     .clk         (clk),
-    .enable      (entry_load),
+    .enable      (entry_open),
     .reset       (core_reset),
     .test_enable (scan_en),
     .gated_clk   (entry_clk)
   );
 
   always_ff @(posedge entry_clk) begin
-    entry <= entry_next;
+    if (entry_load) begin
+      entry <= entry_next;
+    end
   end
 
   // token fields follow the counters, valid marks the issue cycles

@@ -954,11 +954,13 @@ module merge_list
   logic [3:0]     s1_ref1;
   logic           s1_above;
 
+  // Stage 1 loads in every idle cycle of a build, not only at a start, to
+  // keep the start decode off the gate enable. No stage reads it while idle.
   clock_gate #(
     .OPEN_IN_RESET (1'b0)
   ) u_stage1_gate (
     .clk         (clk),
-    .enable      (start_any),
+    .enable      (building && unit_idle),
     .reset       (core_reset),
     .test_enable (scan_en),
     .gated_clk   (stage1_clk)
@@ -1250,11 +1252,13 @@ module merge_list
 
   // The corner muxes select on a copy of pos_avail taken once the fetch is
   // done, because pos_avail also drives the fetch logic and its buffer trees.
+  // The copy follows pos_avail until the capture, which keeps fetch_done off
+  // the gate enable.
   clock_gate #(
     .OPEN_IN_RESET (1'b0)
   ) u_capture_gate (
     .clk         (clk),
-    .enable      (capture),
+    .enable      (building && !captured),
     .reset       (core_reset),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
@@ -1455,11 +1459,14 @@ module merge_list
   logic       entry_consistent;
   logic [2:0] entry_index;
 
+  // The entry register takes the source in every cycle of a build and
+  // entry_valid marks the loads, since the load decode is too deep for a
+  // gate enable.
   clock_gate #(
     .OPEN_IN_RESET (1'b0)
   ) u_entry_gate (
     .clk         (clk),
-    .enable      (load),
+    .enable      (building && source != SRC_END),
     .reset       (core_reset),
     .test_enable (scan_en),
     .gated_clk   (entry_clk)
@@ -1509,39 +1516,52 @@ module merge_list
   logic [CAND_SLOTS-1:1]  merge_written;
   logic [CAND_SLOTS-1:1]  slot_consistent;
   logic [CAND_SLOTS-1:1]  duplicate;
+  logic                   pending_duplicate;
   logic [3:0]             write_slot;
   logic                   write_merge;
-  slot_t                  merge_data;
+  logic [CAND_SLOTS-1:1]  write_select;
+  logic                   pending_valid;
+  logic                   pending_consistent;
+  logic                   pending_clk;
+  logic [2:0]             pending_index;
+  logic                   pending_six;
+  logic [1:0]             pending_dir;
+  mv_t [1:0][2:0]         pending_cp;
+  slot_t                  pending_data;
   slot_t                  fit_data;
   logic                   fit_issue;
   logic                   fit_issued;
   logic                   fit_response;
 
   // scored slots share the window references, so dir and points decide
+  function automatic logic same_entry(input slot_t held, input logic held_consistent);
+    logic same_points;
+    logic same_third;
+    same_points = held.dir == entry_dir
+                  && held.cp[0][1:0] == entry_cp[0][1:0]
+                  && held.cp[1][1:0] == entry_cp[1][1:0];
+    if (held.six_param == entry_six) begin
+      same_third = !entry_six || (held.cp[0][2] == entry_cp[0][2] && held.cp[1][2] == entry_cp[1][2]);
+    end else begin
+      same_third = entry_six ? entry_consistent : held_consistent;
+    end
+    return same_points && same_third;
+  endfunction
+
+  // A merge entry reaches its slot one cycle after the compare, from the
+  // pending register. The slot it is bound for still holds old data then, so
+  // the pending register stands in for that slot.
   always_comb begin
     for (int s = 1; s < CAND_SLOTS; s++) begin
-      logic same_points;
-      logic same_third;
-      same_points = next_slot[s].dir == entry_dir
-                    && next_slot[s].cp[0][1:0] == entry_cp[0][1:0]
-                    && next_slot[s].cp[1][1:0] == entry_cp[1][1:0];
-      if (next_slot[s].six_param == entry_six) begin
-        same_third = !entry_six || (next_slot[s].cp[0][2] == entry_cp[0][2] && next_slot[s].cp[1][2] == entry_cp[1][2]);
-      end else begin
-        same_third = entry_six ? entry_consistent : slot_consistent[s];
-      end
-      duplicate[s] = merge_written[s] && same_points && same_third;
+      duplicate[s] = merge_written[s] && !write_select[s] && same_entry(next_slot[s], slot_consistent[s]);
     end
+    pending_duplicate = pending_valid && same_entry(pending_data, pending_consistent);
   end
 
-  assign write_merge = entry_valid && entry_eligible && duplicate == '0 && write_slot < 4'(CAND_SLOTS);
+  assign write_merge = entry_valid && entry_eligible && duplicate == '0 && !pending_duplicate
+                       && write_slot < 4'(CAND_SLOTS);
 
   always_comb begin
-    merge_data.kind        = KIND_MERGE;
-    merge_data.merge_index = entry_index;
-    merge_data.six_param   = entry_six;
-    merge_data.dir         = entry_dir;
-    merge_data.cp          = entry_cp;
     fit_data.kind          = KIND_FIT;
     fit_data.merge_index   = 3'd0;
     fit_data.six_param     = cp_read_data[13];
@@ -1549,12 +1569,55 @@ module merge_list
     fit_data.cp            = cp_read_data[255:40];
   end
 
+  // pending merge write
+  clock_gate #(
+    .OPEN_IN_RESET (1'b0)
+  ) u_pending_gate (
+    .clk         (clk),
+    .enable      (entry_valid),
+    .reset       (core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_index      <= entry_index;
+    pending_six        <= entry_six;
+    pending_dir        <= entry_dir;
+    pending_cp         <= entry_cp;
+    pending_consistent <= entry_consistent;
+  end
+
+  // the kind stays out of the register, where it would be a constant flop
+  always_comb begin
+    pending_data.kind        = KIND_MERGE;
+    pending_data.merge_index = pending_index;
+    pending_data.six_param   = pending_six;
+    pending_data.dir         = pending_dir;
+    pending_data.cp          = pending_cp;
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      pending_valid <= 1'b0;
+      write_select  <= '0;
+    end else begin
+      pending_valid <= write_merge;
+      for (int s = 1; s < CAND_SLOTS; s++) begin
+        write_select[s] <= write_merge && write_slot == 4'(s);
+      end
+    end
+  end
+
+  // Slot gates take registered selects. The duplicate compare in front of
+  // them was deeper than a gate enable can be, since the gate is clocked at
+  // the top of its branch and the entry registers at the leaves of theirs.
   for (genvar s = 1; s < CAND_SLOTS; s++) begin : g_next_slot
     logic  slot_clk;
     logic  slot_write;
     slot_t slot;
 
-    assign slot_write = (write_merge && write_slot == 4'(s)) || (s == 1 && fit_response);
+    assign slot_write = write_select[s] || (s == 1 && fit_response);
 
     clock_gate #(
       .OPEN_IN_RESET (1'b0)
@@ -1567,7 +1630,7 @@ module merge_list
     );
 
     always_ff @(posedge slot_clk) begin
-      slot <= fit_response ? fit_data : merge_data;
+      slot <= fit_response ? fit_data : pending_data;
     end
 
     assign next_slot[s] = slot;

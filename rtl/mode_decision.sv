@@ -141,36 +141,42 @@ module mode_decision
     cu       <= cu_table[score.cu_index];
   end
 
+  // The best-so-far registers are clocked on every score and the cost compares
+  // select on the data side. As gate enables the compares were too deep.
   clock_gate #(
     .OPEN_IN_RESET (1'b0)
   ) u_base_gate (
     .clk         (clk),
-    .enable      (base_enable),
+    .enable      (score.valid),
     .reset       (core_reset),
     .test_enable (scan_en),
     .gated_clk   (base_clk)
   );
 
   always_ff @(posedge base_clk) begin
-    base_cost <= score.cost;
-    base_slot <= score.slot;
-    base_fit  <= !first_slot;
+    if (base_enable) begin
+      base_cost <= score.cost;
+      base_slot <= score.slot;
+      base_fit  <= !first_slot;
+    end
   end
 
   clock_gate #(
     .OPEN_IN_RESET (1'b0)
   ) u_merge_gate (
     .clk         (clk),
-    .enable      (merge_enable),
+    .enable      (score.valid),
     .reset       (core_reset),
     .test_enable (scan_en),
     .gated_clk   (merge_clk)
   );
 
   always_ff @(posedge merge_clk) begin
-    merge_cost  <= score.cost;
-    merge_slot  <= score.slot;
-    merge_index <= score.merge_index;
+    if (merge_enable) begin
+      merge_cost  <= score.cost;
+      merge_slot  <= score.slot;
+      merge_index <= score.merge_index;
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -55,6 +55,7 @@ module result_stream
   logic issue_low;
   logic issue_high;
   logic beat_high;
+  logic header_sent;
   logic [5:0] scan_index;
   logic [5:0] entry_index;
 
@@ -195,11 +196,13 @@ module result_stream
       lost  <= left_lost;
     end
 
+    // The gate opens while the slot's entries may be issued and the clear
+    // selects on the data side, because issue_low is too deep for an enable.
     clock_gate #(
       .OPEN_IN_RESET (1'b0)
     ) u_mask_gate (
       .clk         (clk),
-      .enable      (slot_push[s] | slot_clear[s]),
+      .enable      (slot_push[s] | (head == s[0] & slot_ready[s] & header_sent & !beat_high)),
       .reset       (core_reset),
       .test_enable (scan_en),
       .gated_clk   (mask_clk[s])
@@ -208,7 +211,7 @@ module result_stream
     always_ff @(posedge mask_clk[s]) begin
       if (slot_push[s]) begin
         mask <= present_mask;
-      end else begin
+      end else if (slot_clear[s]) begin
         mask <= mask & ~(64'd1 << scan_index);
       end
     end
@@ -264,7 +267,6 @@ module result_stream
   // the mask when its first beat is read, two cycles before the next lookup.
   logic [63:0]  head_mask;
   logic [5:0]   lowest_present;
-  logic         header_sent;
   logic [6:0]   entries_left;
   logic         head_open;
   logic         space;

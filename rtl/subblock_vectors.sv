@@ -68,33 +68,51 @@ module subblock_vectors
   // Setup of the next slot
   // --------------------------------------------------------------------------
 
-  // Three stages started at the first token of a slot prepare the gradients
-  // and start value of the following slot from the same candidate array.
-  mv_t [2:0]  next_cp;
-  logic       next_six_param;
-  logic       setup_start;
-  logic       select_valid;
-  logic       gradient_valid;
+  // Four stages started at the first token of a slot prepare the gradients
+  // and start value of the following slot from the same candidate array. A
+  // slot has at least four tokens, so the start value is ready at the first
+  // token of the next slot.
+  localparam int SETUP_PICKS = 2 * (CAND_SLOTS - 1);
+
+  logic [SETUP_PICKS-1:0] setup_pick;
+  mv_t [2:0]              next_cp;
+  logic                   next_six_param;
+  logic                   setup_start;
+  logic                   select_load;
+  logic                   select_valid;
+  logic                   gradient_valid;
+
+  assign setup_start = issue_token.valid & issue_token.first & (issue_token.slot < 3'(CAND_SLOTS - 1));
+
+  // The select of the next slot and pass is decoded into flops a cycle ahead
+  // of the control point mux. Decoded from the token in the same cycle, the
+  // token register drove every mux bit through a buffer tree.
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot + 1 < CAND_SLOTS; slot++) begin
+      setup_pick[2 * slot]     <= issue_token.slot == 3'(slot) && !issue_token.pass;
+      setup_pick[2 * slot + 1] <= issue_token.slot == 3'(slot) && issue_token.pass;
+    end
+  end
 
   always_comb begin
     next_cp        = '0;
     next_six_param = 1'b0;
-    for (int slot = 0; slot + 1 < CAND_SLOTS; slot++) begin
-      if (issue_token.slot == 3'(slot)) begin
-        next_cp        = candidates[slot + 1].cp[issue_token.pass];
-        next_six_param = candidates[slot + 1].six_param;
+    for (int pick = 0; pick < SETUP_PICKS; pick++) begin
+      if (setup_pick[pick]) begin
+        next_cp        = next_cp | candidates[pick / 2 + 1].cp[pick % 2];
+        next_six_param = next_six_param | candidates[pick / 2 + 1].six_param;
       end
     end
   end
 
-  assign setup_start = issue_token.valid & issue_token.first & (issue_token.slot < 3'(CAND_SLOTS - 1));
-
   always_ff @(posedge clk) begin
     if (core_reset) begin
+      select_load    <= 1'b0;
       select_valid   <= 1'b0;
       gradient_valid <= 1'b0;
     end else begin
-      select_valid   <= setup_start;
+      select_load    <= setup_start;
+      select_valid   <= select_load;
       gradient_valid <= select_valid;
     end
   end
@@ -111,7 +129,7 @@ module subblock_vectors
     .OPEN_IN_RESET (1'b0)
   ) u_select_gate (
     .clk         (clk),
-    .enable      (setup_start),
+    .enable      (select_load),
     .reset       (core_reset),
     .test_enable (scan_en),
     .gated_clk   (select_clk)
@@ -122,7 +140,7 @@ module subblock_vectors
     select_cp1       <= next_cp[1];
     select_cp2       <= next_cp[2];
     select_six_param <= next_six_param;
-    select_shift     <= 3'd4 - {1'b0, issue_token.size_code};
+    select_shift     <= 3'd4 - {1'b0, token.size_code};
   end
 
   // gradients, shifted by 7 - log2 of the CU size
