@@ -471,15 +471,25 @@ module ame_tb;
   // ===========================================================================
 
   int     core_reset_edges = 0;
+  int     core_run_edges   = 0;
+  logic   core_quiet;
   logic   fabric_started;
   logic   result_held = 1'b0;
   logic   [128:0] result_held_beat = '0;
 
+  // A reset may take result_valid down up to two edges after rst_n is
+  // sampled low, so a stalled beat is followed only while rst_n has been
+  // high for this edge and the two before it.
+  assign core_quiet = rst_n && core_run_edges >= 2;
+
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       core_reset_edges <= core_reset_edges + 1;
-    else
+      core_run_edges   <= 0;
+    end else begin
       core_reset_edges <= 0;
+      core_run_edges   <= core_run_edges + 1;
+    end
 
     // interface 7: ready and valid fall within two clk edges of rst_n
     if (core_reset_edges >= 2)
@@ -491,18 +501,35 @@ module ame_tb;
       assert (!$isunknown({result_valid, result_last, motion_ready, pixel_ready}))
       else fail("unknown value on a stream control output");
 
-    if (result_held && result_valid && rst_n)
+    // offered beat held until taken
+    if (result_held && core_quiet) begin
+      assert (result_valid)
+      else fail("result_valid fell while the beat was stalled");
       assert ({result_last, result_data} === result_held_beat)
       else fail("result beat changed while stalled");
+    end
 
-    result_held      <= result_valid && !result_ready && rst_n && core_reset_edges == 0;
+    result_held      <= result_valid && !result_ready && core_quiet;
     result_held_beat <= {result_last, result_data};
   end
+
+  // Outside a data phase the slave must give the zero-wait OKAY of an idle
+  // AHB-Lite bus, because only a COMMIT write may wait.
+  logic ahb_data_phase = 1'b0;
 
   always @(posedge hclk) begin
     if (fabric_started)
       assert (!$isunknown({hreadyout, hresp}))
       else fail("unknown value on hreadyout or hresp");
+
+    if (fabric_started && hresetn && !ahb_data_phase)
+      assert (hreadyout && !hresp)
+      else fail($sformatf("hreadyout %b hresp %b outside a transfer", hreadyout, hresp));
+
+    if (!hresetn)
+      ahb_data_phase <= 1'b0;
+    else if (hready)
+      ahb_data_phase <= hsel && htrans[1];
   end
 
   // ===========================================================================
