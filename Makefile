@@ -136,3 +136,30 @@ cases:
 
 include flow/backend.mk
 include scripts/checks.mk
+include scripts/pictures.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Every stage to GDS, the sign-off command on the final database and the
+# project's checks on it. Every part runs, and any failure fails the target.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_OUT  ?= $(BUILD)/signoff
+FINAL_DB      = $(BUILD)/6_final.odb
+FINAL_CHECKS  = "check-floorplan FLOORPLAN_STAGE=6_final" "scan-shift SCAN_DB=$(FINAL_DB)" \
+                "xcheck" "vt-share-exit CELLS_DB=$(FINAL_DB)" \
+                "clock-skew SKEW_DB=$(FINAL_DB) SKEW_SPEF=$(BUILD)/$(FINAL_SOURCE).spef"
+
+.PHONY: signoff
+
+signoff:
+	$(MAKE) final
+	@failed=""; \
+	signoff run signoff/ame.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) \
+	  || failed="$$failed signoff"; \
+	for check in $(FINAL_CHECKS); do \
+	  $(MAKE) $$check || failed="$$failed $${check%% *}"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: SIGNOFF PASS and every project check passed"

@@ -51,6 +51,10 @@ Port                    Dir   Clock     Function
 ``scan_out[15:0]``      out   test      chain outputs
 ======================= ===== ========= ======================================================
 
+The stream pins and ``rst_n`` are on the west edge, the result pins on the east
+edge, and ``clk``, the AHB and the scan pins on the north edge. ``clk`` is on M5
+at x = 161.388 um, above the clock tree's top buffer.
+
 The ``*_last`` inputs are not checked. The engine counts beats, so a marker on
 another beat is ignored. ``motion_first`` and ``pixel_first`` are used only to
 find the start of a CTU after a reset or a discard.

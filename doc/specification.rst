@@ -369,7 +369,13 @@ around an ICG cell, whose test enable is ``scan_en``.
 13. Units
 =========
 
-The units are listed below with their first size estimates.
+The block was estimated at about 50,000 cells. Synthesis of the frozen RTL at
+CAND_SLOTS = 4 measured 122,122 cells, of which 26,401 are flops and 306
+clock gates, because the function needs the double-buffered left-CTU state and
+lists of merge_list and the list-0 store at any slot count, and the units were
+pipelined for the clock. The block's size is therefore about 122,000
+synthesized cells (estimate about 50,000). The units are listed below with
+their first size estimates.
 
 =================== ====================================================== ========
 Module              Function                                               Cells
@@ -484,9 +490,14 @@ and hold buffers and get their taps by script. The row is about 124 um wide and
 ends about 15 um west of the keep-out on the trial die. The 640-bit convergence
 sits north of the row, over the reference and source channels. The cost store,
 decision and result stream sit east of the keep-out beside the result pins, and
-u_control_points and u_above_line south of it. Stream pins are on the west edge
-north of the bank row, result pins on the east edge, and AHB and scan pins on
-the north edge.
+u_control_points and u_above_line south of it. Stream pins and ``rst_n`` are on
+the west edge north of the bank row, result pins on the east edge, and
+``clk``, the AHB and the scan pins on the north edge.
+
+``clk`` enters on M5 of the north edge at x = 161.388 um. The first routed
+pass had its clk sinks centred at x = 161.864 um, and the pin lies on the last
+M5 track at least 10 um west of the keep-out (whose west side is at
+171.396 um). The tree's top buffer is placed just below the pin.
 
 Signals route on M1 to M7. The grid has M1 rails and M8 and M9 straps that
 carry power only, fed at the ends of the M9 straps on the north and south
@@ -512,7 +523,13 @@ An SRAM read gives about 240 ps of clock-to-output with the 10% derate of its
 typical-style view, which leaves about 600 ps to the capture registers. Placed
 timing at SS, with scan flops, clock gates, 5% OCV and uncertainty, must be
 within 5% of the period (44 ps) before routing starts. The core clock tree
-targets under 35 ps of skew and under 400 ps of insertion at SS.
+targets under 35 ps of skew and under 400 ps of insertion at SS. A trunk from
+the west edge took about 150 ps of the first routed pass's 497 ps, and the
+north pin saves about 85 ps of it, so insertion is budgeted as about 70 ps of
+trunk and at most 320 ps from the root to the latest sink at SS. The upper
+levels of the tree are routed on M6 and M7, the tree is balanced again on the
+global route's parasitics, and insertion is checked after the tree stage,
+before detailed routing.
 
 SLVT cells are at most 32% of cells throughout. At exit, RVT cells are at least
 30% of cells with no setup or hold violation in any mode. The list-0 store and

@@ -140,6 +140,9 @@ proc delay_chain {delay delays} {
 proc insert_delay_chain {pins chain x y} {
   set block [ord::get_db_block]
   set names {}
+  if {![llength $pins]} {
+    error "insert_delay_chain: no load pins for a chain of [llength $chain] at ($x, $y)"
+  }
   foreach cell $chain {
     set name [get_full_name [insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
       -buffer_name clktrim_buf -net_name clktrim_net]]
@@ -257,11 +260,73 @@ proc balance_clock_tree {port passes delays} {
         set room [expr {$target - [tcl::mathfunc::max {*}$arrivals($node)] - $added($node)}]
         set chain [delay_chain $room [dict filter $delays key BUF*]]
         if {[llength $chain]} {
-          lappend inserted {*}[insert_delay_chain [get_pins $sinks($node)] $chain $x $y]
+          # get_pins misses escaped names given as a list, so one at a time
+          set pins [lmap pin $sinks($node) {get_pins $pin}]
+          lappend inserted {*}[insert_delay_chain $pins $chain $x $y]
         }
       }
     }
     puts "balance_clock_tree: $port pass $pass, [llength $inserted] delay cells"
     detailed_placement
   }
+}
+
+# ----------------------------------------------------------------------------
+# Clock slew
+# ----------------------------------------------------------------------------
+
+# Leaf nets whose slowest sink sees more than limit ps are cut in two along
+# their longer side. The limit applies at the sinks, as the clock slew limit
+# does. The far half gets a buffer of the driver's kind at its
+# centre, and the balancing that follows evens out the delay it adds.
+proc split_slow_clock_nets {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "NULL" || [llength $loads] < 2} continue
+    if {![regexp {^BUF} [[$driver getMaster] getName]]} continue
+    set tree 0
+    foreach iterm $loads {
+      if {[regexp {^(BUF|INV|ICG|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set tree 1
+      }
+    }
+    if {$tree} continue
+    set worst 0.0
+    foreach iterm $loads {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst <= $limit} continue
+
+    set parts [split_loads $loads [expr {([llength $loads] + 1) / 2}] 1e12]
+    foreach part [lrange $parts 1 end] {
+      set x 0
+      set y 0
+      foreach iterm $part {
+        lassign [lrange [$iterm getAvgXY] 1 2] pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+      }
+      set pins [lmap iterm $part {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+      set name [get_full_name [insert_buffer -buffer_cell [[$driver getMaster] getName] \
+        -load_pins $pins -location [list [expr {double($x) / [llength $part] / $dbu}] \
+        [expr {double($y) / [llength $part] / $dbu}]] -buffer_name clkslew_buf -net_name clkslew_net]]
+      [[[$block findInst $name] getFirstOutput] getNet] setSigType CLOCK
+    }
+    puts [format "split_slow_clock_nets: %s at %.1f ps in %d parts" [$net getName] $worst [llength $parts]]
+    incr split
+  }
+  puts "split_slow_clock_nets: $split nets split"
 }

@@ -54,8 +54,20 @@ export CTS_BUFFERS      = BUFx12_ASAP7_75t_SL
 export SETUP_REPAIR_TNS = 20
 export HOLD_MARGIN_PS   = 10
 
-# Global route capacity taken off each layer, most where the pins are reached
-export GRT_ADJUSTMENTS  = M2 0.4 M3 0.3 M4 0.1 M5 0.1 M6 0.1 M7 0.1
+# Repair at global route, with room for the routed wires. Run 10, repaired
+# last at the tree, routed 355 pins over the 320 ps slew limit at SS.
+export SLEW_MARGIN_PCT  = 20
+export CAP_MARGIN_PCT   = 10
+
+# Clock sinks at SS on the tree stage's estimate. The limit is 60 ps at TT,
+# and the estimate runs low against the route.
+export CLOCK_SLEW_TARGET_PS = 45
+
+# Global route capacity taken off each layer, most where the pins are reached.
+# Run 9's first detailed pass left 25,308 of its 43,583 violations on M2 and
+# 9,836 on M3, while the global route used 20% of the resources, so M2 and M3
+# give the router more room.
+export GRT_ADJUSTMENTS  = M2 0.5 M3 0.35 M4 0.1 M5 0.1 M6 0.1 M7 0.1
 export GRT_CONGESTION_ITERATIONS = 100
 export ROUTE_THREADS    = 8
 # At 4 threads run 9 took 73, 94 and about 65 minutes for its first three

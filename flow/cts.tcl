@@ -117,7 +117,7 @@ set clock_pin [$block findBTerm clk]
 set clock_box [lindex [[lindex [$clock_pin getBPins] 0] getBoxes] 0]
 set top_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
 set top_y [expr {[[$block getCoreArea] yMax] / double([$block getDbUnitsPerMicron]) - 1.5}]
-set top_loads [get_pins -of_objects [get_nets -of_objects [get_ports clk]] -filter "direction==input"]
+set top_loads [get_pins -of_objects [get_nets [[$clock_pin getNet] getName]] -filter "direction==input"]
 set name [get_full_name [insert_buffer -buffer_cell [lindex $::env(CTS_BUFFERS) end] \
   -load_pins $top_loads -location [list $top_x $top_y] -buffer_name clk_top_buf -net_name clk_trunk]]
 [[[$block findInst $name] getFirstOutput] getNet] setSigType CLOCK
@@ -208,6 +208,12 @@ close $report
 # Legalization and tree timing
 # ----------------------------------------------------------------------------
 
+detailed_placement
+
+# Run 10 routed 28 clock pins over the 60 ps limit at TT, 27 of them capture
+# registers of tile_align, so slow leaves are split ahead of balancing
+estimate_parasitics -placement
+split_slow_clock_nets $::env(CLOCK_SLEW_TARGET_PS)
 detailed_placement
 
 # Delay cells with their delay at SS in ps, measured again after each pass.

@@ -51,13 +51,30 @@ set before [net_pins $block]
 # Repair
 # ----------------------------------------------------------------------------
 
+# The routed database keeps the guides of the last global route, which the
+# router's pin access has moved away from. Incremental repair on them stopped
+# with RSZ-0074 (a net's guides reach only one of its pins), so the guides are
+# made afresh first. The wires stay.
+global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
+  -congestion_report_file $build/reports/5_2_eco_guides_congestion.rpt
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_route.spef
+}
 global_route -start_incremental
+
+# As at global route, scan_en and scan_mode are freed for the design rules
+# and scan_en for hold
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
+read_tree_constraints constraints/func.sdc
 
 repair_timing -setup -repair_tns $::env(SETUP_REPAIR_TNS)
 
+unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 set_dont_use_cells
+read_tree_constraints constraints/func.sdc
 
 detailed_placement
 check_placement -verbose

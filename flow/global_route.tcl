@@ -47,7 +47,41 @@ proc route_globally {report} {
 
 set overflow [route_globally $build/reports/5_route_global.txt]
 estimate_parasitics -global_routing
-report_stage_figures 5_1_global_route [list overflow $overflow]
+report_stage_figures 5_0_global_route [concat [clock_figures] [list overflow $overflow]]
+
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Repair on the guides
+# ----------------------------------------------------------------------------
+
+# scan_en and scan_mode are held by case analysis, which hides their nets'
+# slew. Both are freed for the design rule repair, and scan_en for hold, so
+# that shift paths are repaired too.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
+read_tree_constraints constraints/func.sdc
+
+repair_timing -setup -repair_tns $::env(SETUP_REPAIR_TNS)
+
+unset_case_analysis [get_ports scan_en]
+unset_dont_use [get_lib_cells HB*]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+set_dont_use_cells
+read_tree_constraints constraints/func.sdc
+
+detailed_placement
+check_placement -verbose
+global_route -end_incremental \
+  -congestion_report_file $build/reports/5_route_congestion_incremental.rpt
+estimate_parasitics -global_routing
+
+set report $build/reports/5_1_global_route_paths.txt
+tee -file $report -quiet {report_checks -path_delay max -group_path_count 20 \
+  -format full_clock_expanded -fields {slew capacitance fanout} -digits 1}
+tee -file $report -append -quiet {report_checks -path_delay min -group_path_count 20 \
+  -format full_clock_expanded -digits 1}
+report_stage_figures 5_1_global_route [concat [clock_figures] [list overflow $overflow]]
 
 # ----------------------------------------------------------------------------
 # Antennas

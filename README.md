@@ -69,7 +69,7 @@ are named where they give a figure.
 | Slew and capacitance | pass | 355 pins over the slew limit at SS, 1 over capacitance | sign-off `electrical`, run 10 |
 | Global and detailed route | no overflow, no violation | 0 overflow; 0 violations after six passes (2 h 42 min, 8 threads, 44.0 GB) | run 10 |
 | DRC, LVS, routing check | pass | pass | sign-off, run 10 |
-| Static IR drop | at most 5% | 2.98% on VDD, 2.58% on VSS | sign-off `ir`, run 10 |
+| Static IR drop | under 3% per rail | 2.98% on VDD, 2.58% on VSS | sign-off `ir`, run 10 |
 | Power | reported | 57.0 mW | sign-off `power`, run 10 |
 | SLVT share | at most 32% | 14.1% of cells (13.0% of area) | `make vt-share-exit`, run 10 routed |
 | RVT share at exit | at least 30% | 60.7% of cells (37.9% of area) | `make vt-share-exit`, run 10 routed |
