@@ -137,6 +137,7 @@ cases:
 include flow/backend.mk
 include scripts/checks.mk
 include scripts/pictures.mk
+include eco/leakage.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -6,42 +6,170 @@
 ame Integration Notes
 =======================
 
-1. Views
+1. Design
+=========
+
+ame is one flat ASAP7 macro of 311.04 x 207.36 um with eight SRAMs, clocked by
+the 1.125 GHz core clock ``clk`` and the 500 MHz fabric clock ``hclk``. It has
+two modes, func and shift. The block is signed off on its final routed
+database, and a leakage recovery ECO then swaps cells with slack to RVT in
+place. The views below are written from the database that is handed off.
+Figures that rest on the fakeram macros' typical-only Liberty are estimates,
+and are marked so.
+
+2. Views
 ========
 
-The block is handed over as the views below, all built by ``make`` from this
-repository. Figures that rest on the fakeram macros' typical-style Liberty are
-estimates.
+The hand-off views are listed below. They are written into ``build/ame/views/``
+and none is committed.
 
-================= ================================ ==================================
-View              Target                           Content
-================= ================================ ==================================
-GDS               ``make gds``                     flat layout, macros as black boxes
-LEF               ``make views``                   abstract with pins and obstructions
-Liberty           ``make views``                   SS and FF timing models
-Netlist           ``make views``                   scan-inserted netlist
-SPEF              ``make views``                   extracted parasitics
-SDC               ``constraints/``                 func and shift modes
-================= ================================ ==================================
+================= ======================= ===============================================
+View              File                    Content
+================= ======================= ===============================================
+GDS               ``ame.gds``             flat layout, SRAMs as empty cells
+LEF               ``ame.lef``             abstract with pins and obstructions
+Liberty, SS       ``ame_ss.lib``          timing model at SS, func mode (estimate)
+Liberty, FF       ``ame_ff.lib``          timing model at FF, func mode (estimate)
+Netlist           ``ame.v``               scan-inserted netlist, no fill or taps
+SPEF              ``ame.spef``            parasitics of the routed database
+SDC               ``ame_func.sdc``        func mode, as written by OpenSTA
+SDC               ``ame_shift.sdc``       shift mode, as written by OpenSTA
+================= ======================= ===============================================
 
-2. Clocks and Resets
-====================
+Each timing model is written in an OpenROAD session that has only its own
+corner loaded, because with both loaded the fast model takes the slow
+clock-to-output. The models and the two SDC files are written from a copy of
+``constraints/`` without the ``set_driving_cell`` on the inputs. That driver
+would otherwise be counted into every input arc of the model, and the top's
+own cells drive the ports.
 
-``clk`` and ``hclk`` are asynchronous and need no phase relation. The block
-synchronizes ``rst_n`` itself. ``hresetn`` must be released synchronously to
-``hclk``, as AMBA requires, because the block uses it directly. Software must
-commit a configuration before the first CTU after power-up, since the active
+The commands below rebuild the views from a finished routing stage.
+
+============================================== ==========================================================
+Command                                        Result
+============================================== ==========================================================
+``make final``                                 ``6_final.odb``, ``.def``, ``.v`` and ``.gds``
+``make leakage``                               ECO database ``leakage/6_leakage.*``, its GDS and reports
+``make leakage-vt-share``                      Vt shares of the ECO's database, against the exit limits
+``make views VIEWS_SOURCE=leakage/6_leakage``  every view above, from the ECO's database
+``signoff run signoff/ame_leakage.toml``       sign-off of the ECO's database against the signed-off one
+============================================== ==========================================================
+
+``make views`` without ``VIEWS_SOURCE`` takes ``6_final``. A run in another
+build folder takes ``BUILD=FOLDER``, and sign-off ``-D build=FOLDER``.
+
+3. Pins
+=======
+
+Signal pins follow the data flow. Stream pins are on the west edge north of
+the bank row, result pins on the east edge beside the keep-out, and the AHB,
+``hclk`` and scan pins on the north edge. Horizontal pins are on M4 and
+vertical pins on M5. The edges are listed below with run 10's routed spans.
+
+====== ====== =========================================================== ==================
+Edge   Layer  Pins                                                        Span (um)
+====== ====== =========================================================== ==================
+West   M4     ``motion_*``                                                y = 88.2 to 109.4
+West   M4     ``pixel_*``                                                 y = 90.3 to 125.6
+West   M4     ``rst_n``                                                   y = 156.7
+East   M4     ``result_*``                                                y = 67.5 to 80.0
+North  M5     ``h*`` (AHB-Lite slave and ``hclk``)                        x = 16.5 to 85.8
+North  M5     ``scan_en``, ``scan_mode``, ``scan_in[*]``, ``scan_out[*]``   x = 28.7 to 308.0
+North  M9     ``VDD``, ``VSS`` strap ends                                 whole edge
+South  M9     ``VDD``, ``VSS`` strap ends                                 whole edge
+====== ====== =========================================================== ==================
+
+The unread inputs ``motion_last``, ``pixel_last``, ``htrans[0]`` and
+``hwdata[31:16]`` are placed at the far ends of their edges. The clock pin is
+placed on its own at a fixed coordinate, above the top buffer of the tree:
+
+clk: north edge, M5, x = (to be given by the closure run)
+
+4. Clocks
+=========
+
+``clk`` and ``hclk`` are asynchronous and need no phase relation. Every
+crossing inside the block is a synchronizer or a word held behind one, and is
+bounded to one core period of 0.889 ns. The clocks are listed below. The
+insertion delay is the mean arrival at the registers' clock pins in the final
+database, and the top must balance its own tree to it.
+
+========= ====== ========== ======= ======= =================== =================
+Clock     Mode   Period     Setup   Hold    Insertion at SS     Insertion at FF
+                            uncert. uncert.
+========= ====== ========== ======= ======= =================== =================
+``clk``   func   0.889 ns   27 ps   8 ps    (closure run)       (closure run)
+``hclk``  func   2.0 ns     60 ps   8 ps    (closure run)       (closure run)
+``clk``   shift  10 ns      27 ps   8 ps    as in func          as in func
+``hclk``  shift  10 ns      60 ps   8 ps    as in func          as in func
+========= ====== ========== ======= ======= =================== =================
+
+The timing models carry the insertion delay in their clock-to-output and setup
+arcs.
+
+5. Port Budgets
+===============
+
+Each budget is an external delay counted from the mean clock arrival at the
+block's registers, with a driver of ``BUFx4_ASAP7_75t_R`` and a load of 5 fF.
+The top must deliver its inputs and take its outputs within the budgets below,
+whose minimum is 0 in every case.
+
+=========================== ======= ============== =============== =============
+Ports                       Clock   Input (max)    Output (max)    Mode
+=========================== ======= ============== =============== =============
+``motion_*``                clk     400 ps         400 ps          func
+``pixel_*``                 clk     445 ps         445 ps          func
+``result_*``                clk     355 ps         355 ps          func
+AHB-Lite (``h*``)           hclk    1,000 ps       1,000 ps        func
+``scan_*`` of chains 0-14   clk     445 ps         400 ps          func
+``scan_*`` of chain 15      hclk    445 ps         400 ps          func
+every port                  both    5,000 ps       5,000 ps        shift
+=========================== ======= ============== =============== =============
+
+``rst_n`` is asynchronous. In func its skew to the first synchronizer stage
+is bounded to 889 ps and it has no hold check. In shift the reset bypass
+carries it on, and the tester must hold it steady through a shift.
+
+6. Resets
+=========
+
+The two domains reset independently, and each can be reset while the other
+runs. All logic resets synchronously, since no ASAP7 scan flop has an
+asynchronous reset.
+
+============ ================================= ==================================================
+Reset        Alone                             First access after the release
+============ ================================= ==================================================
+``rst_n``    The CTU in flight and its unsent  After two ``clk`` edges each input takes beats and
+             decisions are dropped. The        discards them up to its first-beat marker. The
+             active configuration is kept,     first CTU sees the left CTU as lost (result header
+             and a staged one becomes active.  bit 39) if its motion header says it is available.
+             The AHB side keeps running.       STATUS[31:16] and LAST_CTU read 0 within a few
+                                               ``hclk`` cycles.
+``hresetn``  The RW registers return to their  The first AHB transfer in the next ``hclk`` cycle
+             reset values, and STATUS and      is taken. ``hresetn`` must be released
+             LAST_CTU read 0. The core and its synchronously to ``hclk``, as AMBA requires,
+             configuration are unchanged.      because the block uses it directly.
+============ ================================= ==================================================
+
+``rst_n`` passes a two-flop synchronizer on ``clk``, which ``scan_mode``
+bypasses so that the tester controls reset. A commit whose handshake is open
+at an ``hresetn`` is either taken whole by the core or dropped. A commit
+written while the core is in reset ends with the two-cycle ERROR response and
+stays pending until the core leaves reset. Software must commit a
+configuration before the first CTU after power-up, since the active
 configuration has no reset.
 
-3. Streams
+7. Streams
 ==========
 
 The motion and pixel sources must give both streams of a CTU the same sequence
-number. After a core reset they may restart at any CTU: the engine realigns
-them. The result sink may stall at will. A long stall holds the next CTU's
-motion stream once the engine's 64 decision entries are full.
+number. After a core reset they may restart at any CTU, and the engine
+realigns them. The result sink may stall at will. A long stall holds the next
+CTU's motion stream once the engine's 64 decision entries are full.
 
-4. Encoder Settings
+8. Encoder Settings
 ===================
 
 The decisions hold only for the VVC operating point of the specification
@@ -51,12 +179,123 @@ MaxNumSubblockMergeCand equal to LIST_SIZE. A CU decided as HEVC motion keeps
 its HEVC vectors unit by unit, so the encoder codes it with VVC's regular inter
 tools.
 
-5. Floorplan and Power
-======================
+9. Floorplan
+============
 
-Stream pins and the clock are on the west edge, results on the east edge, and
-the AHB and scan pins on the north edge. The square keep-out a third in from
-the east edge is reserved for the chip's process and thermal monitor, and the
-block has no cells and no M1 to M4 wires there. The chip grid joins the block's
-M9 straps at their ends on the north and south edges. M8 and M9 carry only
-power.
+The keep-out square is reserved for the chip's process and thermal monitor.
+Its centre lies a third of the die width in from the east edge and at half
+the height, and its side is sqrt(0.08 x die area), about 72 um. The block
+places no cells in it and draws no M1 to M4 wires there. Its power grid on M5
+to M9 crosses it. The square is given below in block coordinates.
+
+================ ======================== =====================================
+Item             Box (um)                 Layers kept free
+================ ======================== =====================================
+Keep-out square  (171.396, 67.500) to     placement, M1, M2, M3, M4
+                 (243.324, 139.860)
+================ ======================== =====================================
+
+Signals route on M1 to M7. M8 and M9 carry only power.
+
+10. Power
+=========
+
+10.1 Supply Pins
+----------------
+
+The grid has M1 rails and M8 and M9 straps. The chip grid joins the block at
+the ends of the M9 straps on the north and south edges, where each end carries
+a feed pin. The supply pins are listed below.
+
+====== ====== ========= ============ ================== ===============================
+Net    Layer  Straps    Feed pins    Strap end (um)     Strap centres (um)
+====== ====== ========= ============ ================== ===============================
+VDD    M9     28        56           1.6 x 1.6          x = 7.76 to 299.36, pitch 10.8
+VSS    M9     29        58           1.6 x 1.6          x = 4.56 to 306.96, pitch 10.8
+====== ====== ========= ============ ================== ===============================
+
+The feed pins are centred at y = 0.8 um on the south edge and y = 206.56 um on
+the north edge.
+
+10.2 IR Drop
+------------
+
+The block's own static drop, from the feed pins to the cells and as a share
+of the supply voltage, is given below. The analysis took 2 mW for each SRAM,
+since the fakeram macros carry no power model, so both figures are estimates.
+Drops of the chip grid and the block add, so the chip must share the 3%
+budget between its levels.
+
+====== ============ ===================
+Rail   Block drop   Source
+====== ============ ===================
+VDD    2.98%        sign-off, run 10
+VSS    2.58%        sign-off, run 10
+====== ============ ===================
+
+10.3 Vt Mix and Leakage
+-----------------------
+
+The product's Vt mix holds at hand-off, with no setup or hold violation in
+any mode. The leakage ECO swaps LVT and SLVT cells to RVT where the slack at
+SS (setup) and FF (hold) keeps its margin, and leaves the SRAM read paths and
+the subblock vector accumulator loop fast unless they have the larger margin.
+Clock tree cells are never swapped. The shares and the leakage are given
+below.
+
+==================== ============= =================================
+Figure               Limit         At hand-off
+==================== ============= =================================
+RVT share of cells   at least 30%  (closure run)
+SLVT share of cells  at most 32%   (closure run)
+Leakage at SS        reported      (closure run, estimate)
+Leakage at TT        reported      (closure run, estimate)
+==================== ============= =================================
+
+The ECO's margins are given below.
+
+======================================== ==========
+Margin                                   Value
+======================================== ==========
+Setup slack at SS after a swap           20 ps
+Hold slack at FF after a swap            10 ps
+Setup slack on the fast paths            45 ps
+Shift-mode setup slack before a swap     1,000 ps
+======================================== ==========
+
+Leakage at SS is several times that at TT. The SRAMs' leakage comes from
+their typical-only Liberty, so every leakage total is an estimate. The
+workload power is judged by the sign-off ``power`` check.
+
+11. Scan
+========
+
+Scan is full, with sixteen chains stitched by location after placement. No
+chain mixes clocks or ends on a synchronizer's first stage. The chains are
+listed below.
+
+========== ======= ============== ====================================
+Chains     Clock   Flops a chain  Ports
+========== ======= ============== ====================================
+0 to 14    clk     1,694 to 1,695 ``scan_in[14:0]``, ``scan_out[14:0]``
+15         hclk    989            ``scan_in[15]``, ``scan_out[15]``
+========== ======= ============== ====================================
+
+``scan_en`` and ``scan_mode`` are 1 in shift and 0 in func. Every flop shifts
+through its scan input, and ``scan_mode`` holds the clock gates open and
+bypasses the reset synchronizer. ASAP7's scan flop has only an inverted
+output, so the chains invert.
+
+12. Open Items
+==============
+
+The items below are open at this issue of the notes.
+
+* The ``clk`` pin coordinate on the north edge and the insertion delays of
+  both clocks are to be given by the closure run.
+* The Vt shares and leakage at hand-off are to be taken from the ECO on the
+  closure run's database.
+* The timing models, the leakage totals and the IR drop rest on the fakeram
+  macros' typical-only views and are estimates.
+* Run 10 misses setup and hold, so it is not the database to be handed off.
+  Its views serve only to test the view targets.

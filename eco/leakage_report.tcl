@@ -1,0 +1,135 @@
+# ============================================================================
+# leakage_report.tcl  Timing and leakage figures of one database
+# ============================================================================
+
+# Procs here serve eco/leakage.tcl too, which sources this file without
+# REPORT_DB set
+
+# ----------------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------------
+
+proc slack_value {value} {
+  if {[string is double -strict $value]} {
+    return $value
+  }
+  return 1e30
+}
+
+# Endpoints with a negative slack, one line each with the check
+proc write_violators {file_name} {
+  set file [open $file_name w]
+  foreach {check delay} {setup max hold min} {
+    foreach path [find_timing_paths -path_delay $delay -slack_max 0 \
+                    -group_path_count 1000000 -endpoint_path_count 1] {
+      puts $file "$check [get_full_name [get_property $path endpoint]]"
+    }
+  }
+  close $file
+}
+
+# Worst and total negative slack of each corner, violators over both, and
+# leakage by group
+proc write_figures {name corners} {
+  global build
+  set file [open $build/reports/${name}_figures.txt w]
+  foreach {check delay} {setup max hold min} {
+    set count [llength [find_timing_paths -path_delay $delay -slack_max 0 \
+                          -group_path_count 1000000 -endpoint_path_count 1]]
+    puts $file [format "%-8s %-6s %-14s %d" all $check violators $count]
+  }
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    foreach {check delay} {setup max hold min} {
+      set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $delay]]
+      set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $delay]]
+      puts $file [format "%-8s %-6s %-14s %.1f" $corner $check wns_ps $worst]
+      puts $file [format "%-8s %-6s %-14s %.1f" $corner $check tns_ps $total]
+    }
+    set report $build/reports/${name}_power_$corner.txt
+    report_power -scene $corner -digits 4 > $report
+    set power [open $report]
+    while {[gets $power line] >= 0} {
+      if {[regexp {^(Sequential|Combinational|Clock|Macro|Total)\s+\S+\s+\S+\s+(\S+)} $line -> group leakage]} {
+        puts $file [format "%-8s %-6s %-14s %.4f" $corner leak [string tolower $group]_mw \
+                      [expr {1000.0 * $leakage}]]
+      }
+    }
+    close $power
+  }
+  close $file
+}
+
+# ----------------------------------------------------------------------------
+# Session
+# ----------------------------------------------------------------------------
+
+if {![info exists ::env(REPORT_DB)]} {
+  return
+}
+
+source [file join [file dirname [info script]] .. flow setup.tcl]
+set build $::env(REPORT_OUT)
+file mkdir $build/reports
+set name $::env(REPORT_NAME)
+
+read_db $::env(REPORT_DB)
+
+# The flow loads the slow and fast views only, so the typical one gets a
+# session of its own
+switch $::env(REPORT_LIBS) {
+  slow {
+    set corners {slow fast}
+    read_corner_libraries
+    read_tree_constraints constraints/$::env(REPORT_MODE).sdc
+    foreach corner {slow fast} {
+      read_spef -corner $corner $::env(REPORT_SPEF)
+    }
+  }
+  typical {
+    set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
+    set corners typical
+    define_corners typical
+    foreach vt $::env(VT_LIST) {
+      foreach {group release} $releases {
+        read_liberty -corner typical $lib_dir/asap7sc7p5t_${group}_${vt}_TT_nldm_$release
+      }
+    }
+    foreach macro $::env(MACROS) {
+      read_liberty -corner typical $lib_dir/$macro.lib
+    }
+    read_tree_constraints constraints/$::env(REPORT_MODE).sdc
+    read_spef -corner typical $::env(REPORT_SPEF)
+  }
+  default {
+    error "leakage_report: REPORT_LIBS is slow or typical, not $::env(REPORT_LIBS)"
+  }
+}
+
+write_figures $name $corners
+write_violators $build/reports/${name}_violators.txt
+
+# ----------------------------------------------------------------------------
+# Cells that the ECO leaves alone
+# ----------------------------------------------------------------------------
+
+# Before the ECO, the shift mode names every cell whose shift slack is under
+# its margin. The swaps are timed in the functional mode only.
+if {[info exists ::env(REPORT_TIGHT)]} {
+  set setup_margin $::env(LEAKAGE_SHIFT_MARGIN_PS)
+  set hold_margin  $::env(LEAKAGE_HOLD_MARGIN_PS)
+  set file [open $::env(REPORT_TIGHT) w]
+  set tight 0
+  foreach cell [get_cells *] {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[slack_value [get_property $pin slack_max]] < $setup_margin ||
+          [slack_value [get_property $pin slack_min]] < $hold_margin} {
+        puts $file [[sta::sta_to_db_inst $cell] getName]
+        incr tight
+        break
+      }
+    }
+  }
+  close $file
+  puts "leakage_report: $tight cells under the $::env(REPORT_MODE) margins"
+}

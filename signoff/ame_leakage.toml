@@ -1,0 +1,133 @@
+# ============================================================================
+# ame_leakage.toml  Sign-off configuration of the leakage recovery ECO
+# ============================================================================
+
+include = "signoff/ame_leakage.limits.toml"
+design  = "design.json"
+patience = 3
+
+# A run on another build folder takes -D build=FOLDER
+[vars]
+build = "build/ame"
+
+[files]
+synth = "$build/1_synth.v"
+odb   = "$build/leakage/6_leakage.odb"
+gds   = "$build/leakage/6_leakage.gds"
+
+# ----------------------------------------------------------------------------
+# Signed-off database
+# ----------------------------------------------------------------------------
+
+# Vt swaps only, each to a cell of the same footprint and pins, so no wire and
+# no placement changes
+[frozen]
+start = "$build/6_final.odb"
+keep  = ["logic", "pins", "outline", "placement"]
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.first_stage"]
+modes  = ["func"]
+reason = "rst_n is asynchronous and enters the core through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.second_stage"]
+modes  = ["func"]
+reason = "the core reset state reaches STATUS[1] through a two-flop synchronizer on hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_crossing.acknowledge", "u_config_crossing.commit_request",
+          "u_config_crossing.status_acknowledge", "u_config_crossing.status_request"]
+reason = "four-phase handshakes of the commit and status transfers, two flops each way"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_crossing.commit_config"]
+to     = ["u_config_crossing.staging_config"]
+reason = "the commit register is held while the request is high, and the staging load follows the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_crossing.status_hold"]
+to     = ["u_config_crossing.status_sync"]
+reason = "the status register is held while the request is high, and the hclk load follows the synchronized request"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "chains are stitched by location after placement; the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Registers removed by synthesis
+# ----------------------------------------------------------------------------
+
+# These bits have no reset and a constant next state, so synthesis ties their
+# readers to the constant and the register is gone from the netlist
+[[retimed]]
+registers = ["u_merge_list.g_line_high[3].high[19]", "u_merge_list.pos_u[6]", "u_merge_list.pos_u[12]",
+             "u_merge_list.pos_v[6]", "u_merge_list.pos_v[30]", "u_merge_list.pos_z[1]",
+             "u_merge_list.pos_z[8]", "u_merge_list.pos_z[9]", "u_merge_list.pos_z[16]",
+             "u_merge_list.pos_z[17]", "u_merge_list.pos_z[25]", "u_merge_list.pos_z[32]",
+             "u_merge_list.pos_z[40]", "u_merge_list.pos_z[41]", "u_merge_list.pos_z[48]",
+             "u_mode_decision.unit_last_row[0]"]
+reason    = "bits with a constant next state and no reset, which synthesis replaces by that constant"
+
+# ----------------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]", "motion_last", "pixel_last",
+          "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]",
+          "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]",
+          "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "no writable register field lies above bit 15, SEQ and NONSEQ transfers are taken alike, and beat counts end each stream part"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+mode = "func"
