@@ -217,11 +217,11 @@ split_slow_clock_nets $::env(CLOCK_SLEW_TARGET_PS)
 detailed_placement
 
 # Delay cells with their delay at SS in ps, measured again after each pass.
-# The hold buffers are barred elsewhere but serve here as slow delay cells.
 # The first guesses lie on the high side, since a chain that falls short is
-# lengthened in the next pass, while one that overshoots stays.
-balance_clock_tree clk 4 {HB4xp67_ASAP7_75t_R 115 HB1xp67_ASAP7_75t_R 52 BUFx2_ASAP7_75t_R 37
-  BUFx2_ASAP7_75t_SL 22}
+# lengthened in the next pass, while one that overshoots stays. Buffers only:
+# run 11's HB1xp67 chain cells took 45 ps on the tree stage's estimate and up
+# to 121 ps on the guides, which put the gated entry_cp branch 80 ps late.
+balance_clock_tree clk 4 {BUFx4_ASAP7_75t_R 45 BUFx2_ASAP7_75t_R 37 BUFx2_ASAP7_75t_SL 22}
 estimate_parasitics -placement
 
 # Port budgets now count from the tree's mean arrival
