@@ -47,10 +47,12 @@ set_input_delay  {*}$clk_outside -min 0    $clk_inputs
 set_output_delay {*}$clk_outside -max 5000 $clk_outputs
 set_output_delay {*}$clk_outside -min 0    $clk_outputs
 
-# The reset bypass takes rst_n on to the reset flops and the reset-gated
-# outputs, where the shift clock times it. The tester holds rst_n steady
-# through a shift, so it counts from the clock edge.
-set_input_delay  {*}$clk_outside 0 [get_ports rst_n]
+# The tester holds rst_n high through a shift, as the scan flops take their
+# scan inputs whatever the reset. Its path through the reset bypass to the
+# reset-gated outputs is timed in func only.
+set_case_analysis 1 [get_ports rst_n]
+set_input_delay  {*}$clk_outside -max 5000 [get_ports rst_n]
+set_input_delay  {*}$clk_outside -min 0    [get_ports rst_n]
 
 # ----------------------------------------------------------------------------
 # AHB clock ports

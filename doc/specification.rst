@@ -341,8 +341,9 @@ Clock     Mode   Period     Setup uncertainty   Hold uncertainty
 ``hclk``  shift  10 ns      60 ps               8 ps
 ========= ====== ========== =================== =================
 
-In shift, ``scan_en`` and ``scan_mode`` are 1 by case analysis; in func both
-are 0. Every crossing between the clocks is bounded to one core period,
+In shift, ``scan_en``, ``scan_mode`` and ``rst_n`` are 1 by case analysis,
+since the tester holds reset released through a shift; in func ``scan_en``
+and ``scan_mode`` are 0. Every crossing between the clocks is bounded to one core period,
 0.889 ns, and ``rst_n`` likewise to its synchronizer.
 
 12.2 Resets

@@ -29,7 +29,8 @@ report_stage_figures 5_2_eco_start [clock_figures]
 # ----------------------------------------------------------------------------
 
 # A net keeps its wires unless a pin on it was added, removed, resized or
-# moved, so only those nets are routed again.
+# moved, so only those nets are routed again. A Vt swap keeps the cell's
+# footprint and pins, so the flavour is left out of the master's name.
 proc net_pins {block} {
   set pins [dict create]
   foreach net [$block getNets] {
@@ -37,8 +38,9 @@ proc net_pins {block} {
     set list {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
+      regsub {_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
       lappend list [list [$inst getName] [[$iterm getMTerm] getName] \
-        [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        $footprint [$inst getLocation] [$inst getOrient]]
     }
     dict set pins [$net getName] [lsort $list]
   }
@@ -51,24 +53,18 @@ set before [net_pins $block]
 # Repair
 # ----------------------------------------------------------------------------
 
-# The routed database keeps the guides of the last global route, which the
-# router's pin access has moved away from. Incremental repair on them stopped
-# with RSZ-0074 (a net's guides reach only one of its pins), so the guides are
-# made afresh first. The wires stay.
-global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
-  -congestion_report_file $build/reports/5_2_eco_guides_congestion.rpt
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_route.spef
-}
 global_route -start_incremental
 
-# As at global route, scan_en and scan_mode are freed for the design rules
-# and scan_en for hold
-unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
-read_tree_constraints constraints/func.sdc
-
-repair_timing -setup -repair_tns $::env(SETUP_REPAIR_TNS)
+# Rebuffering needs each net's route tree from its guides, which the routed
+# nets no longer match: setup repair stopped with RSZ-0074 on run 10's route,
+# with the guides kept and with every net's guides cleared (global_route then
+# routes nothing, as every net has wires). Setup is therefore repaired by
+# sizing, Vt swaps and pin swaps. repair_design, and timing after gate
+# cloning, crashed in the load calculation on the extracted nets, so neither
+# is used, and the design rules are left to the global routing stage. As
+# there, scan_en is freed for hold.
+repair_timing -setup -repair_tns $::env(SETUP_REPAIR_TNS) -skip_buffering -skip_buffer_removal \
+  -skip_gate_cloning
 
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells HB*]

@@ -31,6 +31,9 @@ Run   Stage       WNS (ps)  TNS (ns)    Hold (ps) Overflow   DRC    Area (um2)  
 10    4_cts       -32.0     -5.7        5.8       not run    -      21,348      142,041
 10    5_1_grt     -161.0    -28.7       -31.5     0          -      21,348      142,041
 10    5_route     -204.6    -25.7       -31.8     0          0      21,348      142,041
+11    3_place     -5.1      -0.04       8.9       not run    -      18,709      121,668
+11    4_cts       -33.4     -7.1        4.1       not run    -      21,421      142,844
+11    5_1_grt     -83.6     -5.5        -39.4     0          -      21,710      145,251
 ===== =========== ========= =========== ========= ========== ====== =========== =========
 
 Run 2 changed two flow settings against run 1 at once and was slower, so both
@@ -73,6 +76,12 @@ Run 10 then routed that tree (global routing at 4 threads, detailed routing
 at 8, no violation after six passes in 2 h 42 min, peak 44.0 GB), made the
 final database and GDS, and went through the project's checks and the whole
 sign-off run. It is recorded in ``run10.rst``, with excerpts in ``run10/``.
+
+Run 11 put ``clk`` on the north edge and repaired at global route, on run
+10's netlist at 4 threads. Setup after repair at global route was -83.6 ps
+against run 10's -161.0 ps unrepaired, but the guides showed 115.4 ps of clk
+skew where the tree stage had seen 31.2 ps, from weak balancing cells, so it
+was not routed. It is recorded in ``run11.rst``.
 
 Synthesized cell counts against CAND_SLOTS are given in the next table
 (``make synth``, figures from ``build/ame/reports/1_synth_summary.txt``).
