@@ -62,9 +62,10 @@ build folder takes ``BUILD=FOLDER``, and sign-off ``-D build=FOLDER``.
 =======
 
 Signal pins follow the data flow. Stream pins are on the west edge north of
-the bank row, result pins on the east edge beside the keep-out, and the AHB,
-``hclk`` and scan pins on the north edge. Horizontal pins are on M4 and
-vertical pins on M5. The edges are listed below with run 10's routed spans.
+the bank row, result pins on the east edge beside the keep-out, and ``clk``,
+the AHB, ``hclk`` and scan pins on the north edge. Horizontal pins are on M4
+and vertical pins on M5. The edges are listed below with run 10's routed
+spans, except for ``clk``, which run 10 still had on the west edge.
 
 ====== ====== =========================================================== ==================
 Edge   Layer  Pins                                                        Span (um)
@@ -73,6 +74,7 @@ West   M4     ``motion_*``                                                y = 88
 West   M4     ``pixel_*``                                                 y = 90.3 to 125.6
 West   M4     ``rst_n``                                                   y = 156.7
 East   M4     ``result_*``                                                y = 67.5 to 80.0
+North  M5     ``clk``                                                     x = 161.388 (fixed)
 North  M5     ``h*`` (AHB-Lite slave and ``hclk``)                        x = 16.5 to 85.8
 North  M5     ``scan_en``, ``scan_mode``, ``scan_in[*]``, ``scan_out[*]``   x = 28.7 to 308.0
 North  M9     ``VDD``, ``VSS`` strap ends                                 whole edge
@@ -83,7 +85,8 @@ The unread inputs ``motion_last``, ``pixel_last``, ``htrans[0]`` and
 ``hwdata[31:16]`` are placed at the far ends of their edges. The clock pin is
 placed on its own at a fixed coordinate, above the top buffer of the tree:
 
-clk: north edge, M5, x = (to be given by the closure run)
+``clk`` is on M5 of the north edge at x = 161.388 um, 10 um west of the
+keep-out, and the floorplan check holds it there.
 
 4. Clocks
 =========
@@ -98,14 +101,16 @@ database, and the top must balance its own tree to it.
 Clock     Mode   Period     Setup   Hold    Insertion at SS     Insertion at FF
                             uncert. uncert.
 ========= ====== ========== ======= ======= =================== =================
-``clk``   func   0.889 ns   27 ps   8 ps    (closure run)       (closure run)
-``hclk``  func   2.0 ns     60 ps   8 ps    (closure run)       (closure run)
+``clk``   func   0.889 ns   27 ps   8 ps    not yet measured    not yet measured
+``hclk``  func   2.0 ns     60 ps   8 ps    not yet measured    not yet measured
 ``clk``   shift  10 ns      27 ps   8 ps    as in func          as in func
 ``hclk``  shift  10 ns      60 ps   8 ps    as in func          as in func
 ========= ====== ========== ======= ======= =================== =================
 
-The timing models carry the insertion delay in their clock-to-output and setup
-arcs.
+No routed database has the north clock pin yet, so the insertion at hand-off
+is not measured. Run 10, with ``clk`` on the west edge, routed 412.1 to
+497.2 ps for clk and 180.6 to 219.1 ps for hclk at SS. The timing models
+carry the insertion delay in their clock-to-output and setup arcs.
 
 5. Port Budgets
 ===============
@@ -246,10 +251,10 @@ below.
 ==================== ============= =================================
 Figure               Limit         At hand-off
 ==================== ============= =================================
-RVT share of cells   at least 30%  (closure run)
-SLVT share of cells  at most 32%   (closure run)
-Leakage at SS        reported      (closure run, estimate)
-Leakage at TT        reported      (closure run, estimate)
+RVT share of cells   at least 30%  not yet measured
+SLVT share of cells  at most 32%   not yet measured
+Leakage at SS        reported      not yet measured
+Leakage at TT        reported      not yet measured
 ==================== ============= =================================
 
 The ECO's margins are given below.
@@ -291,10 +296,12 @@ output, so the chains invert.
 
 The items below are open at this issue of the notes.
 
-* The ``clk`` pin coordinate on the north edge and the insertion delays of
-  both clocks are to be given by the closure run.
-* The Vt shares and leakage at hand-off are to be taken from the ECO on the
-  closure run's database.
+* The insertion delays of both clocks at SS and FF are not yet measured on a
+  routed database with the north ``clk`` pin.
+* The Vt shares and leakage at hand-off are to be taken from the leakage ECO
+  on the signed-off database. Its dry run on run 10 stopped on one endpoint
+  that failed after the swaps. Run 10 itself has 60.7% RVT and 14.1% SLVT
+  cells, and 4.43 mW of leakage at SS before any swap (estimate).
 * The timing models, the leakage totals and the IR drop rest on the fakeram
   macros' typical-only views and are estimates.
 * Run 10 misses setup and hold, so it is not the database to be handed off.

@@ -66,11 +66,12 @@ $(BUILD)/5_route.odb $(BUILD)/5_route.spef &: $(BUILD)/5_route.stamp
 
 $(BUILD)/5_eco.stamp: $(BUILD)/5_route.odb $(BUILD)/5_route.spef FORCE
 	@$(STAMP) $@ $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(SDC_FILES) flow/setup.tcl \
-	  flow/eco.tcl $(call settings,$(ECO_SETTINGS))
+	  flow/net_pins.tcl flow/eco_setup.tcl flow/eco.tcl $(call settings,$(ECO_SETTINGS))
 
 $(BUILD)/5_eco.odb $(BUILD)/5_eco.spef &: $(BUILD)/5_eco.stamp
 	@mkdir -p $(BUILD)/logs
 	@test -f $(ROUTE_ALLOCATOR) || { echo "eco: no allocator $(ROUTE_ALLOCATOR)"; exit 1; }
+	$(run_openroad) flow/eco_setup.tcl 2>&1 | tee $(BUILD)/logs/5_2_eco_setup.log > /dev/null
 	LD_PRELOAD=$(ROUTE_ALLOCATOR) $(run_openroad) flow/eco.tcl 2>&1 \
 	  | tee $(BUILD)/logs/5_eco.log > /dev/null
 

@@ -1,10 +1,11 @@
 # ============================================================================
-# eco.tcl  Timing repair on the routed database
+# eco.tcl  Hold repair and reroute on the routed database
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] net_pins.tcl]
 
-read_db $build/5_route.odb
+read_db $build/5_2_eco_setup.odb
 read_corner_libraries
 set_dont_use_cells
 read_tree_constraints constraints/func.sdc
@@ -22,57 +23,54 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
 }
 
 set block [ord::get_db_block]
-report_stage_figures 5_2_eco_start [clock_figures]
+report_stage_figures 5_2_eco_setup [clock_figures]
+
+# Pins before the setup repair, written by its session
+set file [open $build/5_2_eco_pins.txt]
+set before [read $file]
+close $file
 
 # ----------------------------------------------------------------------------
-# Pins of each signal net
-# ----------------------------------------------------------------------------
-
-# A net keeps its wires unless a pin on it was added, removed, resized or
-# moved, so only those nets are routed again. A Vt swap keeps the cell's
-# footprint and pins, so the flavour is left out of the master's name.
-proc net_pins {block} {
-  set pins [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set list {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      regsub {_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
-      lappend list [list [$inst getName] [[$iterm getMTerm] getName] \
-        $footprint [$inst getLocation] [$inst getOrient]]
-    }
-    dict set pins [$net getName] [lsort $list]
-  }
-  return $pins
-}
-
-set before [net_pins $block]
-
-# ----------------------------------------------------------------------------
-# Repair
+# Hold repair
 # ----------------------------------------------------------------------------
 
 global_route -start_incremental
 
-# Rebuffering needs each net's route tree from its guides, which the routed
-# nets no longer match: setup repair stopped with RSZ-0074 on run 10's route,
-# with the guides kept and with every net's guides cleared (global_route then
-# routes nothing, as every net has wires). Setup is therefore repaired by
-# sizing, Vt swaps and pin swaps. repair_design, and timing after gate
-# cloning, crashed in the load calculation on the extracted nets, so neither
-# is used, and the design rules are left to the global routing stage. As
-# there, scan_en is freed for hold.
-repair_timing -setup -repair_tns $::env(SETUP_REPAIR_TNS) -skip_buffering -skip_buffer_removal \
-  -skip_gate_cloning
-
+# As at global route, scan_en is freed for hold. The repair crashed once of
+# two tries at 4 threads on run 10's route (signal 11 in the load
+# calculation) and passed at 1 thread, so it runs on one.
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells HB*]
+set_thread_count 1
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+set_thread_count $::env(ROUTE_THREADS)
 set_dont_use_cells
 read_tree_constraints constraints/func.sdc
 
+# Cells that kept their footprint and place since the route are locked, so
+# that legalization moves only new and resized cells. Unlocked, it moved
+# enough cells on run 10's route to touch 98,426 nets.
+set kept [dict create]
+dict for {name pins} $before {
+  foreach pin $pins {
+    lassign $pin inst_name mterm footprint location orient
+    dict set kept $inst_name [list $footprint $location $orient]
+  }
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $kept [$inst getName]]} continue
+  regsub {_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
+  if {[dict get $kept [$inst getName]] eq [list $footprint [$inst getLocation] [$inst getOrient]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco: [llength $locked] cells locked for legalization"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 set changed 0

@@ -2,9 +2,9 @@
 .. run11.rst  North clock pin and repair at global route
 .. ============================================================================
 
-=================================================
+====================================================
 Run 11: North Clock Pin and Repair at Global Route
-=================================================
+====================================================
 
 1. Changes
 ==========

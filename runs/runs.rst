@@ -34,6 +34,9 @@ Run   Stage       WNS (ps)  TNS (ns)    Hold (ps) Overflow   DRC    Area (um2)  
 11    3_place     -5.1      -0.04       8.9       not run    -      18,709      121,668
 11    4_cts       -33.4     -7.1        4.1       not run    -      21,421      142,844
 11    5_1_grt     -83.6     -5.5        -39.4     0          -      21,710      145,251
+12    3_place     -1.8      -0.002      9.0       not run    -      18,768      121,145
+12    4_cts       -3.2      -0.007      -16.9     not run    -      21,431      141,748
+12    5_0_grt     -728.1    -74.8       -362.9    0          -      21,431      141,748
 ===== =========== ========= =========== ========= ========== ====== =========== =========
 
 Run 2 changed two flow settings against run 1 at once and was slower, so both
@@ -82,6 +85,12 @@ Run 11 put ``clk`` on the north edge and repaired at global route, on run
 against run 10's -161.0 ps unrepaired, but the guides showed 115.4 ps of clk
 skew where the tree stage had seen 31.2 ps, from weak balancing cells, so it
 was not routed. It is recorded in ``run11.rst``.
+
+Run 12 placed the RTL with registered gate enables and balanced its tree with
+buffers only. Setup after the tree was -3.2 ps, but on the guides one leaf
+net into the ``merge_list`` gates put their registers up to 530 ps late, so
+the global routing stage was stopped before its repair (row ``5_0_grt``, the
+guides before repair). It is recorded in ``run12.rst``.
 
 Synthesized cell counts against CAND_SLOTS are given in the next table
 (``make synth``, figures from ``build/ame/reports/1_synth_summary.txt``).

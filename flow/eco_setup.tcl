@@ -1,0 +1,50 @@
+# ============================================================================
+# eco_setup.tcl  Setup repair on the routed database
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] net_pins.tcl]
+
+read_db $build/5_route.odb
+read_corner_libraries
+set_dont_use_cells
+read_tree_constraints constraints/func.sdc
+set_parasitics
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_route.spef
+}
+
+set_thread_count $::env(ROUTE_THREADS)
+
+set max_layer $::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set block [ord::get_db_block]
+report_stage_figures 5_2_eco_start [clock_figures]
+
+set file [open $build/5_2_eco_pins.txt w]
+puts $file [net_pins $block]
+close $file
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+
+# Rebuffering needs each net's route tree from its guides, which the routed
+# nets no longer match: setup repair stopped with RSZ-0074 on run 10's route,
+# with the guides kept and with every net's guides cleared (global_route then
+# routes nothing, as every net has wires). Setup is therefore repaired by
+# sizing, Vt swaps and pin swaps. repair_design, and timing after gate
+# cloning or after this repair in the same session, crashed in the load
+# calculation on the extracted nets (signal 11 in LibertyPort::capacitance).
+# Design rules are left to the global routing stage, and hold is repaired in
+# a session of its own, which reads the database written here.
+repair_timing -setup -repair_tns $::env(SETUP_REPAIR_TNS) -skip_buffering -skip_buffer_removal \
+  -skip_gate_cloning
+
+write_db $build/5_2_eco_setup.odb

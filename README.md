@@ -13,24 +13,39 @@ The block is not signed off. The full-size design has been taken to a routed
 GDS on the declared outline (run 10) and through the whole sign-off run in
 both modes: SIGNOFF FAIL, with 24 checks passed, `slack`, `clocks` and
 `electrical` failed on timing, clock and slew figures of a route with no
-repair after the clock tree, and `mutants` at 25 of 30. Every failure is now
-listed in `signoff/pending`.
+repair after the clock tree, and `mutants` at 25 of 30. Every failure is
+listed in `signoff/pending`. Since run 10 the constraints, the clock pin, the
+clock gate enables in the RTL and the repair stages have changed (runs 11 and
+12, taken to global route only), and `make signoff` has not yet been run.
 
-![Routed layout of run 10](doc/figures/ame_final.png)
+![Final layout of run 10, cells by unit](doc/figures/ame_final.png)
 
-The picture shows run 10's final database, streamed to GDS with fill, on the
-die of 311.04 x 207.36 um: the SRAM bank row on the south edge, the stream
-pins on the west edge and the keep-out square a third of the width in from
-the east edge, which holds the power grid and no cells. It was made by the
-`layout_image` rule of `flow/backend.mk` (`make final`) from
-`build/next/6_final.gds`.
+The picture shows run 10's final database (`build/next/6_final.odb`) on the
+die of 311.04 x 207.36 um, without wires or fill: standard cells coloured by
+top-level unit, tree, repair and tap cells in grey, the eight SRAMs and the
+keep-out square outlined. The bank row lies on the south edge and the
+keep-out a third of the width in from the east edge. The placement of the
+same run is `doc/figures/ame_place.png`. Both were drawn by `make pictures`
+(`scripts/dump_layout.tcl`, `scripts/layout_picture.py`). The cells that
+synthesis named without a unit (88,162 of 142,041) are given the unit of
+their neighbours, which restored 98.9% of a sample whose names were hidden,
+so the unit borders are close but not exact. In run 10 `clk` still entered
+on the west edge.
 
 ## RTL Freeze and Outline
 
 The RTL is frozen at commit "Port-driven enables as data enables; scan_en
 buffered before the trees; route saves its global route; fill in every Vt".
-Later commits change the testbench, the flow and the sign-off configuration
-only.
+Later commits change the testbench, the flow and the sign-off configuration,
+with one exception that run 10's route path report called for: commit "Clock
+gate enables from flops" gives every deep clock gate enable a register or a
+shallow cone (the `merge_list` slot writes are registered one cycle, with
+the pending entry in the duplicate compare, and the `subblock_vectors`
+select is decoded a cycle ahead). Bench, coverage, equivalence and the rtl
+check passed on it, and mutants stayed at 25 of 30. It placed at -1.8 ps
+(run 12) against -8.4 ps (run 10). The placed slack at the slot gate enables
+rose from 68 to 72 ps to 446 to 682 ps, with ideal clocks
+(`scripts/gate_enables.tcl`, excerpts in `runs/rtl11/`).
 
 The outline is chosen from run 9, which placed and built its tree with
 21,257 um2 of standard cells beside 10,344 um2 of macros on the trial die, at
@@ -42,8 +57,8 @@ routed database. The die is then 311.04 x 207.36 um, 64,497 um2 at 1.5:1,
 whose core of 62,276 um2 is filled to 53.8% by 22,957 um2 of cells, 213 um2
 of taps and the macros. The keep-out square follows the die and is about
 72 um on a side. `DIE_AREA` in `flow/config.mk` holds this outline (64,400
-before snapping to the row and track grid). The outline can go into the
-specification's limits as a goal on `die_area_um2` of 64,497.
+before snapping to the row and track grid). The specification's limits hold
+the outline as a goal on `die_area_um2` (64,496 to 64,498).
 
 ## Targets and Measured Results
 
@@ -52,8 +67,10 @@ Figures come from run 10 (`runs/run10.rst`): the netlist of commit
 frozen RTL, placed and given its tree at commit "Balanced clock tree", routed
 at commit "Detailed route stops after its sixth pass", and judged by the whole
 sign-off run at commit "Routing and drc rows out", whose figures are in
-`runs/signoff.csv` and its excerpt in `runs/run10/signoff.txt`. Other runs
-are named where they give a figure.
+`runs/signoff.csv` and its excerpt in `runs/run10/signoff.txt`. Run 10 is
+still the last routed run and the last whole sign-off run, since runs 11 and
+12 stopped at global route (`runs/run11.rst`, `runs/run12.rst`). No figure
+here comes from a `make signoff` run yet.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -81,35 +98,64 @@ are named where they give a figure.
 ## Closed and Open
 
 Closed: specification, interface, review table, bit-exact Python model with
-unit tests, generated test cases, RTL of every unit at CAND_SLOTS = 4 (frozen),
+unit tests, generated test cases, RTL of every unit at CAND_SLOTS = 4,
 self-checking testbench with twelve passing runs and 90% coverage, crossing
 entries, constraints for the func and shift modes, the Tcl flow from
-synthesis to the final database, GDS and layout picture, the outline, the
-first routed pass with a whole sign-off run in both modes (run 10), and the
-project's own checks (four-state simulation, Vt shares and utilization, clock
-skew and insertion, scan shift through all sixteen chains, floorplan on any
-stage), each seen to fail on a bad input and run on the routed database.
+synthesis to the final database and GDS, the outline, the first routed pass
+with a whole sign-off run in both modes (run 10), and the project's own
+checks (four-state simulation, Vt shares and utilization, clock skew and
+insertion, scan shift through all sixteen chains, floorplan on any stage,
+with `clk` held to its coordinate), each seen to fail on a bad input. Since
+run 10:
 
-Open, each listed in `signoff/pending` with its figure:
+- The `rst_n` bound and hold cut stand in `func.sdc`, and shift mode holds
+  `rst_n` high by case analysis (sign-off `sdc` passes in both modes on run
+  12's placement). The shift-mode miss of run 10 is to be judged on the
+  next routed run.
+- `clk` enters on M5 of the north edge at x = 161.388 um, with the tree's
+  top buffer below it. The mean insertion after the tree fell from 478.2 ps
+  (run 10) to 424.1 ps (run 11) and 420.6 ps (run 12).
+- Clock gate enables come from flops (commit "Clock gate enables from
+  flops"): placed WNS -1.8 ps and -3.2 ps after the tree (run 12), against
+  -8.4 and -32.0 ps in run 10.
+- The global routing stage repairs design rules (scan ports freed), setup
+  and hold at SS and FF. On run 11 it took setup from -157.4 to -83.6 ps at
+  global route, and fixed 376 slew and 4 capacitance violations.
+- `make signoff`, `make pictures`, `make views`, the leakage recovery ECO
+  script (`make leakage`), its sign-off configuration and the integration
+  notes (`doc/integration.rst`) are written. CI places beside the
+  simulations.
 
-- Setup, hold, slew and clock checks of run 10. The flow repairs nothing
-  after the tree, and setup fell from -32.0 ps after the tree to -204.6 ps
-  routed. A trial repair on run 10's global route took the estimate from
-  -161.0 to -50.1 ps; it is for the next pass's global routing stage.
-- The shift-mode miss from `rst_n` is a constraint fault: the function
-  mode's bound of 889 ps on `rst_n` stands in `constraints/common.sdc` and
-  also binds the scan reset bypass. It is to move into `func.sdc`; not done,
-  since no run could judge it in time.
-- The ECO stage on the routed database stopped in its repair with RSZ-0074
-  (guides that do not reach every pin of a net), and has no result.
-- Clock tree: routed skew 85.1 ps and insertion up to 497.2 ps against 35
-  and 400 ps. The tree is balanced on a clock wire estimate of 51 ohm/um and
-  routed on M4 to M7.
-- Mutants: 25 of 30 caught against 26. The five survivors were traced as
-  equivalent or as RAM-pin mutants that the proof did not finish.
-- The design has about 2.4 times the cell count of the 50,000 estimate.
-- Routed utilization is 51.2% against the outline's 54%, since the 5% of
-  routed repair in the growth factor has not been made.
+Open, each listed in `signoff/pending` with its figure where it fails a
+check:
+
+- Clock tree on the guides. Run 11's tree had 31.2 ps of skew on the tree
+  stage's estimate and 125.8 ps on the guides, from HB1xp67 balancing cells
+  (45 ps estimated, up to 121 ps on the guides). Run 12 balanced with
+  buffers only and gave 30.1 ps at the tree, but 543.9 ps on the guides: the
+  `merge_list` pending and slot gates hang on a leaf net
+  (`clkbuf_leaf_59_clk`, 66 fF) that takes 246 ps there. Its cause is not
+  found. Neither run was routed.
+- Setup, hold, slew and clock checks: the last routed figures are run 10's
+  (setup -204.6 ps, hold -31.8 ps, 355 slew pins, clock slew 74.1 ps at TT,
+  port register skew 51.2 ps).
+- The ECO stage on the routed database: on a copy of run 10's route,
+  rebuffering stopped with RSZ-0074 and timing crashed after repair in the
+  same session. With setup repaired by sizing and Vt swaps in a session of
+  its own (-204.6 to -14.7 ps in that session) and hold in a second one
+  (-31.8 to -4.8 ps, 1,544 buffers), the stage is being tried end to end.
+- Mutants: 25 of 30 against 26. All five survivors give port traces equal to
+  the design's in all twelve runs, and the bench cannot tell them apart.
+- Detailed routing took 2 h 42 min and 44.0 GB in run 10; the first pass's
+  violations lay on M2 (25,308 of 43,583 in run 9) and M3 (9,836). M2 and
+  M3 now give the global router less room; not yet measured by a route.
+- The leakage recovery ECO stopped its dry run on run 10 on one endpoint
+  that failed after the swaps; it has no result. The views were written
+  from run 10 once, with a LEF that blocked the whole die (since changed,
+  not run again).
+- The bench does not notice when the duplicate compare of a pending merge
+  entry is forced off (62 adjacent duplicates occur in its runs).
+- Routed utilization is 51.2% against the outline's 54% (run 10).
 
 ## Test
 
@@ -127,12 +173,18 @@ KLayout.
 | `make cts`, `make route`, `make eco`, `make final` | clock trees, routing, repair on the routed database, and the final database, GDS and picture |
 | `make checks` | four-state simulation, Vt shares, clock skew and scan shift |
 | `make checks-bad` | each of those checks on its bad input, which must fail |
+| `make signoff` | every stage to GDS, `signoff run --record` on it and the project's checks on the final database; fails on any failure |
+| `make pictures` | the placement and final pictures coloured by unit |
+| `make views` | GDS, LEF, SS and FF Liberty (one session each), netlist, SPEF and SDC into `$(BUILD)/views` |
+| `make leakage` | the leakage recovery ECO on a copy of the final database, into `$(BUILD)/leakage` |
 
 Runs outside `build/ame` take `BUILD=FOLDER`, and sign-off
 `-D build=FOLDER`; run 10 is in `build/next`.
 
-CI (`.ci/run`) runs `make test`, the mutant check, `make ci-place`, the
-four-state simulation, the Vt share check, the bad inputs of those and of the
-clock check, and `signoff run --early` on the placed database. Without the
-mutant check (about 9 minutes) it took 37 and 40 minutes in two runs on clean
-clones.
+CI (`.ci/run`) starts `make ci-place` in the background and runs `make test`
+and the mutant check beside it, then the four-state simulation, the Vt share
+check, the bad inputs of those and of the clock check, and `signoff run
+--early` on the placed database. On a clean
+clone of commit "Shift mode holds rst_n high by case analysis", with an empty
+HOME and other runs on the machine, it passed in 33 minutes, against 37 to 40
+minutes plus about 9 for the mutants when each step ran in turn.
