@@ -36,8 +36,8 @@ close $file
 
 global_route -start_incremental
 
-# As at global route, scan_en is freed for hold. The repair crashed once of
-# two tries at 4 threads on run 10's route (signal 11 in the load
+# As at global route, scan_en is freed for hold. The repair crashed in one
+# of two tries at 4 threads on run 10's route (signal 11 in the load
 # calculation) and passed at 1 thread, so it runs on one.
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells HB*]

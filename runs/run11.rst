@@ -98,20 +98,63 @@ same procedure and the guides' parasitics. It raised skew from 65.9 to 78.6 ps
 and insertion from 500.1 to 545.3 ps, because each inserted cell changes the
 guides it was timed on. That stage was taken out again.
 
+Run 10's latest clk sinks on its guides were
+``u_merge_list.g_next_edge_cu[3].record[224]`` (548.1 ps), the
+``u_result_stream.g_queue`` index registers, ``u_subblock_vectors.vector``
+and ``token`` registers, ``u_fetch_address`` read addresses and
+``u_tile_align.read_token[13]`` (546.6 to 547.5 ps). Their clock passes the
+west trunk (154 ps to the root's output), three tree levels, up to three
+balancing buffers, a leaf, a clock gate copy and its own two levels. The
+north pin shortens the trunk of every branch alike: the tree's top buffer
+and root took 86.1 ps in run 12 against 154.4 ps in run 10, both on the
+guides. The branches below the root are not shortened yet. The project's
+check after run 12's tree stage gives 404.6 to 434.7 ps and 30.1 ps of skew
+at SS (``make clock-skew SKEW_DB=build/r12/4_cts.odb``), against the budget
+of about 70 ps of trunk and at most 320 ps below the root.
+
 4. ECO Stage on Run 10's Route
 ==============================
 
 The ECO stage was tried on a copy of run 10's routed database
-(``build/ecot``). With the guides made afresh, ``global_route`` printed no
-line and routed no wire (total wire length 0 um after clearing every net's
-guides), since every net already has wires, and ``repair_timing`` again
-stopped with RSZ-0074 on net ``_039778_``. ``repair_design`` on the
-extracted nets crashed in its load calculation (signal 11 in
-``LibertyPort::capacitance``), so it was taken out of the ECO stage. The
-ECO stage still has no result.
+(``build/ecot``), at 4 threads.
+
+* With the guides kept, ``repair_timing`` stopped with RSZ-0074 on net
+  ``_039778_`` (its guides reach one of its two pins). Clearing every net's
+  guides and calling ``global_route`` routed nothing (total wire length
+  0 um), since every net has wires. Setup is now repaired without
+  rebuffering, by sizing, Vt swaps and pin swaps.
+* ``repair_design`` on the extracted nets, and the first timing update after
+  setup repair in the same session, crashed with signal 11 in
+  ``LibertyPort::capacitance``. Setup repair now writes its database
+  (``eco_setup.tcl``), and hold is repaired in a second session
+  (``eco.tcl``). That session crashed the same way in one try at 4 threads
+  and passed in three others (one at 4 threads, two at 1), so hold repair
+  runs at one thread.
+* Legalization after hold repair moved enough cells to touch 98,426 nets.
+  With the cells that kept their footprint and place locked, 3,339 nets were
+  left to route again.
+
+================== ========== ============ ============
+Figure             Route      After setup  After hold
+================== ========== ============ ============
+Setup WNS (ps)     -204.6     -14.7        -28.7
+Setup TNS (ns)     -25.7      -0.01
+Hold WNS (ps)      -31.8      -31.8        -4.8
+Cells changed                 755 resized  1,544 added
+================== ========== ============ ============
+
+The setup figures come from the repair's own report in its session; read
+again in the hold session on the same extraction, setup was -28.7 ps. Hold
+repair left RSZ-0064 (not every hold check within its margin). The detailed
+route then recomputed pin access (12.5 minutes, 8.8 GB), reported DRT-1231
+on ``u_merge_list.g_next_edge_unit[2].record[21]`` and
+``u_cost_store.g_row[62].row_value[0]``, whose nets it had not touched, and
+went on at 22 GB. It had not finished when this pass ended, so the stage has
+no routed result.
 
 5. Not Run
 ==========
 
 Detailed routing, the ECO, the final stage, the project's checks on a routed
-database and the sign-off run were not made on run 11.
+database and the sign-off run were not made on run 11. Run 11's repair at
+global route was judged on the stage's estimate only.

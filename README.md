@@ -139,11 +139,15 @@ check:
 - Setup, hold, slew and clock checks: the last routed figures are run 10's
   (setup -204.6 ps, hold -31.8 ps, 355 slew pins, clock slew 74.1 ps at TT,
   port register skew 51.2 ps).
-- The ECO stage on the routed database: on a copy of run 10's route,
-  rebuffering stopped with RSZ-0074 and timing crashed after repair in the
-  same session. With setup repaired by sizing and Vt swaps in a session of
-  its own (-204.6 to -14.7 ps in that session) and hold in a second one
-  (-31.8 to -4.8 ps, 1,544 buffers), the stage is being tried end to end.
+- The ECO stage on the routed database. On a copy of run 10's route,
+  rebuffering stopped with RSZ-0074, and timing crashed after repair in the
+  same session. It now repairs setup by sizing and Vt swaps in one session
+  (-204.6 to -14.7 ps there, -28.7 ps when read again) and hold in a second,
+  at one thread (-31.8 to -4.8 ps, 1,544 buffers), with kept cells locked
+  for legalization (3,339 nets to route again instead of 98,426). Its
+  detailed route recomputed pin access for 12.5 minutes, then reported
+  DRT-1231 (a pin without an access point) on nets it had not touched, and
+  had not finished when this pass ended.
 - Mutants: 25 of 30 against 26. All five survivors give port traces equal to
   the design's in all twelve runs, and the bench cannot tell them apart.
 - Detailed routing took 2 h 42 min and 44.0 GB in run 10; the first pass's
