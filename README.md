@@ -152,7 +152,8 @@ check:
   the design's in all twelve runs, and the bench cannot tell them apart.
 - Detailed routing took 2 h 42 min and 44.0 GB in run 10; the first pass's
   violations lay on M2 (25,308 of 43,583 in run 9) and M3 (9,836). M2 and
-  M3 now give the global router less room; not yet measured by a route.
+  M3 now lose more capacity in global routing, so that the detailed router
+  has room there; not yet measured by a route.
 - The leakage recovery ECO stopped its dry run on run 10 on one endpoint
   that failed after the swaps; it has no result. The views were written
   from run 10 once, with a LEF that blocked the whole die (since changed,
