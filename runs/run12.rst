@@ -60,8 +60,8 @@ for the rest. Their branch starts on one leaf net:
 ``clkbuf_leaf_59_clk`` drives four balancing buffers in front of the gates
 over 66 fF, and its loads see a slew that takes the next buffer 173 ps. The
 tree stage's estimate gave the same net 15.7 fF of wire. The leaf buffer
-sits at (181.5, 35.0) um, west of ``u_control_points``, and two of its loads
-at (204, 51) um, above the macro's east half. The guides take the net west
+sits at (181.5, 35.0) um and two of its loads at (204, 51) um, in the band
+south of the keep-out that holds ``u_control_points``. The guides take the net west
 to x = 169.3 um, north on M7 past the keep-out to y = 145 um, east on M4 and
 back south on M7, about 220 um where the loads lie 40 um apart:
 
@@ -72,8 +72,8 @@ back south on M7, about 220 um where the loads lie 40 um apart:
    M4 170430 144780 204630 145350   east, north of the keep-out
    M7 204060 51300 204630 145350    south to the loads
 
-The tree builder grouped sinks on both sides of the macro under one leaf,
-and the guides avoided the band between the macro and the keep-out. The
+The direct way between them was not taken; whether the macro or congestion
+in the band turned the net away was not found. The
 global routing stage was stopped before its repair, since it would have
 repaired hold against 544 ps of skew, and the run was not routed.
 

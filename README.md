@@ -133,9 +133,9 @@ check:
   stage's estimate and 125.8 ps on the guides, from HB1xp67 balancing cells
   (45 ps estimated, up to 121 ps on the guides). Run 12 balanced with
   buffers only and gave 30.1 ps at the tree, but 543.9 ps on the guides: the
-  `merge_list` pending and slot gates hang on a leaf net whose loads lie on
-  both sides of `u_control_points`, and the guides take it about 220 um
-  round the keep-out (66 fF against 15.7 fF estimated, 246 ps). Neither run
+  `merge_list` pending and slot gates hang on a leaf net in the band south
+  of the keep-out whose guides go about 220 um round the keep-out to reach
+  loads 40 um away (66 fF against 15.7 fF estimated, 246 ps). Neither run
   was routed.
 - Setup, hold, slew and clock checks: the last routed figures are run 10's
   (setup -204.6 ps, hold -31.8 ps, 355 slew pins, clock slew 74.1 ps at TT,
