@@ -149,8 +149,9 @@ repair left RSZ-0064 (not every hold check within its margin). The detailed
 route then recomputed pin access (12.5 minutes, 8.8 GB), reported DRT-1231
 on ``u_merge_list.g_next_edge_unit[2].record[21]`` and
 ``u_cost_store.g_row[62].row_value[0]``, whose nets it had not touched, and
-went on at 22 GB. It had not finished when this pass ended, so the stage has
-no routed result.
+stopped on it about 25 minutes into its first pass (``Error: eco.tcl, 98
+DRT-1231``), at 22 GB. The stage has no routed result. The nets named by
+DRT-1231 are to have their wires destroyed and the route run again.
 
 5. Not Run
 ==========

@@ -146,9 +146,10 @@ check:
   (-204.6 to -14.7 ps there, -28.7 ps when read again) and hold in a second,
   at one thread (-31.8 to -4.8 ps, 1,544 buffers), with kept cells locked
   for legalization (3,339 nets to route again instead of 98,426). Its
-  detailed route recomputed pin access for 12.5 minutes, then reported
-  DRT-1231 (a pin without an access point) on nets it had not touched, and
-  had not finished when this pass ended.
+  detailed route recomputed pin access for 12.5 minutes and then stopped
+  with DRT-1231 (a pin without an access point) on nets it had not touched,
+  so the stage has no routed result. The nets named by DRT-1231 are to have
+  their wires destroyed and the route run again.
 - Mutants: 25 of 30 against 26. All five survivors give port traces equal to
   the design's in all twelve runs, and the bench cannot tell them apart.
 - Detailed routing took 2 h 42 min and 44.0 GB in run 10; the first pass's
