@@ -193,5 +193,6 @@ and the mutant check beside it, then the four-state simulation, the Vt share
 check, the bad inputs of those and of the clock check, and `signoff run
 --early` on the placed database. On a clean
 clone of commit "Shift mode holds rst_n high by case analysis", with an empty
-HOME and other runs on the machine, it passed in 33 minutes, against 37 to 40
+HOME and other runs on the machine, it passed in 33 minutes, and in 35
+minutes at commit "ECO trial on run 10's route recorded", against 37 to 40
 minutes plus about 9 for the mutants when each step ran in turn.
