@@ -256,6 +256,24 @@ proc path_neighbours {path} {
   return $names
 }
 
+# From the second round on, a violator that stays takes back every swap in
+# the cones of its endpoint and of its two registers' clock pins, since a
+# swap there moves its data or clock arrival by slew and load
+proc path_cones {path} {
+  set pins [list [get_property $path endpoint]]
+  foreach point [list [get_property $path startpoint] [get_property $path endpoint]] {
+    set cell [get_cells -quiet -of_objects $point]
+    if {[llength $cell] == 1} {
+      lappend pins {*}[get_pins -quiet -of_objects $cell -filter "is_clock==1"]
+    }
+  }
+  set names {}
+  foreach cell [get_fanin -to $pins -flat -only_cells] {
+    lappend names [[sta::sta_to_db_inst $cell] getName]
+  }
+  return $names
+}
+
 for {set round 0} {1} {incr round} {
   set new 0
   set names {}
@@ -268,6 +286,9 @@ for {set round 0} {1} {incr round} {
         incr new
         lappend violators [format "%s %s %.2f ps" $check $endpoint [get_property $path slack]]
         lappend names {*}[path_neighbours $path]
+        if {$round > 0} {
+          lappend names {*}[path_cones $path]
+        }
       }
     }
   }

@@ -66,13 +66,18 @@ export CLOCK_SLEW_TARGET_PS = 45
 # Global route capacity taken off each layer, most where the pins are reached.
 # Run 9's first detailed pass left 25,308 of its 43,583 violations on M2 and
 # 9,836 on M3, while the global route used 20% of the resources, so M2 and M3
-# give the router more room.
-export GRT_ADJUSTMENTS  = M2 0.5 M3 0.35 M4 0.1 M5 0.1 M6 0.1 M7 0.1
+# give the router more room. M4 to M7 keep their full capacity: with 0.1 off
+# each, run 13's tree needed 20 overflow iterations over u_control_points,
+# which took clock nets round it (544 ps of skew on the guides); with none
+# off, 12 iterations left 117 ps (runs/run13.rst).
+export GRT_ADJUSTMENTS  = M2 0.5 M3 0.35 M4 0 M5 0 M6 0 M7 0
 export GRT_CONGESTION_ITERATIONS = 100
 export ROUTE_THREADS    = 8
 # At 4 threads run 9 took 73, 94 and about 65 minutes for its first three
 # passes, so the router stops after its sixth
 export ROUTE_END_ITERATION = 6
+# The ECO routes again after a DRT-1231 stop, at most this often
+export ECO_ROUTE_TRIES  = 3
 
 # One set for each Vt, since a gap takes the implant of its neighbours
 export FILL_CELLS       = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \

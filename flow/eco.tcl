@@ -92,10 +92,65 @@ global_connect
 # Detailed route
 # ----------------------------------------------------------------------------
 
+# The router can stop in pin access with DRT-1231 on pins of nets that the
+# repair did not touch, as it did on run 10's route. Those nets lose their
+# wires too, and the router runs again, at most ECO_ROUTE_TRIES times.
+# Any other failure, or a DRT-1231 line whose pin is not read, stops the stage.
+proc access_failures {text} {
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {![string match {*DRT-1231*} $line]} continue
+    if {[regexp {Pin (\S+) does not have access point} $line -> pin]} {
+      lappend pins $pin
+    } elseif {[regexp {No access point for (\S+)/(\S+)} $line -> inst term]} {
+      lappend pins $inst/$term
+    } else {
+      error "eco: unread DRT-1231 line: $line"
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc destroy_pin_wires {block pins} {
+  set nets {}
+  foreach pin $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: no instance for pin $pin"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: no net on pin $pin"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend nets [$net getName]
+  }
+  return [lsort -unique $nets]
+}
+
 # The violations that the routing stage left are worked again here, so the
 # passes stop where that stage's did
-detailed_route -verbose 1 -droute_end_iter $::env(ROUTE_END_ITERATION) \
-  -output_drc $build/reports/5_2_eco_drc.rpt
+for {set try 1} {1} {incr try} {
+  set log $build/logs/5_2_eco_route_$try.log
+  set failed [catch {tee -file $log [list detailed_route -verbose 1 \
+    -droute_end_iter $::env(ROUTE_END_ITERATION) \
+    -output_drc $build/reports/5_2_eco_drc.rpt]} message]
+  if {!$failed} break
+  set file [open $log]
+  set text "[read $file]\n$message"
+  close $file
+  set pins [access_failures $text]
+  if {$pins eq {} || $try >= $::env(ECO_ROUTE_TRIES)} {
+    error "eco: detailed route failed on try $try: $message"
+  }
+  set nets [destroy_pin_wires $block $pins]
+  puts "eco: try $try stopped on DRT-1231 at [llength $pins] pins;\
+    [llength $nets] nets lose their wires: [join $nets { }]"
+}
 set violations [drt::detailed_route_num_drvs]
 
 if {![design_is_routed -verbose]} {
@@ -123,4 +178,4 @@ tee -file $report -append -quiet {report_checks -path_delay min -group_path_coun
   -format full_clock_expanded -digits 1}
 
 report_stage_figures 5_2_eco [concat [clock_figures] [list changed_nets $changed \
-  drc_violations $violations antenna_nets $antenna_nets]]
+  route_tries $try drc_violations $violations antenna_nets $antenna_nets]]

@@ -45,8 +45,46 @@ proc route_globally {report} {
   return $overflow
 }
 
+# Clock nets whose guides run far beyond their pins' box, longest first. The
+# router's overflow iterations detour clock nets too, which the tree stage
+# did not time (run 12: one leaf net 220 um round the keep-out).
+proc report_clock_detours {file count} {
+  set rows {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] < 2} continue
+    set box [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set length 0
+    foreach guide [$net getGuides] {
+      set rect [$guide getBox]
+      incr length [expr {max([$rect dx], [$rect dy])}]
+    }
+    lappend rows [list [$net getName] $box $length [expr {$length - $box}]]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set out [open $file w]
+  puts $out [format "%-60s %9s %9s %9s" net box_um guides_um excess_um]
+  foreach row [lrange [lsort -integer -decreasing -index 3 $rows] 0 [expr {$count - 1}]] {
+    lassign $row name box length excess
+    puts $out [format "%-60s %9.1f %9.1f %9.1f" $name [expr {double($box) / $dbu}] \
+                 [expr {double($length) / $dbu}] [expr {double($excess) / $dbu}]]
+  }
+  close $out
+}
+
 set overflow [route_globally $build/reports/5_route_global.txt]
 estimate_parasitics -global_routing
+report_clock_detours $build/reports/5_0_clock_detours.txt 40
 report_stage_figures 5_0_global_route [concat [clock_figures] [list overflow $overflow]]
 
 global_route -start_incremental
