@@ -108,11 +108,32 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 set_dont_use_cells
 read_tree_constraints constraints/func.sdc
 
+# The tree's cells and its sinks are locked for legalization, so that the
+# incremental route leaves the clock nets on their first guides. Unlocked,
+# run 13's legalization moved registers, and the reroute of their clock nets
+# over u_control_points took the skew on the guides from 117.1 to 212.5 ps
+# and setup from -16.6 to -191.2 ps.
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+      break
+    }
+  }
+}
+puts "global_route: [llength $locked] tree cells and sinks locked for legalization"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 global_route -end_incremental \
   -congestion_report_file $build/reports/5_route_congestion_incremental.rpt
 estimate_parasitics -global_routing
+report_clock_detours $build/reports/5_1_clock_detours.txt 40
 
 set report $build/reports/5_1_global_route_paths.txt
 tee -file $report -quiet {report_checks -path_delay max -group_path_count 20 \
