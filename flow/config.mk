@@ -72,6 +72,9 @@ export CLOCK_SLEW_TARGET_PS = 45
 # off, 12 iterations left 117 ps (runs/run13.rst).
 export GRT_ADJUSTMENTS  = M2 0.5 M3 0.35 M4 0 M5 0 M6 0 M7 0
 export GRT_CONGESTION_ITERATIONS = 100
+# Repair rounds on the guides, each ended by legalization and an incremental
+# route
+export GRT_REPAIR_ROUNDS = 2
 export ROUTE_THREADS    = 8
 # At 4 threads run 9 took 73, 94 and about 65 minutes for its first three
 # passes, so the router stops after its sixth

@@ -87,8 +87,6 @@ estimate_parasitics -global_routing
 report_clock_detours $build/reports/5_0_clock_detours.txt 40
 report_stage_figures 5_0_global_route [concat [clock_figures] [list overflow $overflow]]
 
-global_route -start_incremental
-
 # ----------------------------------------------------------------------------
 # Repair on the guides
 # ----------------------------------------------------------------------------
@@ -96,43 +94,59 @@ global_route -start_incremental
 # scan_en and scan_mode are held by case analysis, which hides their nets'
 # slew. Both are freed for the design rule repair, and scan_en for hold, so
 # that shift paths are repaired too.
-unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
-read_tree_constraints constraints/func.sdc
+proc repair_on_guides {} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
+  read_tree_constraints constraints/func.sdc
 
-repair_timing -setup -repair_tns $::env(SETUP_REPAIR_TNS)
+  repair_timing -setup -repair_tns $::env(SETUP_REPAIR_TNS)
 
-unset_case_analysis [get_ports scan_en]
-unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
-set_dont_use_cells
-read_tree_constraints constraints/func.sdc
+  unset_case_analysis [get_ports scan_en]
+  unset_dont_use [get_lib_cells HB*]
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+  set_dont_use_cells
+  read_tree_constraints constraints/func.sdc
+}
 
 # The tree's cells and its sinks are locked for legalization, so that the
 # incremental route leaves the clock nets on their first guides. Unlocked,
 # run 13's legalization moved registers, and the reroute of their clock nets
 # over u_control_points took the skew on the guides from 117.1 to 212.5 ps
 # and setup from -16.6 to -191.2 ps.
-set locked {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-      break
+proc legalize_and_route {round} {
+  global build
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+        break
+      }
     }
   }
+  puts "global_route: round $round, [llength $locked] tree cells and sinks locked for legalization"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_route -end_incremental \
+    -congestion_report_file $build/reports/5_route_congestion_incremental.rpt
+  estimate_parasitics -global_routing
+  report_stage_figures 5_1_global_route_round_$round [clock_figures]
 }
-puts "global_route: [llength $locked] tree cells and sinks locked for legalization"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+
+# The repair times the nets that it changes on estimates, and the
+# incremental route can give them longer guides over the congested edges:
+# in run 13 one round ended at -16.6 ps before the reroute and -175.1 ps
+# after it. Later rounds repair on the new guides.
+for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
+  global_route -start_incremental
+  repair_on_guides
+  legalize_and_route $round
 }
-check_placement -verbose
-global_route -end_incremental \
-  -congestion_report_file $build/reports/5_route_congestion_incremental.rpt
-estimate_parasitics -global_routing
 report_clock_detours $build/reports/5_1_clock_detours.txt 40
 
 set report $build/reports/5_1_global_route_paths.txt
