@@ -50,8 +50,8 @@ DR-12   minor     Clock insertion from a west clock pin is about     Insertion t
 DR-13   minor     The plan said the kit has no views for two         The project writes behavioural models; the kit's   sign-off check ``macros``
                   macros; only their behavioural models are empty.   LEF and Liberty are used.
 DR-14   serious   The north pin shortens the trunk from about 205    Insertion is budgeted as about 70 ps of trunk      ``make clock-skew`` after the tree stage,
-                  to 87 um and saves about 85 ps, while run 10's     and at most 320 ps from the root to the latest     run 12: 404.6 to 434.7 ps (open)
-                  497 ps needs at least 98 ps to come under 400 ps.  sink at SS. The tree is balanced with buffers
+                  to 87 um and saves about 85 ps, while run 10's     and at most 320 ps from the root to the latest     run 12: 404.6 to 434.7 ps; on run 13's
+                  497 ps needs at least 98 ps to come under 400 ps.  sink at SS. The tree is balanced with buffers      guides 448.1 ps mean, 117.1 ps of skew (open)
                   The tree below the root took up to 347 ps.         only and checked before routing.
 DR-15   moderate  A pin placed above each run's root would move      ``clk`` is fixed on M5 of the north edge at        floorplan check in CI, failed once on a
                   the LEF pin from run to run.                       x = 161.388 um, 10 um west of the keep-out, and    moved pin (``check-floorplan-bad``)

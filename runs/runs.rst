@@ -37,6 +37,10 @@ Run   Stage       WNS (ps)  TNS (ns)    Hold (ps) Overflow   DRC    Area (um2)  
 12    3_place     -1.8      -0.002      9.0       not run    -      18,768      121,145
 12    4_cts       -3.2      -0.007      -16.9     not run    -      21,431      141,748
 12    5_0_grt     -728.1    -74.8       -362.9    0          -      21,431      141,748
+13    3_place     -1.8      -0.002      9.0       not run    -      18,768      121,145
+13    4_cts       -3.2      -0.007      -16.9     not run    -      21,431      141,748
+13    5_0_grt     -248.1    -22.1       -61.6     0          -      21,431      141,748
+13    5_1_grt     -51.8     -1.4        -0.3      0          -      21,701      143,880
 ===== =========== ========= =========== ========= ========== ====== =========== =========
 
 Run 2 changed two flow settings against run 1 at once and was slower, so both
@@ -91,6 +95,14 @@ buffers only. Setup after the tree was -3.2 ps, but on the guides one leaf
 net into the ``merge_list`` gates put their registers up to 530 ps late, so
 the global routing stage was stopped before its repair (row ``5_0_grt``, the
 guides before repair). It is recorded in ``run12.rst``.
+
+Run 13 rebuilt every stage from an empty folder at 8 threads. Its placement
+and tree equal run 12's. Trial global routes of its tree found the clock
+detours in the router's overflow passes over ``u_control_points``; with M4 to
+M7 kept whole, the tree's cells locked for legalization and the repair in two
+rounds, the global routing stage ended at -51.8 ps of setup, -0.3 ps of hold
+and 117.1 ps of clk skew on the guides (row ``5_1_grt``), and detailed
+routing began. It is recorded in ``run13.rst``.
 
 Synthesized cell counts against CAND_SLOTS are given in the next table
 (``make synth``, figures from ``build/ame/reports/1_synth_summary.txt``).

@@ -1,0 +1,157 @@
+.. ============================================================================
+.. run13.rst  Global route over the control point store
+.. ============================================================================
+
+==================================================
+Run 13: Global Route Over the Control Point Store
+==================================================
+
+1. Changes
+==========
+
+Run 13 rebuilds every stage from an empty build folder at 8 threads in
+``build/r13``. Synthesis, placement and the tree stage are those of run 12
+(same RTL and flow, same figures to the last digit: -1.8 ps placed, -3.2 ps
+and 30.1 ps of clk skew after the tree). The global routing stage and
+everything after it run at commit "Global route keeps M4 to M7 whole; ECO
+routes again after DRT-1231; clock detour report", through ``make signoff``.
+
+2. Why the Clock Nets Left the Tree's Estimate
+==============================================
+
+Run 12's guides put one leaf net about 220 um round the keep-out, which took
+the skew from 30.1 ps at the tree to 543.9 ps on the guides. Trial global
+routes on run 13's tree database (the same as run 12's), each at 4 threads
+with the stage's settings unless named, gave:
+
+================================ ======== ========== ========= ========= =========
+Trial                            Overflow clk skew   clk       Setup     Hold
+                                 passes   (ps)       insertion WNS (ps)  WNS (ps)
+================================ ======== ========== ========= ========= =========
+Stage's settings (0.1 off M4-M7) 20       543.9      481.7     -728.1    -362.9
+Clock nets on M5 to M7           23       663.4      509.9     -1422.4   -434.6
+CUGR router (``-use_cugr``)      -        321.1      443.5     -1069.4   -263.8
+Clock non-default rules removed  15       656.4      495.2     -814.7    -564.3
+``-critical_nets_percentage 10`` 20       543.9      481.7     -728.1    -362.9
+Two overflow passes, overflow    2        100.6      438.5     -81.2     -44.4
+kept (2,492)
+Nothing off M4 to M7             12       117.1      448.1     -248.1    -61.7
+================================ ======== ========== ========= ========= =========
+
+The detours come from the router's passes that remove overflow: stopped
+after two passes, with the overflow left in place, the guides gave 100.6 ps
+of skew. The overflow of those two passes lies almost wholly on horizontal
+edges (2,484 of 2,491) and on M6 (1,867) and M4 (436), and by place in a
+square from x = 180 to 220 um and y = 0 to 70 um: over ``u_control_points``
+(x = 182.3 to 215.6 um, y = 2.2 to 49.0 um), whose M1 to M4 obstruction
+leaves only M6 for horizontal wires, along its west edge where its pins lie,
+and in the band between it and the keep-out. The passes that clear it rip
+up and reroute every net across those edges, clock nets too, and the clock
+nets came back the long way round. The overflow passes and the detours are
+in the tool's hands; the capacity over the macro is in the flow's. With
+nothing taken off M4 to M7 the router needed 12 passes and the skew on the
+guides was 117.1 ps. M2 and M3 keep their adjustments, which were raised
+for the detailed router after run 9.
+
+The other trials were tried once each and are worse or equal: clock nets on
+M5 to M7 lose M4 where most of them leave their buffers; CUGR routes
+differently but detours as well; without the tree's non-default rules the
+passes fell on other clock nets; and the critical net option gave the same
+guides to the last digit.
+
+3. Repair at Global Route, First Attempt
+========================================
+
+The stage at commit "Global route keeps M4 to M7 whole" repaired on the
+first guides: 299 slew and 2 capacitance violations (525 buffers), setup
+from -148.8 to -16.6 ps (TNS -0.4 ns, 57 endpoints), and hold from -61.6 to
++6.0 ps. Legalization then moved registers with the other cells, and the
+incremental route gave their clock nets new guides over the congested edges:
+
+========================== ========= ========= ========= =========
+Figure                     5_0       repaired  5_1
+========================== ========= ========= ========= =========
+Setup WNS (ps)             -248.1    -16.6     -191.2
+Hold WNS (ps)              -61.6     +6.0      -77.6
+clk skew (ps)              117.1               212.5
+clk insertion (ps)         448.1               450.3
+========================== ========= ========= ========= =========
+
+The longest clock detours after the incremental route
+(``5_1_clock_detours.txt``) were the ``merge_list`` pending leaf (guides of
+393.3 um over a 104.9 um box, 246.2 um before) and ``clknet_leaf_59_clk``
+(304.9 um over 91.4 um), the net of run 12. Detailed routing had started
+and was stopped after five minutes, since setup and hold were far from met.
+The stage now locks every cell on a clock net, tree cells and sinks alike,
+for that legalization, so that the clock nets keep their first guides
+(commit "Global route locks the tree and its sinks for legalization"). The
+tree stage was not redone: its inputs are unchanged.
+
+4. Repair at Global Route, in Rounds
+====================================
+
+With the tree locked, one round kept the clock nets on their first guides
+(skew 117.1 ps before and after), and hold held (-4.8 ps), but setup read
+-175.1 ps after the incremental route against -16.6 ps before it. The
+repair had timed the nets that it changed on estimates, and the incremental
+route gave some of them long guides over the same congested edges: on the
+worst path a scan flop's QN drove 39.6 fF at 519 ps of slew, and an OR4x1
+28.8 fF at 245 ps. The stage now repairs in rounds (``GRT_REPAIR_ROUNDS``,
+2), each ended by legalization and the incremental route, so that the
+second round repairs on the guides of the first (commit "Global route
+repairs in two rounds, each ended by legalization and an incremental
+route"):
+
+================== ========= ============ ============ ============ ============
+Figure             5_0       round 1      round 1      round 2      round 2
+                             repaired     rerouted     repaired     rerouted
+================== ========= ============ ============ ============ ============
+Setup WNS (ps)     -248.1    -16.6        -175.1       -20.9        -51.8
+Setup TNS (ns)     -22.1                  -10.3                     -1.4
+Hold WNS (ps)      -61.6     +6.0         -4.8         +10.0        -0.3
+clk skew (ps)      117.1                  117.1                     117.1
+clk insertion (ps) 448.1                  448.1                     448.1
+================== ========= ============ ============ ============ ============
+
+The repaired columns are the repair's own last lines
+(``5_1_global_route.log``), the rerouted ones the stage's figures after the
+incremental route (``5_1_global_route_round_N_summary.txt``). The first
+round fixed 299 slew and 2 capacitance violations with 525 buffers, repaired
+197 of 985 setup endpoints (20%, the stage's TNS setting) and inserted hold
+buffers at 1,288 endpoints. The second round found 129 slew and 2
+capacitance violations (248 buffers), 348 setup endpoints (69 repaired) and
+43 hold endpoints. The stage ended with no overflow, 143,880 cells, 21,701
+um2 of cells, 51.8% utilization and SLVT at 16.6% of cells.
+
+The worst path after the second round runs from ``u_merge_list.entry_cp[14]``
+through the duplicate compare to ``u_merge_list.write_slot[0]`` (-51.8 ps;
+the next eleven worst endpoints share the start point). Its capture register
+is clocked 72.7 ps before its launch register on the guides, and the
+compare's first cell is a hold delay cell (HB4xp67, 132.1 ps) that the hold
+repair put behind ``entry_cp[14]``'s output. The skew of 117.1 ps is that of
+the first guides, kept by the locked legalization: the clock detour report
+after the rounds equals the one before them (longest, the ``mode_decision``
+decision leaf, 366.5 um of guides over a 146.5 um box), and 100.6 ps of it
+was there after two overflow passes.
+
+Setup was 31.8 ps short of the aim of about 20 ps for starting detailed
+routing when that began, since a third round (about 15 minutes) would have
+left the route too little time to finish. The ECO stage on the routed
+database is left to take it up by sizing and Vt swaps.
+
+5. Trials Not Taken Up
+======================
+
+* The tree balanced again on the guides (``balance_clock_tree`` with the
+  global route's parasitics, each pass ended by an incremental route): the
+  first pass found the sinks at 412.2 to 529.3 ps and put 634 delay cells in
+  to reach 529.1 ps, and its incremental route then ended with overflow
+  (GRT-0116). Not taken up; it would also have raised the insertion by about
+  80 ps.
+* Placement blockages by ``u_control_points`` (a 4.32 um strip along its pin
+  edge, and the band between it and the keep-out), to take cells and their
+  pins out of the congested square: the strip alone stopped legalization of
+  the end caps along the macro (DPL-0033, 174 cells out of their rows), and
+  with the band as well detailed placement failed (DPL-0036). Neither
+  reached global routing; the blockages need rows cut to them, and are the
+  next step for the congestion over the store.
