@@ -12,9 +12,12 @@ Run 13: Global Route Over the Control Point Store
 Run 13 rebuilds every stage from an empty build folder at 8 threads in
 ``build/r13``. Synthesis, placement and the tree stage are those of run 12
 (same RTL and flow, same figures to the last digit: -1.8 ps placed, -3.2 ps
-and 30.1 ps of clk skew after the tree). The global routing stage and
-everything after it run at commit "Global route keeps M4 to M7 whole; ECO
-routes again after DRT-1231; clock detour report", through ``make signoff``.
+and 30.1 ps of clk skew after the tree), made by ``make place`` and ``make
+cts`` at commit "README: CI time of the last rehearsal". The global routing
+stage was run three times, at the three commits named in sections 3 and 4;
+the last, at commit "Global route repairs in two rounds, each ended by
+legalization and an incremental route", went on into detailed routing under
+``make signoff``.
 
 2. Why the Clock Nets Left the Tree's Estimate
 ==============================================

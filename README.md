@@ -15,8 +15,14 @@ both modes: SIGNOFF FAIL, with 24 checks passed, `slack`, `clocks` and
 `electrical` failed on timing, clock and slew figures of a route with no
 repair after the clock tree, and `mutants` at 25 of 30. Every failure is
 listed in `signoff/pending`. Since run 10 the constraints, the clock pin, the
-clock gate enables in the RTL and the repair stages have changed (runs 11 and
-12, taken to global route only), and `make signoff` has not yet been run.
+clock gate enables in the RTL and the repair stages have changed. Run 13
+rebuilt every stage from an empty folder (`make place` and `make cts` at
+commit "README: CI time of the last rehearsal", then `make signoff` from the
+global routing stage of commit "Global route repairs in two rounds, each
+ended by legalization and an incremental route") and ended global routing at -51.8 ps of setup, -0.3 ps of hold and 117.1 ps of clk skew
+on the guides (`runs/run13.rst`); its detailed route had not finished when
+these figures were committed, so no figure below comes from a `make signoff`
+run yet.
 
 ![Final layout of run 10, cells by unit](doc/figures/ame_final.png)
 
@@ -126,40 +132,49 @@ run 10:
   notes (`doc/integration.rst`) are written. CI places beside the
   simulations.
 
+- Global routing keeps M4 to M7 whole, locks the tree and its sinks for
+  legalization, and repairs in two rounds, each ended by the incremental
+  route (run 13: setup -248.1 ps on the first guides, -51.8 ps after the
+  second round; hold -0.3 ps; clk skew on the guides 117.1 ps against 543.9
+  ps in run 12).
+- The ECO stage reads the pins of a DRT-1231 stop from the router's log,
+  destroys their nets' wires and routes again, at most three times. Written,
+  not yet run on a routed database.
+
 Open, each listed in `signoff/pending` with its figure where it fails a
 check:
 
-- Clock tree on the guides. Run 11's tree had 31.2 ps of skew on the tree
-  stage's estimate and 125.8 ps on the guides, from HB1xp67 balancing cells
-  (45 ps estimated, up to 121 ps on the guides). Run 12 balanced with
-  buffers only and gave 30.1 ps at the tree, but 543.9 ps on the guides: the
-  `merge_list` pending and slot gates hang on a leaf net in the band south
-  of the keep-out whose guides go about 220 um round the keep-out to reach
-  loads 40 um away (66 fF against 15.7 fF estimated, 246 ps). Neither run
-  was routed.
+- Clock tree on the guides. The tree stage sees 30.1 ps of skew and 420.6
+  ps of mean insertion; the guides of run 13 give 117.1 ps and 448.1 ps.
+  Trial global routes found that the router's passes that remove overflow
+  take clock nets the long way round: the overflow lies over
+  `u_control_points`, whose obstruction leaves only M6 for horizontal
+  wires, and along its pin edge (`runs/run13.rst`). Keeping M4 to M7 whole
+  cut the passes from 20 to 12 and the skew from 543.9 to 117.1 ps; 100.6
+  ps of it is already there after two passes. Balancing the tree again on
+  the guides overflowed, and placement blockages by the store failed
+  legalization; both are recorded, neither is taken up.
 - Setup, hold, slew and clock checks: the last routed figures are run 10's
   (setup -204.6 ps, hold -31.8 ps, 355 slew pins, clock slew 74.1 ps at TT,
-  port register skew 51.2 ps).
-- The ECO stage on the routed database. On a copy of run 10's route,
-  rebuffering stopped with RSZ-0074, and timing crashed after repair in the
-  same session. It now repairs setup by sizing and Vt swaps in one session
-  (-204.6 to -14.7 ps there, -28.7 ps when read again) and hold in a second,
-  at one thread (-31.8 to -4.8 ps, 1,544 buffers), with kept cells locked
-  for legalization (3,339 nets to route again instead of 98,426). Its
-  detailed route recomputed pin access for 12.5 minutes and then stopped
-  with DRT-1231 (a pin without an access point) on nets it had not touched,
-  so the stage has no routed result. The nets named by DRT-1231 are to have
-  their wires destroyed and the route run again.
+  port register skew 51.2 ps). Run 13's worst path at global route runs
+  from `merge_list.entry_cp` through the duplicate compare to the write
+  selects (-51.8 ps), with 72.7 ps of clock skew against it and a hold delay
+  cell of 132.1 ps on it.
+- The ECO stage has no routed result: on a copy of run 10's route it took
+  setup from -204.6 to -14.7 ps and hold from -31.8 to -4.8 ps, and its
+  detailed route then stopped with DRT-1231 on nets it had not touched. The
+  retry that destroys those nets' wires is written, not yet run.
 - Mutants: 25 of 30 against 26. All five survivors give port traces equal to
   the design's in all twelve runs, and the bench cannot tell them apart.
 - Detailed routing took 2 h 42 min and 44.0 GB in run 10; the first pass's
   violations lay on M2 (25,308 of 43,583 in run 9) and M3 (9,836). M2 and
   M3 now lose more capacity in global routing, so that the detailed router
-  has room there; not yet measured by a route.
+  has room there; run 13's route is to measure it.
 - The leakage recovery ECO stopped its dry run on run 10 on one endpoint
-  that failed after the swaps; it has no result. The views were written
-  from run 10 once, with a LEF that blocked the whole die (since changed,
-  not run again).
+  that failed after the swaps; it has no result. A violator that stays now
+  takes back the swaps in its endpoint's and clock pins' cones, not yet run.
+  The views were written from run 10 once, with a LEF that blocked the
+  whole die (since changed, not run again).
 - The bench does not notice when the duplicate compare of a pending merge
   entry is forced off (62 adjacent duplicates occur in its runs).
 - Routed utilization is 51.2% against the outline's 54% (run 10).
