@@ -96,20 +96,7 @@ global_connect
 # repair did not touch, as it did on run 10's route. Those nets lose their
 # wires too, and the router runs again, at most ECO_ROUTE_TRIES times.
 # Any other failure, or a DRT-1231 line whose pin is not read, stops the stage.
-proc access_failures {text} {
-  set pins {}
-  foreach line [split $text "\n"] {
-    if {![string match {*DRT-1231*} $line]} continue
-    if {[regexp {Pin (\S+) does not have access point} $line -> pin]} {
-      lappend pins $pin
-    } elseif {[regexp {No access point for (\S+)/(\S+)} $line -> inst term]} {
-      lappend pins $inst/$term
-    } else {
-      error "eco: unread DRT-1231 line: $line"
-    }
-  }
-  return [lsort -unique $pins]
-}
+source [file join [file dirname [info script]] route_retry.tcl]
 
 proc destroy_pin_wires {block pins} {
   set nets {}

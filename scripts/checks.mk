@@ -20,10 +20,10 @@ MACRO_MODELS = $(filter rtl/macros/%,$(SIM_FILES))
 export SKEW_SPEF
 
 .PHONY: checks checks-bad xcheck xcheck-bad vt-share vt-share-exit utilization vt-share-bad \
-        clock-skew clock-skew-bad scan-shift scan-shift-bad
+        clock-skew clock-skew-bad scan-shift scan-shift-bad route-retry route-retry-bad
 
-checks: xcheck vt-share clock-skew scan-shift
-checks-bad: xcheck-bad vt-share-bad clock-skew-bad scan-shift-bad
+checks: xcheck vt-share clock-skew scan-shift route-retry
+checks-bad: xcheck-bad vt-share-bad clock-skew-bad scan-shift-bad route-retry-bad
 
 $(CELL_MODELS): scripts/cell_models.py
 	@mkdir -p $(dir $@)
@@ -166,3 +166,19 @@ scan-shift-bad: $(CELL_MODELS)
 	  cat $(CHECKS)/scan_shift_bad/scan_shift.log; echo "missing: FAIL chain  3"; exit 1; }
 	@grep "^FAIL\|^SCAN" $(CHECKS)/scan_shift_bad/scan_shift.log
 	@echo "scan shift failed the broken chain as expected"
+
+# ----------------------------------------------------------------------------
+# DRT-1231 pins read by the ECO stage
+# ----------------------------------------------------------------------------
+
+# The reader must give exactly the case's pins, and fail on a DRT-1231 line
+# in neither of the router's forms
+route-retry:
+	@mkdir -p $(CHECKS)
+	tclsh scripts/route_retry_check.tcl tests/cases/drt_access/route.log > $(CHECKS)/route_retry.txt
+	diff tests/cases/drt_access/expected.txt $(CHECKS)/route_retry.txt
+	@echo "route_retry_check.tcl read every DRT-1231 pin of the case"
+
+route-retry-bad:
+	@mkdir -p $(CHECKS)
+	$(call expect_failure,tclsh scripts/route_retry_check.tcl tests/cases/drt_access_bad/route.log,$(CHECKS)/route_retry_bad.txt,route_retry_check.tcl,tests/cases/drt_access_bad/expected.txt)
