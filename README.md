@@ -138,8 +138,10 @@ run 10:
   second round; hold -0.3 ps; clk skew on the guides 117.1 ps against 543.9
   ps in run 12).
 - The ECO stage reads the pins of a DRT-1231 stop from the router's log,
-  destroys their nets' wires and routes again, at most three times. Written,
-  not yet run on a routed database.
+  destroys their nets' wires and routes again, at most three times. Not yet
+  run on a routed database; its log reader is held to a case of both of the
+  router's message forms (`make route-retry`) and seen to fail on a line in
+  neither (`make route-retry-bad`), both in CI.
 
 Open, each listed in `signoff/pending` with its figure where it fails a
 check:
@@ -193,7 +195,7 @@ KLayout.
 | `make place` | synthesis, floorplan, scan stitching and placement into `build/ame/` |
 | `make ci-place` | the same, then the floorplan check and its failing bad input |
 | `make cts`, `make route`, `make eco`, `make final` | clock trees, routing, repair on the routed database, and the final database, GDS and picture |
-| `make checks` | four-state simulation, Vt shares, clock skew and scan shift |
+| `make checks` | four-state simulation, Vt shares, clock skew, scan shift and the DRT-1231 log reader |
 | `make checks-bad` | each of those checks on its bad input, which must fail |
 | `make signoff` | every stage to GDS, `signoff run --record` on it and the project's checks on the final database; fails on any failure |
 | `make pictures` | the placement and final pictures coloured by unit |
