@@ -158,3 +158,17 @@ database is left to take it up by sizing and Vt swaps.
   with the band as well detailed placement failed (DPL-0036). Neither
   reached global routing; the blockages need rows cut to them, and are the
   next step for the congestion over the store.
+
+6. What Crosses the Store
+=========================
+
+On the stage's database, 1,248 nets have horizontal guides across x = 199 um
+between y = 2 and 70 um, over ``u_control_points`` and the band above it
+(guides on M6 752 times, M4 439 and M2 202; a net counts once per layer
+and guide). By the names of their cells, 639 nets join only cells that
+synthesis left without a unit's name, 385 join such cells and
+``merge_list`` cells, 63 ``subblock_vectors``, 58 ``mode_decision`` and 55
+``u_above_line``. The list logic lies on both sides of the store, and its
+wires cross it where only M6 runs horizontally. Keeping that logic on one
+side, or giving the store's pin edge room, is the next step; neither has
+been run.
