@@ -172,3 +172,24 @@ synthesis left without a unit's name, 385 join such cells and
 wires cross it where only M6 runs horizontally. Keeping that logic on one
 side, or giving the store's pin edge room, is the next step; neither has
 been run.
+
+7. Detailed Route
+=================
+
+Detailed routing (8 threads, jemalloc) began at 02:52 on the stage's
+database. Its first pass took 50 min 22 s and left 52,733 violations, with a
+peak of 44.6 GB and no swap used:
+
+====== ======== ======= ======= ======= ===== ===== ======
+Layer  M2       M3      M4      M5      M6    M7    Vias
+====== ======== ======= ======= ======= ===== ===== ======
+Run 13 26,690   11,064  9,050   2,418   1,153 96    2,177
+Run 9  25,308   9,836
+====== ======== ======= ======= ======= ===== ===== ======
+
+(M1 85; vias V1 to V6 together.) By kind, the first pass's violations on M2
+are mostly end-of-line keep-outs (11,925) and rechecks (8,935), with 2,949
+shorts. Taking half of M2's capacity off in global routing, against run 9's
+setting, left the M2 count where it was, so M2's violations come from pin
+access, not from the global route's demand there. M4, now kept whole in
+global routing, has 9,050.
