@@ -168,10 +168,12 @@ check:
   retry that destroys those nets' wires is written, not yet run.
 - Mutants: 25 of 30 against 26. All five survivors give port traces equal to
   the design's in all twelve runs, and the bench cannot tell them apart.
-- Detailed routing took 2 h 42 min and 44.0 GB in run 10; the first pass's
-  violations lay on M2 (25,308 of 43,583 in run 9) and M3 (9,836). M2 and
-  M3 now lose more capacity in global routing, so that the detailed router
-  has room there; run 13's route is to measure it.
+- Detailed routing took 2 h 42 min and 44.0 GB in run 10. Run 13's first
+  pass took 50 min at 8 threads with a peak of 44.6 GB and no swap, and left
+  52,733 violations, 26,690 of them on M2 (end-of-line keep-outs and
+  rechecks), as many as run 9 left with less capacity taken off M2 in
+  global routing: M2's violations come from pin access, not from the global
+  route's demand.
 - The leakage recovery ECO stopped its dry run on run 10 on one endpoint
   that failed after the swaps; it has no result. A violator that stays now
   takes back the swaps in its endpoint's and clock pins' cones, not yet run.
