@@ -66,7 +66,7 @@ $(BUILD)/5_route.odb $(BUILD)/5_route.spef &: $(BUILD)/5_route.stamp
 
 $(BUILD)/5_eco.stamp: $(BUILD)/5_route.odb $(BUILD)/5_route.spef FORCE
 	@$(STAMP) $@ $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(SDC_FILES) flow/setup.tcl \
-	  flow/net_pins.tcl flow/route_retry.tcl flow/eco_setup.tcl flow/eco.tcl $(call settings,$(ECO_SETTINGS))
+	  flow/net_pins.tcl flow/eco_session.tcl flow/route_retry.tcl flow/eco_setup.tcl flow/eco.tcl $(call settings,$(ECO_SETTINGS))
 
 $(BUILD)/5_eco.odb $(BUILD)/5_eco.spef &: $(BUILD)/5_eco.stamp
 	@mkdir -p $(BUILD)/logs

@@ -4,23 +4,9 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] net_pins.tcl]
+source [file join [file dirname [info script]] eco_session.tcl]
 
-read_db $build/5_route.odb
-read_corner_libraries
-set_dont_use_cells
-read_tree_constraints constraints/func.sdc
-set_parasitics
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_route.spef
-}
-
-set_thread_count $::env(ROUTE_THREADS)
-
-set max_layer $::env(MAX_ROUTING_LAYER)
-set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
-foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+open_eco_session $build/5_route.odb $build/5_route.spef
 
 set block [ord::get_db_block]
 report_stage_figures 5_2_eco_start [clock_figures]

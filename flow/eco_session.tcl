@@ -1,0 +1,26 @@
+# ============================================================================
+# eco_session.tcl  Session of the ECO stage on the routed database
+# ============================================================================
+
+# Reads a database of the ECO stage with both corners, the routed parasitics
+# and the global router's layers and adjustments, so that incremental routing
+# sees the capacity that the routing stages saw
+proc open_eco_session {database spef} {
+  global build
+  read_db $database
+  read_corner_libraries
+  set_dont_use_cells
+  read_tree_constraints constraints/func.sdc
+  set_parasitics
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+
+  set_thread_count $::env(ROUTE_THREADS)
+
+  set max_layer $::env(MAX_ROUTING_LAYER)
+  set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+  foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
