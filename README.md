@@ -209,8 +209,9 @@ Runs outside `build/ame` take `BUILD=FOLDER`, and sign-off
 
 CI (`.ci/run`) starts `make ci-place` in the background and runs `make test`
 and the mutant check beside it, then the four-state simulation, the Vt share
-check, the bad inputs of those and of the clock check, and `signoff run
---early` on the placed database. On a clean
+check, the bad inputs of those and of the clock check, the DRT-1231 log
+reader on its case and its bad input, and `signoff run --early` on the
+placed database. On a clean
 clone of commit "Shift mode holds rst_n high by case analysis", with an empty
 HOME and other runs on the machine, it passed in 33 minutes, and in 35
 minutes at commit "ECO trial on run 10's route recorded", against 37 to 40
