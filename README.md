@@ -131,12 +131,12 @@ run 10:
   script (`make leakage`), its sign-off configuration and the integration
   notes (`doc/integration.rst`) are written. CI places beside the
   simulations.
-
 - Global routing keeps M4 to M7 whole, locks the tree and its sinks for
   legalization, and repairs in two rounds, each ended by the incremental
   route (run 13: setup -248.1 ps on the first guides, -51.8 ps after the
   second round; hold -0.3 ps; clk skew on the guides 117.1 ps against 543.9
-  ps in run 12).
+  ps in run 12). Trial global routes found the cause of the clock detours:
+  the router's overflow passes over `u_control_points` (`runs/run13.rst`).
 - The ECO stage reads the pins of a DRT-1231 stop from the router's log,
   destroys their nets' wires and routes again, at most three times. Not yet
   run on a routed database; its log reader is held to a case of both of the
