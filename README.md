@@ -75,8 +75,9 @@ at commit "Detailed route stops after its sixth pass", and judged by the whole
 sign-off run at commit "Routing and drc rows out", whose figures are in
 `runs/signoff.csv` and its excerpt in `runs/run10/signoff.txt`. Run 10 is
 still the last routed run and the last whole sign-off run, since runs 11 and
-12 stopped at global route (`runs/run11.rst`, `runs/run12.rst`). No figure
-here comes from a `make signoff` run yet.
+12 stopped at global route and run 13 in its detailed route
+(`runs/run11.rst`, `runs/run12.rst`, `runs/run13.rst`). No figure here
+comes from a `make signoff` run yet.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
