@@ -44,7 +44,7 @@ Nothing off M4 to M7             12       117.1      448.1     -248.1    -61.7
 The detours come from the router's passes that remove overflow: stopped
 after two passes, with the overflow left in place, the guides gave 100.6 ps
 of skew. The overflow of those two passes lies almost wholly on horizontal
-edges (2,484 of 2,491) and on M6 (1,867) and M4 (436), and by place in a
+edges (2,484 of the 2,491 units that its congestion report lists) and on M6 (1,867) and M4 (436), and by place in a
 square from x = 180 to 220 um and y = 0 to 70 um: over ``u_control_points``
 (x = 182.3 to 215.6 um, y = 2.2 to 49.0 um), whose M1 to M4 obstruction
 leaves only M6 for horizontal wires, along its west edge where its pins lie,
@@ -56,11 +56,11 @@ nothing taken off M4 to M7 the router needed 12 passes and the skew on the
 guides was 117.1 ps. M2 and M3 keep their adjustments, which were raised
 for the detailed router after run 9.
 
-The other trials were tried once each and are worse or equal: clock nets on
-M5 to M7 lose M4 where most of them leave their buffers; CUGR routes
-differently but detours as well; without the tree's non-default rules the
-passes fell on other clock nets; and the critical net option gave the same
-guides to the last digit.
+The other trials were run once each and are worse or equal: clock nets on
+M5 to M7 needed more passes and detoured more; CUGR routes differently but
+detours as well; without the tree's non-default rules the passes fell on
+other clock nets; and the critical net option gave the same guides to the
+last digit. Why each of these came out as it did was not traced further.
 
 3. Repair at Global Route, First Attempt
 ========================================
