@@ -193,3 +193,11 @@ shorts. Taking half of M2's capacity off in global routing, against run 9's
 setting, left the M2 count where it was, so M2's violations come from pin
 access, not from the global route's demand there. M4, now kept whole in
 global routing, has 9,050.
+
+The second pass took 80 min 29 s, with the same peak, and left 11,474
+violations: M2 4,303, M3 2,622, M4 2,905, M5 514, M6 343, M7 25, M1 37 and
+vias 725. Run 9's second pass, at 4 threads, had left 6,517. The route was
+stopped early in its third pass, at 05:13, since the four passes left and
+the ECO would not have finished in the time at hand. Run 13 has no routed
+database; its global route (``5_1_global_route.odb``) is kept in the build
+folder for the next route.

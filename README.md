@@ -20,9 +20,10 @@ rebuilt every stage from an empty folder (`make place` and `make cts` at
 commit "README: CI time of the last rehearsal", then `make signoff` from the
 global routing stage of commit "Global route repairs in two rounds, each
 ended by legalization and an incremental route") and ended global routing at -51.8 ps of setup, -0.3 ps of hold and 117.1 ps of clk skew
-on the guides (`runs/run13.rst`); its detailed route had not finished when
-these figures were committed, so no figure below comes from a `make signoff`
-run yet.
+on the guides (`runs/run13.rst`). Its detailed route left 52,733 and then
+11,474 violations after its first two passes and was stopped in the third
+for lack of time, so run 13 has no routed database, and no figure below
+comes from a `make signoff` run yet.
 
 ![Final layout of run 10, cells by unit](doc/figures/ame_final.png)
 
@@ -174,7 +175,7 @@ check:
   52,733 violations, 26,690 of them on M2 (end-of-line keep-outs and
   rechecks), as many as run 9 left with less capacity taken off M2 in
   global routing: M2's violations come from pin access, not from the global
-  route's demand.
+  route's demand. Its second pass took 80 min and left 11,474 (run 9: 6,517).
 - The leakage recovery ECO stopped its dry run on run 10 on one endpoint
   that failed after the swaps; it has no result. A violator that stays now
   takes back the swaps in its endpoint's and clock pins' cones, not yet run.
