@@ -207,7 +207,7 @@ KLayout.
 | `make leakage` | the leakage recovery ECO on a copy of the final database, into `$(BUILD)/leakage` |
 
 Runs outside `build/ame` take `BUILD=FOLDER`, and sign-off
-`-D build=FOLDER`; run 10 is in `build/next`.
+`-D build=FOLDER`; run 10 is in `build/next` and run 13 in `build/r13`.
 
 CI (`.ci/run`) starts `make ci-place` in the background and runs `make test`
 and the mutant check beside it, then the four-state simulation, the Vt share
