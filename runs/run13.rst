@@ -198,6 +198,78 @@ The second pass took 80 min 29 s, with the same peak, and left 11,474
 violations: M2 4,303, M3 2,622, M4 2,905, M5 514, M6 343, M7 25, M1 37 and
 vias 725. Run 9's second pass, at 4 threads, had left 6,517. The route was
 stopped early in its third pass, at 05:13, since the four passes left and
-the ECO would not have finished in the time at hand. Run 13 has no routed
-database; its global route (``5_1_global_route.odb``) is kept in the build
-folder for the next route.
+the ECO would not have finished in the time at hand. Its global route
+(``5_1_global_route.odb``) was kept in the build folder for the next route.
+
+8. Detailed Route, Second Start
+===============================
+
+In the next working period ``make signoff BUILD=build/r13 THREADS=8`` was
+started at commit "README: where run 13's build lies" on the kept folder.
+The stamps of synthesis to global route were unchanged, so it began at the
+detailed route (06:03), with nothing else large beside it. The first two
+passes gave the same counts as before, so the router repeats itself at a
+pinned thread count:
+
+===== ========== ========= ===================
+Pass  Violations Time      Peak memory
+===== ========== ========= ===================
+0     52,733     55.1 min  44.6 GB
+1     11,474     62.8 min  44.6 GB
+2     9,940      46.7 min
+3     1,770      27.7 min
+4     991        6.2 min
+5     674        3.8 min
+6     422        3.3 min
+===== ========== ========= ===================
+
+The stage took 3 h 37 min in all (3 h 26 min of it in the router) and ended
+with 422 violations, no antenna violation and no swap used. Counted from the
+router's DRC report by the centre of each marker, every one of the 422 but 6
+lies in the square from x = 160 to 240 um and y = 40 to 80 um, and most of
+them between x = 180 and 215 um and y = 50 and 70 um: the band between
+``u_control_points``'s pin edge and the keep-out, where the global route had
+its overflow (section 2). By layer: M2 190, M3 100, M4 81, M5 16, M6 3,
+vias 30 and M1 2; by kind: end-of-line keep-outs 158, shorts 87, spacing
+59, rechecks 53, end-of-line spacing 35, cut spacing 27 and 3 cut shorts.
+The report after the fifth pass (674) lies in the same square.
+
+Figures on the routed database, extracted (``5_route_summary.txt``):
+
+=================== ============= =============
+Figure              Global route  Routed
+=================== ============= =============
+Setup WNS, SS       -51.8 ps      -101.0 ps
+Setup TNS, SS       -1.4 ns       -3.83 ns
+Hold WNS            -0.3 ps       -25.7 ps
+clk skew            117.1 ps      166.1 ps
+clk mean insertion  448.1 ps      416.3 ps
+hclk skew           -             33.4 ps
+=================== ============= =============
+
+The clock report (``5_route_clocks.txt``) gives clk latencies from 321.2 to
+534.1 ps at SS, the latest on ``u_merge_list.pending_cp[109]``. The worst
+setup path is the one of the global route: ``u_merge_list.entry_cp[55]``
+through the duplicate compare to ``u_merge_list.write_slot[0]``, 882 ps
+from clock to D (807 ps after the register's output) against the 889 ps
+period, launched at 458.2 ps behind
+``u_merge_list.u_entry_gate`` and captured at 391.0 ps. The next nine worst
+endpoints (to -81.1 ps) start at the same register and end on the slot
+writes, ``slot_consistent``, ``pending_valid`` and ``next_valid``. The
+routed tree is worse than its guides, so the tree is to be built, or
+repaired, for the routed wires; and the compare's 807 ps leave no room for
+the skew, hence the RTL change that the review of run 10 asked for
+("move the compare a stage earlier").
+
+9. ECO on the Routed Database
+=============================
+
+The ECO stage followed at once. Its setup session (``5_2_eco_setup``) took
+setup from -101.0 to -30.6 ps and TNS from -3.83 to -1.61 ns at SS in 86 s:
+227 endpoints failed, 45 (20%) were worked, and 193 cells were resized (164
+of them by Vt alone) and 34 pins swapped; SLVT rose from 16.6% to 16.7% of
+cells. Hold was then -33.1 ps. The hold session repaired 664 endpoints with
+665 buffers, locked 143,848 unchanged cells for legalization and gave 1,459
+nets to route again. Its detailed route started a full first pass, at up to
+44 GB; it was still in that pass when this record was written, and its
+result is not recorded here.

@@ -41,7 +41,8 @@ Run   Stage       WNS (ps)  TNS (ns)    Hold (ps) Overflow   DRC    Area (um2)  
 13    4_cts       -3.2      -0.007      -16.9     not run    -      21,431      141,748
 13    5_0_grt     -248.1    -22.1       -61.6     0          -      21,431      141,748
 13    5_1_grt     -51.8     -1.4        -0.3      0          -      21,701      143,880
-13    5_route     -         -           -         -          11,474 21,701      143,880
+13    5_route     -101.0    -3.83       -25.7     -          422    21,701      143,880
+13    5_2_eco_set -30.6     -1.61       -33.1     -          -      21,702      143,880
 ===== =========== ========= =========== ========= ========== ====== =========== =========
 
 Run 2 changed two flow settings against run 1 at once and was slower, so both
@@ -103,9 +104,12 @@ detours in the router's overflow passes over ``u_control_points``; with M4 to
 M7 kept whole, the tree's cells locked for legalization and the repair in two
 rounds, the global routing stage ended at -51.8 ps of setup, -0.3 ps of hold
 and 117.1 ps of clk skew on the guides (row ``5_1_grt``), and detailed
-routing began. Its DRC figure is the count after the second pass; the route
-was stopped in its third pass and has no result. It is recorded in
-``run13.rst``.
+routing began. The route was stopped in its third pass for lack of time and
+started again from the kept global route in the next working period, when it
+ended its seventh pass with 422 violations, all but 6 of them in the band
+between ``u_control_points`` and the keep-out (row ``5_route``, extracted).
+Row ``5_2_eco_set`` is the ECO stage's setup repair on that database, before
+its hold repair. It is recorded in ``run13.rst``.
 
 Synthesized cell counts against CAND_SLOTS are given in the next table
 (``make synth``, figures from ``build/ame/reports/1_synth_summary.txt``).

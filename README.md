@@ -20,10 +20,14 @@ rebuilt every stage from an empty folder (`make place` and `make cts` at
 commit "README: CI time of the last rehearsal", then `make signoff` from the
 global routing stage of commit "Global route repairs in two rounds, each
 ended by legalization and an incremental route") and ended global routing at -51.8 ps of setup, -0.3 ps of hold and 117.1 ps of clk skew
-on the guides (`runs/run13.rst`). Its detailed route left 52,733 and then
-11,474 violations after its first two passes and was stopped in the third
-for lack of time, so run 13 has no routed database, and no figure below
-comes from a `make signoff` run yet.
+on the guides (`runs/run13.rst`). Its detailed route, started again from
+the kept global route at commit "README: where run 13's build lies", ended
+its seventh pass with 422 violations, all but 6 of them in the band between
+`u_control_points` and the keep-out, at -101.0 ps of setup, -25.7 ps of hold
+and 166.1 ps of clk skew (extracted). The ECO stage's setup repair took
+setup to -30.6 ps; its hold repair and reroute were still running when
+these figures were written, so no figure below comes from a `make signoff`
+run yet.
 
 ![Final layout of run 10, cells by unit](doc/figures/ame_final.png)
 
@@ -75,10 +79,15 @@ frozen RTL, placed and given its tree at commit "Balanced clock tree", routed
 at commit "Detailed route stops after its sixth pass", and judged by the whole
 sign-off run at commit "Routing and drc rows out", whose figures are in
 `runs/signoff.csv` and its excerpt in `runs/run10/signoff.txt`. Run 10 is
-still the last routed run and the last whole sign-off run, since runs 11 and
-12 stopped at global route and run 13 in its detailed route
-(`runs/run11.rst`, `runs/run12.rst`, `runs/run13.rst`). No figure here
-comes from a `make signoff` run yet.
+still the last whole sign-off run, since runs 11 and 12 stopped at global
+route and run 13 has a routed database (commit "README: where run 13's
+build lies") but no final one yet (`runs/run11.rst`, `runs/run12.rst`,
+`runs/run13.rst`). Rows marked
+"flow's figure" are the flow's own reports on run 13's routed database
+(`build/r13/reports`, extracted, OpenSTA in the stage's session at SS and
+FF), not sign-off's; they stand beside run 10's sign-off rows until a
+sign-off run reads run 13. No figure here comes from a `make signoff` run
+yet.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -88,11 +97,15 @@ comes from a `make signoff` run yet.
 | Cells | about 50,000 | 122,122 at synthesis, 142,041 routed | sign-off `size`, run 10 |
 | Equivalence, RTL to netlist | pass | pass (418 of 80,974 compare points by 20,000 random cycles) | sign-off `equiv`, `rtl`, run 10 |
 | Setup WNS at SS | met | -204.6 ps (func, 824 endpoints); -4.98 ns in shift, from `rst_n` | sign-off `slack`, run 10 |
+| Setup WNS at SS, flow's figure | met | -101.0 ps routed, -30.6 ps after the ECO's setup repair | `5_route_summary.txt`, `5_2_eco_setup_summary.txt`, run 13 |
 | Hold WNS | met | -31.8 ps at FF (279 endpoints) | sign-off `slack`, run 10 |
+| Hold WNS, flow's figure | met | -25.7 ps routed, before the ECO's hold repair | `5_route_summary.txt`, run 13 |
 | Clock skew, insertion on clk at SS | under 35 ps, under 400 ps | 85.1 ps, 412.1 to 497.2 ps | `make clock-skew` on the routed database, run 10 |
+| Clock skew, insertion on clk at SS, flow's figure | under 35 ps, under 400 ps | 166.1 ps, 321.2 to 534.1 ps (mean 416.3 ps) | `5_route_summary.txt`, `5_route_clocks.txt`, run 13 routed |
 | Clock checks | pass | port register skew 51.2 ps (limit 44.5), clock slew 74.1 ps at TT (limit 60) | sign-off `clocks`, run 10 |
 | Slew and capacitance | pass | 355 pins over the slew limit at SS, 1 over capacitance | sign-off `electrical`, run 10 |
 | Global and detailed route | no overflow, no violation | 0 overflow; 0 violations after six passes (2 h 42 min, 8 threads, 44.0 GB) | run 10 |
+| Global and detailed route | no overflow, no violation | 0 overflow; 422 violations after seven passes (3 h 37 min, 8 threads, 44.6 GB) | run 13 |
 | DRC, LVS, routing check | pass | pass | sign-off, run 10 |
 | Static IR drop | under 3% per rail | 2.98% on VDD, 2.58% on VSS | sign-off `ir`, run 10 |
 | Power | reported | 57.0 mW | sign-off `power`, run 10 |
@@ -158,16 +171,26 @@ check:
   ps of it is already there after two passes. Balancing the tree again on
   the guides overflowed, and placement blockages by the store failed
   legalization; both are recorded, neither is taken up.
-- Setup, hold, slew and clock checks: the last routed figures are run 10's
-  (setup -204.6 ps, hold -31.8 ps, 355 slew pins, clock slew 74.1 ps at TT,
-  port register skew 51.2 ps). Run 13's worst path at global route runs
-  from `merge_list.entry_cp` through the duplicate compare to the write
-  selects (-51.8 ps), with 72.7 ps of clock skew against it and a hold delay
-  cell of 132.1 ps on it.
-- The ECO stage has no routed result: on a copy of run 10's route it took
-  setup from -204.6 to -14.7 ps and hold from -31.8 to -4.8 ps, and its
-  detailed route then stopped with DRT-1231 on nets it had not touched. The
-  retry that destroys those nets' wires is written, not yet run.
+- Setup and hold: run 13 routed at -101.0 ps of setup (TNS -3.83 ns) and
+  -25.7 ps of hold; the ECO stage's setup repair took setup to -30.6 ps
+  (TNS -1.61 ns) and left hold at -33.1 ps for its hold repair. The worst
+  path runs from `merge_list.entry_cp[55]` through the duplicate compare to
+  `write_slot[0]`: 882 ps from clock to D against the 889 ps period, with
+  67 ps of clock skew against it. The compare is to move a stage earlier in
+  the RTL, as the review of run 10 asked. The last sign-off figures for
+  slew and clock checks are still run 10's (355 slew pins, clock slew 74.1
+  ps at TT, port register skew 51.2 ps).
+- Detailed routing: run 13 took 3 h 37 min at 8 threads (peak 44.6 GB, no
+  swap) and left 422 violations after its seventh pass, all but 6 of them
+  between x = 160 and 240 um and y = 40 and 80 um, the band between the
+  store's pin edge and the keep-out where global routing overflowed. The
+  routed clk skew is 166.1 ps (latencies 321.2 to 534.1 ps at SS), against
+  117.1 ps on the guides and 30.1 ps at the tree.
+- The ECO stage has no finished routed result. On run 13's route its hold
+  repair put in 665 buffers and gave 1,459 nets to route again, and its
+  detailed route began with a full first pass at up to 44 GB; it had not
+  ended when these figures were written. The DRT-1231 retry has not been
+  needed so far.
 - Mutants: 25 of 30 against 26. All five survivors give port traces equal to
   the design's in all twelve runs, and the bench cannot tell them apart.
 - Detailed routing took 2 h 42 min and 44.0 GB in run 10. Run 13's first
