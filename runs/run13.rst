@@ -270,6 +270,41 @@ setup from -101.0 to -30.6 ps and TNS from -3.83 to -1.61 ns at SS in 86 s:
 of them by Vt alone) and 34 pins swapped; SLVT rose from 16.6% to 16.7% of
 cells. Hold was then -33.1 ps. The hold session repaired 664 endpoints with
 665 buffers, locked 143,848 unchanged cells for legalization and gave 1,459
-nets to route again. Its detailed route started a full first pass, at up to
-44 GB; it was still in that pass when this record was written, and its
-result is not recorded here.
+nets to route again. Its detailed route started a full first pass over the whole
+die, at up to 39.5 GB: 70% of it was done after 30 min with 7,208
+violations, and 70 min in, with no further line in its log, it had not
+ended the pass when this record was written. The ECO's route therefore costs
+about as much as a first pass of the whole route, however few nets it
+changes; the stage has no result, and no final database, GDS or sign-off
+run came from run 13.
+
+10. What Comes Next
+===================
+
+From the figures above, in the order of what they cost:
+
+* The duplicate compare leaves 7 ps of the period for clock skew, the 27 ps
+  of uncertainty and the setup time (882 ps from clock to D). Moving it a stage earlier in the RTL, as the
+  review of run 10 asked, means comparing the incoming source against the
+  slots, the pending register and the entry register a cycle ahead and
+  registering the match bits. This is an RTL change after the freeze, with
+  bench, coverage, mutants and equivalence to run again, and a rebuild of
+  every stage.
+* All but 6 of the route's 422 violations and the global route's overflow
+  lie in the band between the store's pin edge and the keep-out. Capping
+  the placement density there (a partial blockage, or rows cut so that a
+  hard one legalizes, since both hard blockages tried in section 5 failed
+  legalization) or moving the list logic to one side is the next placement
+  change; it is to be judged at global route by the overflow passes and the
+  clock detour report.
+* The tree goes from 30.1 ps of skew at the tree stage to 117.1 ps on the
+  guides and 166.1 ps routed. It is to be balanced on the resistance and
+  capacitance of its routed layers and checked on the routed database, as
+  the review of run 10 asked.
+* Hold moved from -0.3 ps at global route to -25.7 ps routed, and the
+  ECO's 665 hold buffers cost a whole first pass of the router. A hold
+  margin at global route that covers that move would leave the ECO fewer
+  cells to add.
+* From an empty folder the chain takes longer than one working period (the
+  route alone took 3 h 37 min). A rebuild needs the build folder kept
+  between periods, as this one was.
