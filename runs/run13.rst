@@ -272,7 +272,7 @@ cells. Hold was then -33.1 ps. The hold session repaired 664 endpoints with
 665 buffers, locked 143,848 unchanged cells for legalization and gave 1,459
 nets to route again. Its detailed route started a full first pass over the whole
 die, at up to 39.5 GB: 70% of it was done after 30 min with 7,208
-violations, and 70 min in, with no further line in its log, it had not
+violations, and two hours in, with no further line in its log, it had not
 ended the pass when this record was written. The ECO's route therefore costs
 about as much as a first pass of the whole route, however few nets it
 changes; the stage has no result, and no final database, GDS or sign-off

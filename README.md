@@ -26,7 +26,7 @@ its seventh pass with 422 violations, all but 6 of them in the band between
 `u_control_points` and the keep-out, at -101.0 ps of setup, -25.7 ps of hold
 and 166.1 ps of clk skew (extracted). The ECO stage's setup repair took
 setup to -30.6 ps; its hold repair added 665 buffers, and its reroute had not
-ended a full first pass 70 minutes in when these figures were written, so
+ended a full first pass two hours in when these figures were written, so
 run 13 has no final database and no figure below comes from a `make
 signoff` run yet. What comes next is in section 10 of `runs/run13.rst`.
 
