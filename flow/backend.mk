@@ -66,14 +66,23 @@ $(BUILD)/5_route.odb $(BUILD)/5_route.spef &: $(BUILD)/5_route.stamp
 
 $(BUILD)/5_eco.stamp: $(BUILD)/5_route.odb $(BUILD)/5_route.spef FORCE
 	@$(STAMP) $@ $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(SDC_FILES) flow/setup.tcl \
-	  flow/net_pins.tcl flow/eco_session.tcl flow/route_retry.tcl flow/eco_setup.tcl flow/eco.tcl $(call settings,$(ECO_SETTINGS))
+	  flow/net_pins.tcl flow/eco_session.tcl flow/route_retry.tcl flow/eco_setup.tcl flow/eco.tcl \
+	  flow/eco_route.tcl scripts/eco_route.py scripts/route_retry_check.tcl $(call settings,$(ECO_SETTINGS))
 
+# The detailed route runs under scripts/eco_route.py, which stops a try that
+# hangs after DRT-1231 and frees the named pins' nets in the next.
+# ECO_SEED_PINS names a file of pins to free from the first try, for a
+# route restarted after a stop whose pins are known; empty by default.
+ECO_SEED_PINS ?=
 $(BUILD)/5_eco.odb $(BUILD)/5_eco.spef &: $(BUILD)/5_eco.stamp
 	@mkdir -p $(BUILD)/logs
 	@test -f $(ROUTE_ALLOCATOR) || { echo "eco: no allocator $(ROUTE_ALLOCATOR)"; exit 1; }
 	$(run_openroad) flow/eco_setup.tcl 2>&1 | tee $(BUILD)/logs/5_2_eco_setup.log > /dev/null
-	LD_PRELOAD=$(ROUTE_ALLOCATOR) $(run_openroad) flow/eco.tcl 2>&1 \
-	  | tee $(BUILD)/logs/5_eco.log > /dev/null
+	$(run_openroad) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/5_eco.log > /dev/null
+	$(PYTHON) scripts/eco_route.py --log-dir $(BUILD)/logs --pins $(BUILD)/5_2_eco_free_pins.txt \
+	  --tries $(ECO_ROUTE_TRIES) --stall-min $(ECO_STALL_MIN) --silent-min $(ECO_SILENT_MIN) \
+	  --preload $(ROUTE_ALLOCATOR) $(if $(ECO_SEED_PINS),--seed $(ECO_SEED_PINS)) \
+	  -- $(run_openroad) flow/eco_route.tcl
 
 # FINAL_SOURCE=5_route takes the routed database to the final stage unrepaired
 FINAL_SOURCE ?= 5_eco

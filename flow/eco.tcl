@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl  Hold repair and reroute on the routed database
+# eco.tcl  Hold repair and incremental global route on the routed database
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -74,81 +74,7 @@ puts "eco: $changed nets to route again"
 global_route -end_incremental -congestion_report_file $build/reports/5_2_eco_congestion.rpt
 global_connect
 
-# ----------------------------------------------------------------------------
-# Detailed route
-# ----------------------------------------------------------------------------
-
-# The router can stop in pin access with DRT-1231 on pins of nets that the
-# repair did not touch, as it did on run 10's route. Those nets lose their
-# wires too, and the router runs again, at most ECO_ROUTE_TRIES times.
-# Any other failure, or a DRT-1231 line whose pin is not read, stops the stage.
-source [file join [file dirname [info script]] route_retry.tcl]
-
-proc destroy_pin_wires {block pins} {
-  set nets {}
-  foreach pin $pins {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      error "eco: no instance for pin $pin"
-    }
-    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "eco: no net on pin $pin"
-    }
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    lappend nets [$net getName]
-  }
-  return [lsort -unique $nets]
-}
-
-# The violations that the routing stage left are worked again here, so the
-# passes stop where that stage's did
-for {set try 1} {1} {incr try} {
-  set log $build/logs/5_2_eco_route_$try.log
-  set failed [catch {tee -file $log [list detailed_route -verbose 1 \
-    -droute_end_iter $::env(ROUTE_END_ITERATION) \
-    -output_drc $build/reports/5_2_eco_drc.rpt]} message]
-  if {!$failed} break
-  set file [open $log]
-  set text "[read $file]\n$message"
-  close $file
-  set pins [access_failures $text]
-  if {$pins eq {} || $try >= $::env(ECO_ROUTE_TRIES)} {
-    error "eco: detailed route failed on try $try: $message"
-  }
-  set nets [destroy_pin_wires $block $pins]
-  puts "eco: try $try stopped on DRT-1231 at [llength $pins] pins;\
-    [llength $nets] nets lose their wires: [join $nets { }]"
-}
-set violations [drt::detailed_route_num_drvs]
-
-if {![design_is_routed -verbose]} {
-  error "eco: some nets are not routed"
-}
-set antenna_nets [check_antennas -report_file $build/reports/5_2_eco_antennas.txt]
-
-write_db $build/5_eco.odb
-
-# ----------------------------------------------------------------------------
-# Extraction and reports
-# ----------------------------------------------------------------------------
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_eco.spef
-}
-
-set report $build/reports/5_2_eco_paths.txt
-tee -file $report -quiet {report_checks -path_delay max -group_path_count 20 \
-  -format full_clock_expanded -fields {slew capacitance fanout} -digits 1}
-tee -file $report -append -quiet {report_checks -path_delay min -group_path_count 20 \
-  -format full_clock_expanded -digits 1}
-
-report_stage_figures 5_2_eco [concat [clock_figures] [list changed_nets $changed \
-  route_tries $try drc_violations $violations antenna_nets $antenna_nets]]
+# The detailed route runs in a session of its own (eco_route.tcl), driven by
+# scripts/eco_route.py, which reads this database
+write_db $build/5_2_eco_grt.odb
+report_stage_figures 5_2_eco_grt [concat [clock_figures] [list changed_nets $changed]]

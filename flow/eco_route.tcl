@@ -1,0 +1,94 @@
+# ============================================================================
+# eco_route.tcl  Detailed route, extraction and reports of the ECO stage
+# ============================================================================
+
+# Reads the ECO's incremental global route. ECO_FREE_PINS names a file of
+# pins (one instance/pin a line, possibly none) whose nets lose their wires
+# before the route: the pins of earlier tries' DRT-1231 stops, written by
+# scripts/eco_route.py, which runs this session once a try.
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $build/5_2_eco_grt.odb
+read_corner_libraries
+set_dont_use_cells
+read_tree_constraints constraints/func.sdc
+set_parasitics
+
+set_thread_count $::env(ROUTE_THREADS)
+set max_layer $::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+
+set block [ord::get_db_block]
+
+proc destroy_pin_wires {block pins} {
+  set nets {}
+  foreach pin $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco_route: no instance for pin $pin"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco_route: no net on pin $pin"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend nets [$net getName]
+  }
+  return [lsort -unique $nets]
+}
+
+set file [open $::env(ECO_FREE_PINS)]
+set pins [lsearch -all -inline -not [split [read $file] "\n"] {}]
+close $file
+set nets [destroy_pin_wires $block $pins]
+puts "eco_route: [llength $pins] pins of earlier DRT-1231 stops;\
+  [llength $nets] nets lose their wires: [join $nets { }]"
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+# The violations that the routing stage left are worked again here, so the
+# passes stop where that stage's did
+detailed_route -verbose 1 -droute_end_iter $::env(ROUTE_END_ITERATION) \
+  -output_drc $build/reports/5_2_eco_drc.rpt
+set violations [drt::detailed_route_num_drvs]
+
+if {![design_is_routed -verbose]} {
+  error "eco_route: some nets are not routed"
+}
+set antenna_nets [check_antennas -report_file $build/reports/5_2_eco_antennas.txt]
+
+write_db $build/5_eco.odb
+
+# ----------------------------------------------------------------------------
+# Extraction and reports
+# ----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_eco.spef
+}
+
+set report $build/reports/5_2_eco_paths.txt
+tee -file $report -quiet {report_checks -path_delay max -group_path_count 20 \
+  -format full_clock_expanded -fields {slew capacitance fanout} -digits 1}
+tee -file $report -append -quiet {report_checks -path_delay min -group_path_count 20 \
+  -format full_clock_expanded -digits 1}
+set report $build/reports/5_2_eco_clocks.txt
+close [open $report w]
+foreach corner {slow fast} {
+  tee -file $report -append -quiet "report_clock_latency -scenes $corner -digits 1"
+  tee -file $report -append -quiet "report_clock_skew -setup -scenes $corner -digits 1"
+  tee -file $report -append -quiet "report_clock_skew -hold -scenes $corner -digits 1"
+}
+
+report_stage_figures 5_2_eco [concat [clock_figures] [list freed_pins [llength $pins] \
+  drc_violations $violations antenna_nets $antenna_nets]]
