@@ -20,10 +20,11 @@ MACRO_MODELS = $(filter rtl/macros/%,$(SIM_FILES))
 export SKEW_SPEF
 
 .PHONY: checks checks-bad xcheck xcheck-bad vt-share vt-share-exit utilization vt-share-bad \
-        clock-skew clock-skew-bad scan-shift scan-shift-bad route-retry route-retry-bad
+        clock-skew clock-skew-bad scan-shift scan-shift-bad route-retry route-retry-bad \
+        eco-route-watch eco-route-watch-bad
 
-checks: xcheck vt-share clock-skew scan-shift route-retry
-checks-bad: xcheck-bad vt-share-bad clock-skew-bad scan-shift-bad route-retry-bad
+checks: xcheck vt-share clock-skew scan-shift route-retry eco-route-watch
+checks-bad: xcheck-bad vt-share-bad clock-skew-bad scan-shift-bad route-retry-bad eco-route-watch-bad
 
 $(CELL_MODELS): scripts/cell_models.py
 	@mkdir -p $(dir $@)
@@ -182,3 +183,25 @@ route-retry:
 route-retry-bad:
 	@mkdir -p $(CHECKS)
 	$(call expect_failure,tclsh scripts/route_retry_check.tcl tests/cases/drt_access_bad/route.log,$(CHECKS)/route_retry_bad.txt,route_retry_check.tcl,tests/cases/drt_access_bad/expected.txt)
+
+# ----------------------------------------------------------------------------
+# ECO route driver on a router that hangs after DRT-1231
+# ----------------------------------------------------------------------------
+
+# The stand-in router hangs until its pin is freed. The driver must stop the
+# first try, free the pin and end with the second; when freeing changes
+# nothing, it must fail.
+ECO_HANG = tests/cases/eco_route_hang
+eco_route_watch = $(PYTHON) scripts/eco_route.py --log-dir $(CHECKS)/eco_route \
+  --pins $(CHECKS)/eco_route/pins.txt --tries 3 --stall-min 0.02 --silent-min 1 --poll-s 0.5 \
+  -- $(ECO_HANG)/router.sh
+
+eco-route-watch:
+	@rm -rf $(CHECKS)/eco_route && mkdir -p $(CHECKS)/eco_route
+	$(eco_route_watch) | sed 's#$(CHECKS)/eco_route/##' > $(CHECKS)/eco_route.txt
+	diff $(ECO_HANG)/expected.txt $(CHECKS)/eco_route.txt
+	@echo "eco_route.py freed the hanging pin and ended"
+
+eco-route-watch-bad:
+	@rm -rf $(CHECKS)/eco_route && mkdir -p $(CHECKS)/eco_route
+	$(call expect_failure,HANG_ALWAYS=1 $(eco_route_watch),$(CHECKS)/eco_route_bad.txt,eco_route.py,$(ECO_HANG)/expected_bad.txt)
