@@ -46,7 +46,7 @@ set file [open $::env(ECO_FREE_PINS)]
 set pins [lsearch -all -inline -not [split [read $file] "\n"] {}]
 close $file
 set nets [destroy_pin_wires $block $pins]
-puts "eco_route: [llength $pins] pins of earlier DRT-1231 stops;\
+puts "eco_route: [llength $pins] pins freed from earlier tries;\
   [llength $nets] nets lose their wires: [join $nets { }]"
 
 # ----------------------------------------------------------------------------
