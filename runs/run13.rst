@@ -278,7 +278,44 @@ about as much as a first pass of the whole route, however few nets it
 changes; the stage has no result, and no final database, GDS or sign-off
 run came from run 13.
 
-10. What Comes Next
+10. ECO Route Restarted
+=======================
+
+The ECO's route was restarted from the kept routed database under a driver
+(``scripts/eco_route.py``) that stops a try whose log stands still after a
+DRT-1231 line and frees the named pins' nets in the next try. The log of the
+hung try held one such line, written 25 minutes into its first pass, after
+which the router printed the 70% line and nothing more:
+
+::
+
+   [ERROR DRT-1231] Pin u_merge_list.g_next_edge_cu\[2\].record\[226\]$_DFF_P_/SE does not have access point
+
+That pin's net (``net13667``) was freed from the first try. The setup and
+hold sessions gave the same cells as before (665 hold buffers, 1,459 nets to
+route), and after the incremental route setup stood at -50.4 ps on the
+guides (TNS -3.65 ns) and hold at +10.0 ps. The route then ran as follows.
+
+========== =========== ========== =======
+Pass       Violations  Time (min) Peak GB
+========== =========== ========== =======
+0 (first)  12,372      42.3       44.9
+1          6,271       45.0       44.9
+2          stopped at 20%, 7.6 min in
+========== =========== ========== =======
+
+The third pass stopped with DRT-1231 on another pin that the ECO had not
+touched (``u_affine_fit.g_points\[1\].points\[16\]$_DFF_P_/D``), and this
+time the command ended with the error instead of hanging. The driver then
+failed on its own log line, which named DRT-1231 and was taken by the pin
+reader for a router line that it could not read. The line was reworded
+(commit "ECO route: its own log line no longer names DRT-1231"). A new try
+would have redone the two passes above, and with the final and sign-off
+runs it no longer fitted in the working period, so run 13 has no ECO
+database. The block goes on with run 14, which changes the RTL and the
+placement.
+
+11. What Comes Next
 ===================
 
 From the figures above, in the order of what they cost:
