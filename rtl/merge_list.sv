@@ -1532,18 +1532,25 @@ module merge_list
   logic                   fit_issue;
   logic                   fit_issued;
   logic                   fit_response;
+  slot_t                  entry_data;
+  logic [CAND_SLOTS-1:1]  slot_match;
+  logic                   pending_match;
+  logic [CAND_SLOTS-1:1]  match_slot;
+  logic                   match_pending;
 
   // scored slots share the window references, so dir and points decide
-  function automatic logic same_entry(input slot_t held, input logic held_consistent);
+  function automatic logic same_entry(input entry_t incoming, input logic incoming_consistent,
+                                      input slot_t held, input logic held_consistent);
     logic same_points;
     logic same_third;
-    same_points = held.dir == entry_dir
-                  && held.cp[0][1:0] == entry_cp[0][1:0]
-                  && held.cp[1][1:0] == entry_cp[1][1:0];
-    if (held.six_param == entry_six) begin
-      same_third = !entry_six || (held.cp[0][2] == entry_cp[0][2] && held.cp[1][2] == entry_cp[1][2]);
+    same_points = held.dir == incoming.dir
+                  && held.cp[0][1:0] == incoming.cp[0][1:0]
+                  && held.cp[1][1:0] == incoming.cp[1][1:0];
+    if (held.six_param == incoming.six_param) begin
+      same_third = !incoming.six_param
+                   || (held.cp[0][2] == incoming.cp[0][2] && held.cp[1][2] == incoming.cp[1][2]);
     end else begin
-      same_third = entry_six ? entry_consistent : held_consistent;
+      same_third = incoming.six_param ? incoming_consistent : held_consistent;
     end
     return same_points && same_third;
   endfunction
@@ -1553,9 +1560,9 @@ module merge_list
   // the pending register stands in for that slot.
   always_comb begin
     for (int s = 1; s < CAND_SLOTS; s++) begin
-      duplicate[s] = merge_written[s] && !write_select[s] && same_entry(next_slot[s], slot_consistent[s]);
+      duplicate[s] = merge_written[s] && !write_select[s] && match_slot[s];
     end
-    pending_duplicate = pending_valid && same_entry(pending_data, pending_consistent);
+    pending_duplicate = pending_valid && match_pending;
   end
 
   assign write_merge = entry_valid && entry_eligible && duplicate == '0 && !pending_duplicate
@@ -1671,6 +1678,39 @@ module merge_list
         write_slot                       <= write_slot + 4'd1;
       end
     end
+  end
+
+  // ==========================================================================
+  // Duplicate compare, one cycle ahead
+  // ==========================================================================
+
+  always_comb begin
+    entry_data.kind        = KIND_MERGE;
+    entry_data.merge_index = entry_index;
+    entry_data.six_param   = entry_six;
+    entry_data.dir         = entry_dir;
+    entry_data.cp          = entry_cp;
+  end
+
+  // The source is compared in its load cycle with what each register will
+  // hold when it is the entry. A slot takes the pending entry under
+  // write_select, and the pending register takes the entry under entry_valid.
+  always_comb begin
+    for (int s = 1; s < CAND_SLOTS; s++) begin
+      slot_match[s] = write_select[s]
+                      ? same_entry(source_entry, source_consistent, pending_data, pending_consistent)
+                      : same_entry(source_entry, source_consistent, next_slot[s], slot_consistent[s]);
+    end
+    pending_match = entry_valid
+                    ? same_entry(source_entry, source_consistent, entry_data, entry_consistent)
+                    : same_entry(source_entry, source_consistent, pending_data, pending_consistent);
+  end
+
+  // On the entry clock, whose late edge gives the compare more of the cycle.
+  // Only a load is read, and the gate is open in every load cycle.
+  always_ff @(posedge entry_clk) begin
+    match_slot    <= slot_match;
+    match_pending <= pending_match;
   end
 
   // ==========================================================================
