@@ -76,6 +76,13 @@ module merge_list
     logic [7:0] mv1_y_high;
   } line_high_t;
 
+  // duplicate compare against one held entry, split at the control points
+  typedef struct packed {
+    logic            same_dir_model;
+    logic            compare_third;
+    logic [1:0][2:0] same_point;
+  } compare_t;
+
   // effective third control point of one list, unclipped
   typedef struct packed {
     logic [19:0] y;
@@ -1533,26 +1540,36 @@ module merge_list
   logic                   fit_issued;
   logic                   fit_response;
   slot_t                  entry_data;
-  logic [CAND_SLOTS-1:1]  slot_match;
-  logic                   pending_match;
-  logic [CAND_SLOTS-1:1]  match_slot;
-  logic                   match_pending;
+
+  compare_t [CAND_SLOTS-1:1] source_slot_compare;
+  compare_t                  source_pending_compare;
+  compare_t [CAND_SLOTS-1:1] slot_compare;
+  compare_t                  pending_compare;
 
   // scored slots share the window references, so dir and points decide
-  function automatic logic same_entry(input entry_t incoming, input logic incoming_consistent,
-                                      input slot_t held, input logic held_consistent);
-    logic same_points;
-    logic same_third;
-    same_points = held.dir == incoming.dir
-                  && held.cp[0][1:0] == incoming.cp[0][1:0]
-                  && held.cp[1][1:0] == incoming.cp[1][1:0];
-    if (held.six_param == incoming.six_param) begin
-      same_third = !incoming.six_param
-                   || (held.cp[0][2] == incoming.cp[0][2] && held.cp[1][2] == incoming.cp[1][2]);
-    end else begin
-      same_third = incoming.six_param ? incoming_consistent : held_consistent;
+  function automatic compare_t compare_entry(input entry_t incoming, input logic incoming_consistent,
+                                             input slot_t held, input logic held_consistent);
+    compare_t result;
+    for (int l = 0; l < 2; l++) begin
+      for (int k = 0; k < 3; k++) begin
+        result.same_point[l][k] = held.cp[l][k] == incoming.cp[l][k];
+      end
     end
-    return same_points && same_third;
+    if (held.six_param == incoming.six_param) begin
+      result.same_dir_model = held.dir == incoming.dir;
+      result.compare_third  = incoming.six_param;
+    end else begin
+      result.same_dir_model = held.dir == incoming.dir
+                              && (incoming.six_param ? incoming_consistent : held_consistent);
+      result.compare_third  = 1'b0;
+    end
+    return result;
+  endfunction
+
+  function automatic logic same_entry(input compare_t compare);
+    return compare.same_dir_model
+           && compare.same_point[0][1:0] == 2'b11 && compare.same_point[1][1:0] == 2'b11
+           && (!compare.compare_third || (compare.same_point[0][2] && compare.same_point[1][2]));
   endfunction
 
   // A merge entry reaches its slot one cycle after the compare, from the
@@ -1560,9 +1577,9 @@ module merge_list
   // the pending register stands in for that slot.
   always_comb begin
     for (int s = 1; s < CAND_SLOTS; s++) begin
-      duplicate[s] = merge_written[s] && !write_select[s] && match_slot[s];
+      duplicate[s] = merge_written[s] && !write_select[s] && same_entry(slot_compare[s]);
     end
-    pending_duplicate = pending_valid && match_pending;
+    pending_duplicate = pending_valid && same_entry(pending_compare);
   end
 
   assign write_merge = entry_valid && entry_eligible && duplicate == '0 && !pending_duplicate
@@ -1697,20 +1714,21 @@ module merge_list
   // write_select, and the pending register takes the entry under entry_valid.
   always_comb begin
     for (int s = 1; s < CAND_SLOTS; s++) begin
-      slot_match[s] = write_select[s]
-                      ? same_entry(source_entry, source_consistent, pending_data, pending_consistent)
-                      : same_entry(source_entry, source_consistent, next_slot[s], slot_consistent[s]);
+      source_slot_compare[s] = write_select[s]
+                               ? compare_entry(source_entry, source_consistent, pending_data, pending_consistent)
+                               : compare_entry(source_entry, source_consistent, next_slot[s], slot_consistent[s]);
     end
-    pending_match = entry_valid
-                    ? same_entry(source_entry, source_consistent, entry_data, entry_consistent)
-                    : same_entry(source_entry, source_consistent, pending_data, pending_consistent);
+    source_pending_compare = entry_valid
+                             ? compare_entry(source_entry, source_consistent, entry_data, entry_consistent)
+                             : compare_entry(source_entry, source_consistent, pending_data, pending_consistent);
   end
 
-  // On the entry clock, whose late edge gives the compare more of the cycle.
-  // Only a load is read, and the gate is open in every load cycle.
+  // The point equalities are kept apart and joined in the next cycle, since
+  // the whole tree behind the source mux did not fit the cycle at placement.
+  // The flops are on the entry clock, whose gate is open in every load cycle.
   always_ff @(posedge entry_clk) begin
-    match_slot    <= slot_match;
-    match_pending <= pending_match;
+    slot_compare    <= source_slot_compare;
+    pending_compare <= source_pending_compare;
   end
 
   // ==========================================================================
