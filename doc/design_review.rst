@@ -56,6 +56,11 @@ DR-14   serious   The north pin shortens the trunk from about 205    Insertion i
 DR-15   moderate  A pin placed above each run's root would move      ``clk`` is fixed on M5 of the north edge at        floorplan check in CI, failed once on a
                   the LEF pin from run to run.                       x = 161.388 um, 10 um west of the keep-out, and    moved pin (``check-floorplan-bad``)
                                                                      the top tree buffer is placed below it by script.
+DR-16   serious   The duplicate compare runs from ``entry_cp``,      The source is compared in its load cycle with      all twelve bench runs, 3,847 cycles a CTU;
+                  behind ``u_entry_gate``, into the slot writes.     what each slot and the pending register hold       placed slack with ideal clocks 20.4 ps
+                  Routed, 882 ps from clock to D against 889 ps,     next. Point equalities are registered on the       before, 28.8 ps (source to compare flops)
+                  with the capture clocked 67 ps before the          entry clock and joined into ``write_merge`` in     and 331 ps (compare flops to slot writes)
+                  launch (run 13).                                   the next cycle.                                    after; routed timing open
 R2-1    serious   B2 of a CU at (0, 0) lies in the above-left CTU,   Line records 0 and 1 carry the above-left unit     bench ``review``; model test of the
                   which the plan's state does not hold.              and the bottom-left unit of its CU.                above-left sources
 R2-2    serious   A candidate on another reference picture is        Each window's reference index comes in the         bench ``review``; model test of
