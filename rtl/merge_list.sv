@@ -76,6 +76,13 @@ module merge_list
     logic [7:0] mv1_y_high;
   } line_high_t;
 
+  // duplicate compare against one held entry, split at the control points
+  typedef struct packed {
+    logic            same_dir_model;
+    logic            compare_third;
+    logic [1:0][2:0] same_point;
+  } compare_t;
+
   // effective third control point of one list, unclipped
   typedef struct packed {
     logic [19:0] y;
@@ -1532,20 +1539,37 @@ module merge_list
   logic                   fit_issue;
   logic                   fit_issued;
   logic                   fit_response;
+  slot_t                  entry_data;
+
+  compare_t [CAND_SLOTS-1:1] source_slot_compare;
+  compare_t                  source_pending_compare;
+  compare_t [CAND_SLOTS-1:1] slot_compare;
+  compare_t                  pending_compare;
 
   // scored slots share the window references, so dir and points decide
-  function automatic logic same_entry(input slot_t held, input logic held_consistent);
-    logic same_points;
-    logic same_third;
-    same_points = held.dir == entry_dir
-                  && held.cp[0][1:0] == entry_cp[0][1:0]
-                  && held.cp[1][1:0] == entry_cp[1][1:0];
-    if (held.six_param == entry_six) begin
-      same_third = !entry_six || (held.cp[0][2] == entry_cp[0][2] && held.cp[1][2] == entry_cp[1][2]);
-    end else begin
-      same_third = entry_six ? entry_consistent : held_consistent;
+  function automatic compare_t compare_entry(input entry_t incoming, input logic incoming_consistent,
+                                             input slot_t held, input logic held_consistent);
+    compare_t result;
+    for (int l = 0; l < 2; l++) begin
+      for (int k = 0; k < 3; k++) begin
+        result.same_point[l][k] = held.cp[l][k] == incoming.cp[l][k];
+      end
     end
-    return same_points && same_third;
+    if (held.six_param == incoming.six_param) begin
+      result.same_dir_model = held.dir == incoming.dir;
+      result.compare_third  = incoming.six_param;
+    end else begin
+      result.same_dir_model = held.dir == incoming.dir
+                              && (incoming.six_param ? incoming_consistent : held_consistent);
+      result.compare_third  = 1'b0;
+    end
+    return result;
+  endfunction
+
+  function automatic logic same_entry(input compare_t compare);
+    return compare.same_dir_model
+           && compare.same_point[0][1:0] == 2'b11 && compare.same_point[1][1:0] == 2'b11
+           && (!compare.compare_third || (compare.same_point[0][2] && compare.same_point[1][2]));
   endfunction
 
   // A merge entry reaches its slot one cycle after the compare, from the
@@ -1553,9 +1577,9 @@ module merge_list
   // the pending register stands in for that slot.
   always_comb begin
     for (int s = 1; s < CAND_SLOTS; s++) begin
-      duplicate[s] = merge_written[s] && !write_select[s] && same_entry(next_slot[s], slot_consistent[s]);
+      duplicate[s] = merge_written[s] && !write_select[s] && same_entry(slot_compare[s]);
     end
-    pending_duplicate = pending_valid && same_entry(pending_data, pending_consistent);
+    pending_duplicate = pending_valid && same_entry(pending_compare);
   end
 
   assign write_merge = entry_valid && entry_eligible && duplicate == '0 && !pending_duplicate
@@ -1671,6 +1695,40 @@ module merge_list
         write_slot                       <= write_slot + 4'd1;
       end
     end
+  end
+
+  // ==========================================================================
+  // Duplicate compare, one cycle ahead
+  // ==========================================================================
+
+  always_comb begin
+    entry_data.kind        = KIND_MERGE;
+    entry_data.merge_index = entry_index;
+    entry_data.six_param   = entry_six;
+    entry_data.dir         = entry_dir;
+    entry_data.cp          = entry_cp;
+  end
+
+  // The source is compared in its load cycle with what each register will
+  // hold when it is the entry. A slot takes the pending entry under
+  // write_select, and the pending register takes the entry under entry_valid.
+  always_comb begin
+    for (int s = 1; s < CAND_SLOTS; s++) begin
+      source_slot_compare[s] = write_select[s]
+                               ? compare_entry(source_entry, source_consistent, pending_data, pending_consistent)
+                               : compare_entry(source_entry, source_consistent, next_slot[s], slot_consistent[s]);
+    end
+    source_pending_compare = entry_valid
+                             ? compare_entry(source_entry, source_consistent, entry_data, entry_consistent)
+                             : compare_entry(source_entry, source_consistent, pending_data, pending_consistent);
+  end
+
+  // The point equalities are kept apart and joined in the next cycle, since
+  // the whole tree behind the source mux did not fit the cycle at placement.
+  // The flops are on the entry clock, whose gate is open in every load cycle.
+  always_ff @(posedge entry_clk) begin
+    slot_compare    <= source_slot_compare;
+    pending_compare <= source_pending_compare;
   end
 
   // ==========================================================================
