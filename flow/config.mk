@@ -41,6 +41,7 @@ export CLOCK_PIN_X     = 161.388
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY   = 0.62
+export BAND_DENSITY    = 30
 export SCAN_CHAINS_CLK = 15
 export SCAN_CHAINS_HCLK = 1
 

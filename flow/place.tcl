@@ -18,6 +18,33 @@ set_global_routing_layer_adjustment M2-$max_layer 0.25
 set density $::env(PLACE_DENSITY)
 
 # ----------------------------------------------------------------------------
+# Band under the keep-out
+# ----------------------------------------------------------------------------
+
+# Between the stores and the keep-out, M1 to M4 carry all the east-west
+# wiring of the south half, and run 13 left there its global route overflow
+# and all but 6 of its 422 routing violations. Cells in the band are capped
+# at BAND_DENSITY percent so that the wiring has room.
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
+    set keepout [$blockage getBBox]
+  }
+}
+set control_points [[$block findInst u_control_points.u_macro] getBBox]
+set above_line [[$block findInst u_above_line.u_macro] getBBox]
+
+proc microns {value} {
+  expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}
+}
+create_blockage -max_density $::env(BAND_DENSITY) -region [list \
+  [microns [$keepout xMin]] [microns [$control_points yMax]] \
+  [microns [$keepout xMax]] [microns [$keepout yMin]]]
+create_blockage -max_density $::env(BAND_DENSITY) -region [list \
+  [microns [$above_line xMin]] [microns [$above_line yMax]] \
+  [microns [$keepout xMax]] [microns [$control_points yMax]]]
+
+# ----------------------------------------------------------------------------
 # Scan chains and pins
 # ----------------------------------------------------------------------------
 
@@ -36,6 +63,14 @@ place_pins -hor_layers M4 -ver_layers M5
 # ----------------------------------------------------------------------------
 
 global_placement -timing_driven -density $density
+
+# The legalizer takes the band's caps for hard blockages and fails, so they
+# go once the global placement has kept to them
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 estimate_parasitics -placement
 report_stage 3_1_global_place
 
