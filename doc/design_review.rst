@@ -61,6 +61,12 @@ DR-16   serious   The duplicate compare runs from ``entry_cp``,      The source 
                   Routed, 882 ps from clock to D against 889 ps,     next. Point equalities are registered on the       before, 28.8 ps (source to compare flops)
                   with the capture clocked 67 ps before the          entry clock and joined into ``write_merge`` in     and 331 ps (compare flops to slot writes)
                   launch (run 13).                                   the next cycle.                                    after; routed timing open
+DR-17   serious   Cells fill the band between the stores and the     Placement caps cells in the band at 30% with       run 13b on run 13's netlist: band at
+                  keep-out, which carries the south half's east-west partial blockages, which are removed before        17.1%, 3 overflow passes against 12, clk
+                  wiring below M5. Run 13 placed it at 57.8% and     legalization.                                      skew 43.0 ps and setup -1.6 ps on the
+                  left there its overflow, the clock detours (117.1                                                     guides; routing open
+                  ps of skew on the guides) and 416 of 422 routing
+                  violations.
 R2-1    serious   B2 of a CU at (0, 0) lies in the above-left CTU,   Line records 0 and 1 carry the above-left unit     bench ``review``; model test of the
                   which the plan's state does not hold.              and the bottom-left unit of its CU.                above-left sources
 R2-2    serious   A candidate on another reference picture is        Each window's reference index comes in the         bench ``review``; model test of

@@ -205,3 +205,22 @@ eco-route-watch:
 eco-route-watch-bad:
 	@rm -rf $(CHECKS)/eco_route && mkdir -p $(CHECKS)/eco_route
 	$(call expect_failure,HANG_ALWAYS=1 $(eco_route_watch),$(CHECKS)/eco_route_bad.txt,eco_route.py,$(ECO_HANG)/expected_bad.txt)
+
+# ----------------------------------------------------------------------------
+# Measurements
+# ----------------------------------------------------------------------------
+
+# Cell area under the keep-out and hold endpoints by slack on the guides
+BAND_DB ?= $(BUILD)/3_place.odb
+HOLD_DB ?= $(BUILD)/5_1_global_route.odb
+export BAND_DB HOLD_DB
+
+.PHONY: band-cells hold-slack-counts
+
+band-cells:
+	@test -f $(BAND_DB) || { echo "band-cells: no database $(BAND_DB)"; exit 1; }
+	$(run_openroad) scripts/band_cells.tcl 2>&1 | grep '^band_cells:'
+
+hold-slack-counts:
+	@test -f $(HOLD_DB) || { echo "hold-slack-counts: no database $(HOLD_DB)"; exit 1; }
+	$(run_openroad) scripts/hold_slack_counts.tcl 2>&1 | grep -E '^hold_slack_counts:|^worst slack'

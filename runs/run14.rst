@@ -1,0 +1,109 @@
+.. ============================================================================
+.. run14.rst  Band cap under the keep-out, compare a cycle ahead
+.. ============================================================================
+
+===============================================
+Run 14: Band Cap and the Compare a Cycle Ahead
+===============================================
+
+1. Changes
+==========
+
+Run 14 answers the two causes that run 13's route left (``run13.rst``,
+sections 8 and 11):
+
+* Placement caps cells at 30% (``BAND_DENSITY``) in the band between
+  ``u_control_points``, ``u_above_line`` and the keep-out, with two partial
+  blockages that the global placer keeps to and that are removed before
+  legalization (commit "Placement caps cells at 30% in the band between the
+  stores and the keep-out").
+* ``merge_list`` compares each source with what the slots and the pending
+  register will hold a cycle ahead, and registers the point equalities on the
+  entry clock (commits "merge_list: duplicate compare a cycle ahead" and
+  "merge_list: duplicate compare split at the control points", review row
+  DR-16).
+
+The band cap was tried first on run 13's netlist (run 13b, ``build/t_band``,
+8 threads), so that its effect is seen alone. Run 14 then rebuilds every
+stage from an empty folder with both changes (``build/r14``, 8 threads).
+
+2. The Band
+===========
+
+M1 to M4 are obstructed over the keep-out, so below M5 all east-west wiring
+of the south half passes through the 18.5 um between the top of
+``u_control_points`` (y = 48.96 um) and the keep-out (y = 67.5 um), or east
+of ``u_above_line``. Run 13 placed cells there as densely as anywhere else.
+The cell area in each region is given in the following table (``make
+band-cells``, cells counted by their centre).
+
+==================================== ========== ========== ============
+Region (um)                          Run 13     Run 13     Run 13b
+                                     placed     global rt   global rt
+==================================== ========== ========== ============
+x 171.4 to 243.3, y 49.0 to 67.5     57.8%      72.7%      21.1%
+x 215.6 to 243.3, y 23.8 to 49.0     57.0%      67.3%      19.4%
+x 150.0 to 171.4, y 49.0 to 67.5     56.8%      62.7%      72.9%
+==================================== ========== ========== ============
+
+The clock tree and repair add about 15 points in the band, so the cap at
+placement leaves about a fifth of it in cells at global route. The cells go
+west of the keep-out's edge, where all metal layers are open.
+
+3. Run 13b: the Band Cap Alone
+==============================
+
+Run 13b placed run 13's netlist with the band cap and took it through the
+tree and global routing stages of the same flow. Its figures against run 13
+are given in the following table (stage summaries in the logs).
+
+======================= ============ ============ ============ ============
+Figure                  Run 13       Run 13b      Run 13       Run 13b
+                        5_0 guides   5_0 guides   5_1 repaired 5_1 repaired
+======================= ============ ============ ============ ============
+Setup WNS (ps)          -248.1       -107.8       -51.8        -1.6
+Setup TNS (ns)          -22.1        -13.0        -1.4         -0.002
+Hold WNS (ps)           -61.6        -8.0         -0.3         10.0
+clk skew (ps)           117.1        43.0         117.1        43.0
+Overflow passes         12           3            -            -
+Cells                   141,748      142,728      143,880      143,663
+======================= ============ ============ ============ ============
+
+With the band open the router no longer takes clock nets round
+``u_control_points``, and the skew on the guides stays near the tree stage's
+38.7 ps. Placement paid 3.4% of wire (HPWL 765,942 against 740,915 um) and
+-7.6 ps of setup (-1.8 ps in run 13). The tree stage ended at -18.6 ps and
++2.6 ps of hold.
+
+A first try failed legalization (DPL-0036 on 169 cells), because the
+legalizer takes a partial blockage for a hard one. The blockages are
+therefore removed once the timing-driven global placement is done.
+
+4. Hold Margin at Global Route
+==============================
+
+Run 13's hold went from -0.3 ps on the guides to -25.7 ps routed, and the
+ECO's 665 hold buffers cost a whole first pass of the router. A larger hold
+margin at global route was weighed on run 13b's guides, where the endpoints
+below each hold slack over both corners are as follows (``make
+hold-slack-counts``).
+
+=============== ===========
+Hold slack (ps) Endpoints
+=============== ===========
+below 10        32
+below 15        4,228
+below 20        11,564
+below 25        14,523
+below 35        20,241
+=============== ===========
+
+A margin of 25 ps would give about 14,500 endpoints to the repair, against
+the 664 that needed it after run 13's route, whose skew had grown by 49 ps.
+The margin stays at 10 ps, and the skew that the band keeps down is expected
+to keep the routed shift small. This is checked on run 14's route.
+
+5. Not Yet Run
+==============
+
+No detailed route has run on run 13b or run 14 in this working period.

@@ -14,21 +14,17 @@ GDS on the declared outline (run 10) and through the whole sign-off run in
 both modes: SIGNOFF FAIL, with 24 checks passed, `slack`, `clocks` and
 `electrical` failed on timing, clock and slew figures of a route with no
 repair after the clock tree, and `mutants` at 25 of 30. Every failure is
-listed in `signoff/pending`. Since run 10 the constraints, the clock pin, the
-clock gate enables in the RTL and the repair stages have changed. Run 13
-rebuilt every stage from an empty folder (`make place` and `make cts` at
-commit "README: CI time of the last rehearsal", then `make signoff` from the
-global routing stage of commit "Global route repairs in two rounds, each
-ended by legalization and an incremental route") and ended global routing at -51.8 ps of setup, -0.3 ps of hold and 117.1 ps of clk skew
-on the guides (`runs/run13.rst`). Its detailed route, started again from
-the kept global route at commit "README: where run 13's build lies", ended
-its seventh pass with 422 violations, all but 6 of them in the band between
-`u_control_points` and the keep-out, at -101.0 ps of setup, -25.7 ps of hold
-and 166.1 ps of clk skew (extracted). The ECO stage's setup repair took
-setup to -30.6 ps; its hold repair added 665 buffers, and its reroute had not
-ended a full first pass two hours in when these figures were written, so
-run 13 has no final database and no figure below comes from a `make
-signoff` run yet. What comes next is in section 10 of `runs/run13.rst`.
+listed in `signoff/pending`. Run 13 routed the later flow (422 violations
+left, -101.0 ps of setup and 166.1 ps of clk skew extracted), but its ECO
+route stopped on DRT-1231 in its third pass and it has no final database
+(`runs/run13.rst`). Its violations, its overflow and its clock detours all
+lay in the band between `u_control_points` and the keep-out. With cells
+capped at 30% there, run 13's netlist ended global routing at -1.6 ps of
+setup, +10.0 ps of hold and 43.0 ps of clk skew on the guides, against
+-51.8 ps, -0.3 ps and 117.1 ps without the cap (run 13b). Run 14 rebuilds
+every stage with the cap and with the duplicate compare of `merge_list`
+moved a cycle ahead; RUN14_STATUS No figure in this file comes from a `make
+signoff` run yet.
 
 ![Final layout of run 10, cells by unit](doc/figures/ame_final.png)
 
@@ -58,6 +54,17 @@ check passed on it, and mutants stayed at 25 of 30. It placed at -1.8 ps
 (run 12) against -8.4 ps (run 10). The placed slack at the slot gate enables
 rose from 68 to 72 ps to 446 to 682 ps, with ideal clocks
 (`scripts/gate_enables.tcl`, excerpts in `runs/rtl11/`).
+
+A second exception, which run 13's routed path report called for, moves the
+duplicate compare of `merge_list` a cycle ahead (commits "merge_list:
+duplicate compare a cycle ahead" and "merge_list: duplicate compare split at
+the control points", review row DR-16). The point equalities of the source
+against what each slot and the pending register will hold are registered on
+the entry clock and joined into `write_merge` in the next cycle. Bench,
+coverage and the model tests pass on it with the same 3,847 cycles a CTU,
+mutants stay at 25 of 30 with the same five survivors, and it costs 261
+cells and 32 flops at synthesis. Equivalence and the rtl check read a final
+netlist and have not yet run on it.
 
 The outline is chosen from run 9, which placed and built its tree with
 21,257 um2 of standard cells beside 10,344 um2 of macros on the trial die, at
@@ -153,34 +160,37 @@ run 10:
   second round; hold -0.3 ps; clk skew on the guides 117.1 ps against 543.9
   ps in run 12). Trial global routes found the cause of the clock detours:
   the router's overflow passes over `u_control_points` (`runs/run13.rst`).
-- The ECO stage reads the pins of a DRT-1231 stop from the router's log,
-  destroys their nets' wires and routes again, at most three times. Not yet
-  run on a routed database; its log reader is held to a case of both of the
-  router's message forms (`make route-retry`) and seen to fail on a line in
-  neither (`make route-retry-bad`), both in CI.
+- The ECO stage's detailed route runs under `scripts/eco_route.py`, which
+  stops a try whose log stands still for 20 minutes after a DRT-1231 line
+  (run 13's ECO route hung there for 90 minutes) and frees the named pins'
+  nets in the next try, at most three. Its log reader is held to a case of
+  both of the router's message forms (`make route-retry`) and seen to fail
+  on a line in neither (`make route-retry-bad`); the driver is held to a
+  stand-in router that hangs until its pin is freed (`make
+  eco-route-watch`) and seen to fail when freeing changes nothing (`make
+  eco-route-watch-bad`), all in CI. On run 13 the freed pin let the route
+  through two passes, and it stopped on another pin in the third.
+- Placement caps cells at 30% in the band between the stores and the
+  keep-out (review row DR-17, `runs/run14.rst`). On run 13's netlist the
+  band fell from 57.8% to 17.1% of its area, global routing needed 3
+  overflow passes instead of 12, and the clk skew on the guides fell from
+  117.1 to 43.0 ps.
 
 Open, each listed in `signoff/pending` with its figure where it fails a
 check:
 
-- Clock tree on the guides. The tree stage sees 30.1 ps of skew and 420.6
-  ps of mean insertion; the guides of run 13 give 117.1 ps and 448.1 ps.
-  Trial global routes found that the router's passes that remove overflow
-  take clock nets the long way round: the overflow lies over
-  `u_control_points`, whose obstruction leaves only M6 for horizontal
-  wires, and along its pin edge (`runs/run13.rst`). Keeping M4 to M7 whole
-  cut the passes from 20 to 12 and the skew from 543.9 to 117.1 ps; 100.6
-  ps of it is already there after two passes. Balancing the tree again on
-  the guides overflowed, and placement blockages by the store failed
-  legalization; both are recorded, neither is taken up.
-- Setup and hold: run 13 routed at -101.0 ps of setup (TNS -3.83 ns) and
-  -25.7 ps of hold; the ECO stage's setup repair took setup to -30.6 ps
-  (TNS -1.61 ns) and left hold at -33.1 ps for its hold repair. The worst
-  path runs from `merge_list.entry_cp[55]` through the duplicate compare to
-  `write_slot[0]`: 882 ps from clock to D against the 889 ps period, with
-  67 ps of clock skew against it. The compare is to move a stage earlier in
-  the RTL, as the review of run 10 asked. The last sign-off figures for
-  slew and clock checks are still run 10's (355 slew pins, clock slew 74.1
-  ps at TT, port register skew 51.2 ps).
+- Clock tree. With the band capped, run 13b's guides give 43.0 ps of clk
+  skew and 427.9 ps of mean insertion, against 38.7 ps after the tree stage;
+  no route has yet been read with the cap. Run 13's route, without it, went
+  from 117.1 ps on the guides to 166.1 ps (latencies 321.2 to 534.1 ps at
+  SS). The tree is not yet balanced on the resistance and capacitance of
+  its routed layers.
+- Setup and hold. Run 13 routed at -101.0 ps of setup (TNS -3.83 ns) and
+  -25.7 ps of hold, with the worst paths through the duplicate compare of
+  `merge_list`, which now runs a cycle ahead. No routed timing of the new
+  RTL exists yet. The last sign-off figures for slew and clock checks are
+  still run 10's (355 slew pins, clock slew 74.1 ps at TT, port register
+  skew 51.2 ps).
 - Detailed routing: run 13 took 3 h 37 min at 8 threads (peak 44.6 GB, no
   swap) and left 422 violations after its seventh pass, all but 6 of them
   between x = 160 and 240 um and y = 40 and 80 um, the band between the
@@ -189,9 +199,9 @@ check:
   117.1 ps on the guides and 30.1 ps at the tree.
 - The ECO stage has no finished routed result. On run 13's route its hold
   repair put in 665 buffers and gave 1,459 nets to route again, and its
-  detailed route began with a full first pass at up to 44 GB; it had not
-  ended when these figures were written. The DRT-1231 retry has not been
-  needed so far.
+  detailed route runs full passes over the whole die (42 and 45 minutes for
+  the first two, peak 44.9 GB) however few nets change, and stopped in its
+  third on DRT-1231 at a pin that it had not touched.
 - Mutants: 25 of 30 against 26. All five survivors give port traces equal to
   the design's in all twelve runs, and the bench cannot tell them apart.
 - Detailed routing took 2 h 42 min and 44.0 GB in run 10. Run 13's first
@@ -223,20 +233,23 @@ KLayout.
 | `make place` | synthesis, floorplan, scan stitching and placement into `build/ame/` |
 | `make ci-place` | the same, then the floorplan check and its failing bad input |
 | `make cts`, `make route`, `make eco`, `make final` | clock trees, routing, repair on the routed database, and the final database, GDS and picture |
-| `make checks` | four-state simulation, Vt shares, clock skew, scan shift and the DRT-1231 log reader |
+| `make checks` | four-state simulation, Vt shares, clock skew, scan shift, the DRT-1231 log reader and the ECO route driver |
 | `make checks-bad` | each of those checks on its bad input, which must fail |
 | `make signoff` | every stage to GDS, `signoff run --record` on it and the project's checks on the final database; fails on any failure |
 | `make pictures` | the placement and final pictures coloured by unit |
 | `make views` | GDS, LEF, SS and FF Liberty (one session each), netlist, SPEF and SDC into `$(BUILD)/views` |
 | `make leakage` | the leakage recovery ECO on a copy of the final database, into `$(BUILD)/leakage` |
+| `make band-cells`, `make hold-slack-counts` | cell area under the keep-out (`BAND_DB`), hold endpoints by slack on the guides (`HOLD_DB`) |
 
 Runs outside `build/ame` take `BUILD=FOLDER`, and sign-off
-`-D build=FOLDER`; run 10 is in `build/next` and run 13 in `build/r13`.
+`-D build=FOLDER`; run 10 is in `build/next`, run 13 in `build/r13`, run
+13b in `build/t_band` and run 14 in `build/r14`.
 
 CI (`.ci/run`) starts `make ci-place` in the background and runs `make test`
 and the mutant check beside it, then the four-state simulation, the Vt share
 check, the bad inputs of those and of the clock check, the DRT-1231 log
-reader on its case and its bad input, and `signoff run --early` on the
+reader and the ECO route driver on their cases and bad inputs, and
+`signoff run --early` on the
 placed database. On a clean
 clone of commit "Shift mode holds rst_n high by case analysis", with an empty
 HOME and other runs on the machine, it passed in 33 minutes, and in 35
