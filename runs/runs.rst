@@ -43,6 +43,10 @@ Run   Stage       WNS (ps)  TNS (ns)    Hold (ps) Overflow   DRC    Area (um2)  
 13    5_1_grt     -51.8     -1.4        -0.3      0          -      21,701      143,880
 13    5_route     -101.0    -3.83       -25.7     -          422    21,701      143,880
 13    5_2_eco_set -30.6     -1.61       -33.1     -          -      21,702      143,880
+13b   3_place     -7.6      -0.010      8.5       not run    -      18,804      121,513
+13b   4_cts       -18.6     -1.56       2.6       not run    -      21,532      142,728
+13b   5_0_grt     -107.8    -13.0       -8.0      0          -      21,532      142,728
+13b   5_1_grt     -1.6      -0.002      10.0      0          -      21,632      143,663
 ===== =========== ========= =========== ========= ========== ====== =========== =========
 
 Run 2 changed two flow settings against run 1 at once and was slower, so both
@@ -109,7 +113,13 @@ started again from the kept global route in the next working period, when it
 ended its seventh pass with 422 violations, all but 6 of them in the band
 between ``u_control_points`` and the keep-out (row ``5_route``, extracted).
 Row ``5_2_eco_set`` is the ECO stage's setup repair on that database, before
-its hold repair. It is recorded in ``run13.rst``.
+its hold repair. Its reroute, started again with the pin of a hung try
+freed, stopped on DRT-1231 at another pin in its third pass, so run 13 has
+no ECO database. It is recorded in ``run13.rst``.
+Run 13b placed run 13's netlist with cells capped at 30% in the band between
+the stores and the keep-out and took it through global routing: 3 overflow
+passes instead of 12, and 43.0 ps of clk skew on the guides against 117.1
+ps. It is recorded in ``run14.rst``.
 
 Synthesized cell counts against CAND_SLOTS are given in the next table
 (``make synth``, figures from ``build/ame/reports/1_synth_summary.txt``).
