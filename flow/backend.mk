@@ -52,7 +52,7 @@ $(BUILD)/5_1_global_route.odb: $(BUILD)/5_1_global_route.stamp
 	$(run_openroad) flow/global_route.tcl 2>&1 | tee $(BUILD)/logs/5_1_global_route.log > /dev/null
 
 $(BUILD)/5_route.stamp: $(BUILD)/5_1_global_route.odb FORCE
-	@$(STAMP) $@ $(BUILD)/5_1_global_route.odb $(SDC_FILES) flow/setup.tcl flow/route.tcl \
+	@$(STAMP) $@ $(BUILD)/5_1_global_route.odb $(SDC_FILES) flow/setup.tcl flow/route.tcl flow/routed_reports.tcl \
 	  $(call settings,$(ROUTE_SETTINGS))
 
 # With the C library's allocator the detailed router held 34 GB a third of
@@ -67,7 +67,8 @@ $(BUILD)/5_route.odb $(BUILD)/5_route.spef &: $(BUILD)/5_route.stamp
 $(BUILD)/5_eco.stamp: $(BUILD)/5_route.odb $(BUILD)/5_route.spef FORCE
 	@$(STAMP) $@ $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(SDC_FILES) flow/setup.tcl \
 	  flow/net_pins.tcl flow/eco_session.tcl flow/route_retry.tcl flow/eco_setup.tcl flow/eco.tcl \
-	  flow/eco_route.tcl scripts/eco_route.py scripts/route_retry_check.tcl $(call settings,$(ECO_SETTINGS))
+	  flow/eco_route.tcl flow/routed_reports.tcl scripts/eco_route.py scripts/route_retry_check.tcl \
+	  $(call settings,$(ECO_SETTINGS))
 
 # The detailed route runs under scripts/eco_route.py, which stops a try that
 # hangs after DRT-1231 and frees the named pins' nets in the next.

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] routed_reports.tcl]
 
 read_db $build/5_1_global_route.odb
 read_corner_libraries
@@ -41,25 +42,7 @@ write_db $build/5_route.odb
 # Extraction and reports
 # ----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_route.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_route.spef
-}
-
-set report $build/reports/5_route_paths.txt
-tee -file $report -quiet {report_checks -path_delay max -group_path_count 20 \
-  -format full_clock_expanded -fields {slew capacitance fanout} -digits 1}
-tee -file $report -append -quiet {report_checks -path_delay min -group_path_count 20 \
-  -format full_clock_expanded -digits 1}
-set report $build/reports/5_route_clocks.txt
-close [open $report w]
-foreach corner {slow fast} {
-  tee -file $report -append -quiet "report_clock_latency -scenes $corner -digits 1"
-  tee -file $report -append -quiet "report_clock_skew -setup -scenes $corner -digits 1"
-  tee -file $report -append -quiet "report_clock_skew -hold -scenes $corner -digits 1"
-}
+extract_and_report $build/5_route.spef 5_route
 
 report_stage_figures 5_route [concat [clock_figures] [list \
   drc_violations $violations antenna_nets $antenna_nets]]
