@@ -826,7 +826,10 @@ def case_review(root):
     add(9, 0, {}, left_avail=0, config_index=1)
     add(10, 0, {}, config_index=1)
     add(11, top_row, {0: intra, 4: intra}, config_index=1)
-    write_case(root, "review", entries, [config, merge_first_config()])
+
+    # 10 to 12: duplicates of the entry just before, and of the entry in slot 3
+    entries.extend(duplicate_ctus())
+    write_case(root, "review", entries, [config, merge_first_config()] + duplicate_configs())
     results = [entry.result for entry in entries]
 
     big = results[0].decisions[0]
@@ -871,7 +874,7 @@ def case_review(root):
     # B0 inherited where B1 is another affine CU, and wide list-1 points of both signs
     other_b1 = 0
     slopes = []
-    for result in results[6:]:
+    for result in results[6:10]:
         ctx = result.context
         for decision in result.decisions:
             if decision.mode != model.MODE_MERGE:
@@ -886,10 +889,76 @@ def case_review(root):
     assert other_b1 >= 4, other_b1
     assert max(slopes) > 16384 and min(slopes) < -16384, slopes
 
+    # The zero candidate in slot 3 wins, then a cheaper merge index 1 would win
+    for result, zero_wins in zip(results[10:12], (True, False)):
+        ctx = result.context
+        for decision in [d for d in result.decisions if d.cu.size == 16]:
+            listed = decision.entries
+            assert [entry.origin for entry in listed[:4]] == ["c012", "c01", "c02", "zero"]
+            assert model.same_entry(listed[0], listed[1])
+            assert [slot.merge_index for slot in decision.slots[2:]] == [0, 3]
+            assert decision.mode == model.MODE_MERGE
+            assert decision.merge_index == (3 if zero_wins else 0), decision.merge_index
+            if not zero_wins:
+                cu = decision.cu
+                repeat = model.Slot(3, "merge", listed[1], 1)
+                sums = model.pass_sums(ctx, cu, model.slot_motion(ctx, cu, repeat))
+                assert model.slot_cost(ctx.config, cu, 3, sums) < decision.cost
+
+    # The zero candidate repeats the entry in slot 3, two loads after it
+    still = [d for d in results[12].decisions if d.cu.size == 16]
+    assert len(still) == 4
+    for decision in still:
+        origins = [entry.origin for entry in decision.entries]
+        assert origins[:4] == ["c012", "c01", "c02", "zero"], origins
+        assert [slot.merge_index for slot in decision.slots[2:]] == [0, 1]
+        assert model.same_entry(decision.entries[1], decision.entries[3])
+        assert not model.same_entry(decision.entries[0], decision.entries[1])
+
 
 def merge_first_config():
     """Merge index 0 wins wherever it is scored and allowed."""
     return model.Config(0x4000, 5, [[0xFFFF, 0xFFFF, 0] + [0xFFFF] * 4 for _ in range(4)])
+
+
+def duplicate_configs():
+    """16x16 CUs take merge: first the zero candidate, then merge index 1."""
+    hevc = [0] + [0xFFFF] * 6
+    zero_last = [0xFFFF] * 5 + [0, 0xFFFF]
+    index_one = [0xFFFF, 0xFFFF, 8, 0, 0xFFFF, 0xFFFF, 0xFFFF]
+    return [model.Config(0x4000, 5, [hevc, zero_last, hevc, hevc]),
+            model.Config(0x4000, 5, [hevc, index_one, hevc, hevc])]
+
+
+def duplicate_ctus():
+    """CTUs in the top row of two pictures, with 16x16 CUs among 8x8 CUs."""
+    tree = 1 | 0xF << 1
+    for quadrant in range(4):
+        tree |= 0x7 << (5 + 4 * quadrant)
+    cus = model.cu_table(tree)
+    style = CuStyle(intra=0.0, other_ref=0.0, jitter=0.0)
+
+    # Uniform bi motion makes the three constructed candidates equal. The first
+    # two are loaded in consecutive cycles, so only the pending compare
+    # finds the second.
+    moving = Picture(63, 1920, 1080)
+    moving.scene = AffineScene(63, 1920, 1080, (3.3, -2.1), (0.0, 0.0, 0.0, 0.0))
+    bi = {cu.index: dict(direction=3, ref=[0, 0]) for cu in cus}
+    entries = []
+    for ctu_x, config_index in ((0, 2), (1, 3)):
+        header = moving.header(ctu_x, 0, 0x0410 + ctu_x, left_avail=0)
+        entries.append(CaseCtu(moving.ctu(header, tree, style, bi), config_index))
+
+    # A still picture with list-0 CUs at A1 of each 16x16 CU. Corners 0 and 1
+    # give a bi zero entry in slot 3, and the zero candidate repeats it.
+    still = Picture(64, 1920, 1080)
+    still.scene = AffineScene(64, 1920, 1080, (0.0, 0.0), (0.0, 0.0, 0.0, 0.0))
+    still.scene.list1_offset = (0.0, 0.0)
+    at_a1 = {cu.index: dict(direction=1 if (cu.x % 32, cu.y % 32) == (8, 24) else 3, ref=[0, 0])
+             for cu in cus}
+    header = still.header(2, 0, 0x0412, left_avail=0)
+    entries.append(CaseCtu(still.ctu(header, tree, style, at_a1), 3))
+    return entries
 
 
 def spread_above(above, scene, row, rng):
