@@ -57,10 +57,12 @@ DR-15   moderate  A pin placed above each run's root would move      ``clk`` is 
                   the LEF pin from run to run.                       x = 161.388 um, 10 um west of the keep-out, and    moved pin (``check-floorplan-bad``)
                                                                      the top tree buffer is placed below it by script.
 DR-16   serious   The duplicate compare runs from ``entry_cp``,      The source is compared in its load cycle with      all twelve bench runs, 3,847 cycles a CTU;
-                  behind ``u_entry_gate``, into the slot writes.     what each slot and the pending register hold       placed slack with ideal clocks 20.4 ps
-                  Routed, 882 ps from clock to D against 889 ps,     next. Point equalities are registered on the       before, 28.8 ps (source to compare flops)
-                  with the capture clocked 67 ps before the          entry clock and joined into ``write_merge`` in     and 331 ps (compare flops to slot writes)
-                  launch (run 13).                                   the next cycle.                                    after; routed timing open
+                  behind ``u_entry_gate``, into the slot writes.     what each slot and the pending register hold       bench ``review`` (CTUs 10 and 11) fails on a
+                  Routed, 882 ps from clock to D against 889 ps,     next. Point equalities are registered on the       forced-off pending compare; placed slack
+                  with the capture clocked 67 ps before the          entry clock and joined into ``write_merge`` in     with ideal clocks 20.4 ps before, 28.8 ps
+                  launch (run 13).                                   the next cycle.                                    (source to compare flops) and 331 ps
+                                                                                                                        (compare flops to slot writes) after;
+                                                                                                                        routed timing open
 DR-17   serious   Cells fill the band between the stores and the     Placement caps cells in the band at 30% with       run 13b on run 13's netlist: band at
                   keep-out, which carries the south half's east-west partial blockages, which are removed before        17.1%, 3 overflow passes against 12, clk
                   wiring below M5. Run 13 placed it at 57.8% and     legalization.                                      skew 43.0 ps and setup -1.6 ps on the

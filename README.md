@@ -215,8 +215,11 @@ check:
   takes back the swaps in its endpoint's and clock pins' cones, not yet run.
   The views were written from run 10 once, with a LEF that blocked the
   whole die (since changed, not run again).
-- The bench does not notice when the duplicate compare of a pending merge
-  entry is forced off (62 adjacent duplicates occur in its runs).
+- The bench cannot notice a slot-3 duplicate compare stuck off: with four
+  slots, slot 3 is written last, so its compare never decides a write, and
+  the fault is equivalent at the ports. The review case makes that compare
+  fire (CTU 12), and the miss is listed in `tb/README.rst`. A pending
+  compare forced off now fails the review run (CTUs 10 and 11).
 - Routed utilization is 51.2% against the outline's 54% (run 10).
 
 ## Test
