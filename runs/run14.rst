@@ -103,7 +103,60 @@ the 664 that needed it after run 13's route, whose skew had grown by 49 ps.
 The margin stays at 10 ps, and the skew that the band keeps down is expected
 to keep the routed shift small. This is checked on run 14's route.
 
-5. Not Yet Run
-==============
+5. Run 14
+=========
 
-No detailed route has run on run 13b or run 14 in this working period.
+Run 14 synthesized the new RTL (122,310 cells, 261 more than run 13) and
+took it through placement and the tree at commit "Merge branch
+'flow-band'". Its figures against run 13b are given in the following table.
+
+======================= ============ ============ ============ ============
+Figure                  Run 13b      Run 14       Run 13b      Run 14
+                        4_cts        4_cts        5_0 guides   5_0 guides
+======================= ============ ============ ============ ============
+Setup WNS (ps)          -18.6        0.8          -107.8       -60.3
+Setup TNS (ns)          -1.56        0.0          -13.0        -5.33
+Hold WNS (ps)           2.6          -17.9        -8.0         -19.1
+clk skew (ps)           38.7         31.8         43.0         41.3
+clk insertion (ps)      415.4        460.5        427.9        473.4
+Cells                   142,728      143,340      142,728      143,340
+======================= ============ ============ ============ ============
+
+Placement ended at -34.6 ps on the affine-fit multiplier
+(``u_merge_list.s1_factor`` to ``s3_product_row``), which had +0.5 ps in
+run 13's placement, and the repair after the tree took it to +0.8 ps. The
+compare's paths no longer lead: the worst endpoint on the first guides is
+``u_merge_list.build_entry[8]``. The first global route needed 5 overflow
+passes.
+
+The global routing stage then stopped in its first repair round. Design
+rule repair fixed 118 slew violations (75 cells resized, 79 buffers in 45
+nets), and the setup repair that followed ended the session in the
+incremental router:
+
+::
+
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (525, 240) usage=65535 limit=3300
+
+A usage of 65,535 on an edge whose limit is 3,300 looks like a counter taken
+below zero when a net's old route is ripped up, so the cause is most likely
+in the incremental route's bookkeeping, not in congestion. The edge lies
+near x = 299 um, y = 137 um, by the east pins. It has not been traced to a
+net yet, and run 14 has no global routing database.
+
+6. Run 13b Routed
+=================
+
+Since run 14 stopped, run 13b's global route (run 13's netlist with the band
+cap) was given to the detailed router at 8 threads, from the flow of commit
+"Placement caps cells at 30% in the band". ROUTE13B_STATUS
+
+7. What Comes Next
+==================
+
+* Find the net behind GRT-0228 in run 14's first repair round (the nets that
+  the design rule repair buffered, near the east pins) and get run 14
+  through global routing. Run 13b's route is the fallback.
+* The tree's mean insertion is 460.5 ps after run 14's tree stage, against
+  400 ps, and is to be brought down before the route.
+* The ECO stage's route still runs whole-die passes whenever a net changes.

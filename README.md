@@ -23,8 +23,12 @@ capped at 30% there, run 13's netlist ended global routing at -1.6 ps of
 setup, +10.0 ps of hold and 43.0 ps of clk skew on the guides, against
 -51.8 ps, -0.3 ps and 117.1 ps without the cap (run 13b). Run 14 rebuilds
 every stage with the cap and with the duplicate compare of `merge_list`
-moved a cycle ahead; RUN14_STATUS No figure in this file comes from a `make
-signoff` run yet.
+moved a cycle ahead. It met setup after the tree (+0.8 ps, 31.8 ps of clk
+skew) and had -60.3 ps of setup and 41.3 ps of skew on its first guides, but
+its global routing stage stopped in the first repair round on an internal
+error of the incremental router (GRT-0228), so it has no routed database
+(`runs/run14.rst`). ROUTE13B_README No figure in this file comes from a
+`make signoff` run yet.
 
 ![Final layout of run 10, cells by unit](doc/figures/ame_final.png)
 
@@ -191,6 +195,12 @@ check:
   RTL exists yet. The last sign-off figures for slew and clock checks are
   still run 10's (355 slew pins, clock slew 74.1 ps at TT, port register
   skew 51.2 ps).
+- Run 14's global routing stage stopped in its first repair round with
+  GRT-0228 (an edge usage of 65,535 against a limit of 3,300, near x = 299
+  um, y = 137 um), after the design rule repair had buffered 45 nets. The
+  net behind it has not been found.
+- The tree's mean insertion on clk is 460.5 ps after run 14's tree stage
+  and 473.4 ps on its first guides, against 400 ps.
 - Detailed routing: run 13 took 3 h 37 min at 8 threads (peak 44.6 GB, no
   swap) and left 422 violations after its seventh pass, all but 6 of them
   between x = 160 and 240 um and y = 40 and 80 um, the band between the
