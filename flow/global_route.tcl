@@ -99,7 +99,10 @@ proc repair_on_guides {} {
   repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
   read_tree_constraints constraints/func.sdc
 
-  repair_timing -setup -repair_tns $::env(SETUP_REPAIR_TNS)
+  # Buffer removal is left out: on run 14's guides its first move took an
+  # edge's usage below zero in the incremental router, which stopped the
+  # session with GRT-0228 (usage 65535)
+  repair_timing -setup -repair_tns $::env(SETUP_REPAIR_TNS) -skip_buffer_removal
 
   unset_case_analysis [get_ports scan_en]
   unset_dont_use [get_lib_cells HB*]

@@ -267,4 +267,7 @@ placed database. On a clean
 clone of commit "Shift mode holds rst_n high by case analysis", with an empty
 HOME and other runs on the machine, it passed in 33 minutes, and in 35
 minutes at commit "ECO trial on run 10's route recorded", against 37 to 40
-minutes plus about 9 for the mutants when each step ran in turn.
+minutes plus about 9 for the mutants when each step ran in turn. The last
+rehearsal, on a clean clone of commit "README and review row DR-16: the
+review run now fails on a forced-off pending compare", passed in 27 minutes
+beside a clock tree run.
