@@ -138,25 +138,63 @@ incremental router:
 
    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (525, 240) usage=65535 limit=3300
 
-A usage of 65,535 on an edge whose limit is 3,300 looks like a counter taken
-below zero when a net's old route is ripped up, so the cause is most likely
-in the incremental route's bookkeeping, not in congestion. The edge lies
-near x = 299 um, y = 137 um, by the east pins. It has not been traced to a
-net yet, and run 14 has no global routing database.
+A usage of 65,535 on an edge whose limit is 3,300 is a counter taken below
+zero, not congestion. The stop was reproduced in a session of its own on
+run 14's tree database: the same route and design rule repair, then
+``global_route -end_incremental``, which passed, then the setup repair,
+which stopped at once with the same line. Its first move is buffer removal.
+With ``-skip_buffer_removal`` the same repair ended normally at -5.0 ps
+before the reroute (458 cells resized, 404 of them by Vt, 20 buffers
+inserted), so the global routing stage now leaves buffer removal out, as
+the ECO stage already did (commit "Global route repair skips buffer
+removal"). Run 14's global routing stage was then run again from its tree
+database. It ended at -7.8 ps of setup (TNS -0.063 ns), +3.5 ps of hold
+and 41.3 ps of clk skew on the guides, with no overflow, as follows.
+
+=================== ========== ========== ==========
+Figure              5_0 guides Round 1    Round 2
+=================== ========== ========== ==========
+Setup WNS (ps)      -60.3      -31.0      -7.8
+Setup TNS (ns)      -5.33      -2.28      -0.063
+Hold WNS (ps)       -19.1      7.8        3.5
+Cells               143,340    143,923    143,944
+=================== ========== ========== ==========
+
+Run 13b reached -1.6 ps and +10.0 ps with buffer removal in its repair, so
+part of run 14's gap may be that move rather than the RTL. Run 14 is not
+yet routed.
 
 6. Run 13b Routed
 =================
 
 Since run 14 stopped, run 13b's global route (run 13's netlist with the band
 cap) was given to the detailed router at 8 threads, from the flow of commit
-"Placement caps cells at 30% in the band". ROUTE13B_STATUS
+"Placement caps cells at 30% in the band", beside run 14's global routing
+stage. Its first pass is compared with run 13's in the following table
+(router's log).
+
+===================== ============ ============
+Figure                Run 13       Run 13b
+===================== ============ ============
+Violations            52,733       44,747
+Time (min)            55.1         48.9
+Peak memory (GB)      44.6         43.7
+Wire length (um)      1,042,367    990,691
+Shorts on M4          1,966        1,251
+eolKeepOut on M4      3,055        1,714
+===================== ============ ============
+
+The first pass left 15% fewer violations on 5% less wire, most of the drop
+on M4 and above. M2 still holds most of them (11,385 end-of-line keep-outs
+and 8,823 rechecks), which come from pin access as in run 13. The route was
+ended with the working period after its first pass, so the later passes and
+the place of the last violations are not known.
 
 7. What Comes Next
 ==================
 
-* Find the net behind GRT-0228 in run 14's first repair round (the nets that
-  the design rule repair buffered, near the east pins) and get run 14
-  through global routing. Run 13b's route is the fallback.
+* Route run 14 from its kept global route, or run 13b's if run 14's
+  guides are worse.
 * The tree's mean insertion is 460.5 ps after run 14's tree stage, against
   400 ps, and is to be brought down before the route.
 * The ECO stage's route still runs whole-die passes whenever a net changes.

@@ -47,9 +47,11 @@ Run   Stage       WNS (ps)  TNS (ns)    Hold (ps) Overflow   DRC    Area (um2)  
 13b   4_cts       -18.6     -1.56       2.6       not run    -      21,532      142,728
 13b   5_0_grt     -107.8    -13.0       -8.0      0          -      21,532      142,728
 13b   5_1_grt     -1.6      -0.002      10.0      0          -      21,632      143,663
+13b   5_route_1   -         -           -         -          44,747 21,632      143,663
 14    3_place     -34.6     -0.64       13.3      not run    -      18,816      121,327
 14    4_cts       0.8       0.0         -17.9     not run    -      21,636      143,340
 14    5_0_grt     -60.3     -5.33       -19.1     0          -      21,636      143,340
+14    5_1_grt     -7.8      -0.063      3.5       0          -      21,703      143,944
 ===== =========== ========= =========== ========= ========== ====== =========== =========
 
 Run 2 changed two flow settings against run 1 at once and was slower, so both
@@ -124,8 +126,10 @@ the stores and the keep-out and took it through global routing: 3 overflow
 passes instead of 12, and 43.0 ps of clk skew on the guides against 117.1
 ps. Run 14 rebuilt every stage with the band cap and the duplicate compare a
 cycle ahead. Its global routing stage stopped in the first repair round on
-GRT-0228 in the incremental router (row ``5_0_grt``, the guides before
-repair). Both are recorded in ``run14.rst``.
+GRT-0228 in the setup repair's buffer removal; with that move left out it
+ended at -7.8 ps (row ``5_1_grt``). Row ``5_route_1`` is run 13b's first
+detailed routing pass, after which the route was ended. Both runs are
+recorded in ``run14.rst``.
 
 Synthesized cell counts against CAND_SLOTS are given in the next table
 (``make synth``, figures from ``build/ame/reports/1_synth_summary.txt``).

@@ -24,11 +24,14 @@ setup, +10.0 ps of hold and 43.0 ps of clk skew on the guides, against
 -51.8 ps, -0.3 ps and 117.1 ps without the cap (run 13b). Run 14 rebuilds
 every stage with the cap and with the duplicate compare of `merge_list`
 moved a cycle ahead. It met setup after the tree (+0.8 ps, 31.8 ps of clk
-skew) and had -60.3 ps of setup and 41.3 ps of skew on its first guides, but
-its global routing stage stopped in the first repair round on an internal
-error of the incremental router (GRT-0228), so it has no routed database
-(`runs/run14.rst`). ROUTE13B_README No figure in this file comes from a
-`make signoff` run yet.
+skew). Its global routing stage first stopped on an internal error of the
+incremental router (GRT-0228) in the setup repair's buffer removal, which
+is now left out, and then ended at -7.8 ps of setup, +3.5 ps of hold and
+41.3 ps of clk skew on the guides with no overflow (`runs/run14.rst`). Run
+14 is not yet routed. Run 13b's first detailed routing pass left 44,747
+violations against run 13's 52,733, on 5% less wire; the route was ended
+there with the working period. No figure in this file comes from a `make
+signoff` run yet.
 
 ![Final layout of run 10, cells by unit](doc/figures/ame_final.png)
 
@@ -195,10 +198,11 @@ check:
   RTL exists yet. The last sign-off figures for slew and clock checks are
   still run 10's (355 slew pins, clock slew 74.1 ps at TT, port register
   skew 51.2 ps).
-- Run 14's global routing stage stopped in its first repair round with
-  GRT-0228 (an edge usage of 65,535 against a limit of 3,300, near x = 299
-  um, y = 137 um), after the design rule repair had buffered 45 nets. The
-  net behind it has not been found.
+- Run 14 is routed only as far as its global route (-7.8 ps of setup, +3.5
+  ps of hold). Its first try stopped on GRT-0228 (an edge usage of 65,535
+  against a limit of 3,300) in the setup repair's buffer removal; the
+  repair now skips that move, which may cost some slack (run 13b, with it,
+  reached -1.6 ps). Which net the move broke has not been traced.
 - The tree's mean insertion on clk is 460.5 ps after run 14's tree stage
   and 473.4 ps on its first guides, against 400 ps.
 - Detailed routing: run 13 took 3 h 37 min at 8 threads (peak 44.6 GB, no
