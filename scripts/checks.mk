@@ -21,10 +21,11 @@ export SKEW_SPEF
 
 .PHONY: checks checks-bad xcheck xcheck-bad vt-share vt-share-exit utilization vt-share-bad \
         clock-skew clock-skew-bad scan-shift scan-shift-bad route-retry route-retry-bad \
-        eco-route-watch eco-route-watch-bad
+        eco-route-watch eco-route-watch-bad mutant-proofs mutant-proofs-bad
 
-checks: xcheck vt-share clock-skew scan-shift route-retry eco-route-watch
-checks-bad: xcheck-bad vt-share-bad clock-skew-bad scan-shift-bad route-retry-bad eco-route-watch-bad
+checks: xcheck vt-share clock-skew scan-shift route-retry eco-route-watch mutant-proofs
+checks-bad: xcheck-bad vt-share-bad clock-skew-bad scan-shift-bad route-retry-bad eco-route-watch-bad \
+            mutant-proofs-bad
 
 $(CELL_MODELS): scripts/cell_models.py
 	@mkdir -p $(dir $@)
@@ -205,6 +206,30 @@ eco-route-watch:
 eco-route-watch-bad:
 	@rm -rf $(CHECKS)/eco_route && mkdir -p $(CHECKS)/eco_route
 	$(call expect_failure,HANG_ALWAYS=1 $(eco_route_watch),$(CHECKS)/eco_route_bad.txt,eco_route.py,$(ECO_HANG)/expected_bad.txt)
+
+# ----------------------------------------------------------------------------
+# Mutant proofs
+# ----------------------------------------------------------------------------
+
+# Each mutant is proved against its own module, with the slot count of the
+# ame instance. A time-out or an undecided proof fails.
+MUTANTS          = tests/cases/mutants
+MUTANT_SLOTS    := $(shell sed -n 's/^ *parameter int CAND_SLOTS *= *\([0-9][0-9]*\).*/\1/p' rtl/ame.sv)
+mutant_proof     = $(PYTHON) scripts/mutant_proof.py --yosys $(YOSYS)
+sequencer_proof  = $(mutant_proof) --top ctu_sequencer --param CAND_SLOTS=$(MUTANT_SLOTS) \
+  --reset core_reset:clk --files rtl/ame_pkg.sv rtl/clock_gate.sv rtl/ctu_sequencer.sv
+crossing_proof   = $(mutant_proof) --top config_crossing --reset core_reset:clk --reset fabric_reset:hclk \
+  --files rtl/ame_pkg.sv rtl/clock_gate.sv rtl/bit_synchronizer.sv rtl/config_crossing.sv
+
+mutant-proofs:
+	$(sequencer_proof) --patch $(MUTANTS)/m00_ctu_sequencer.patch --work $(CHECKS)/mutants/m00
+	$(crossing_proof) --patch $(MUTANTS)/m14_config_crossing.patch --work $(CHECKS)/mutants/m14
+
+# The bad mutant clears cu in the drain state rather than in the list-1 window
+# state. cu still holds the last CU of pass 0 there, so issue_token differs.
+mutant-proofs-bad:
+	@mkdir -p $(CHECKS)
+	$(call expect_failure,$(sequencer_proof) --patch $(MUTANTS)/bad_ctu_sequencer.patch --work $(CHECKS)/mutants/bad,$(CHECKS)/mutant_proofs_bad.txt,mutant_proof.py,$(MUTANTS)/expected_bad.txt)
 
 # ----------------------------------------------------------------------------
 # Measurements
