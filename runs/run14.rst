@@ -188,13 +188,161 @@ The first pass left 15% fewer violations on 5% less wire, most of the drop
 on M4 and above. M2 still holds most of them (11,385 end-of-line keep-outs
 and 8,823 rechecks), which come from pin access as in run 13. The route was
 ended with the working period after its first pass, so the later passes and
-the place of the last violations are not known.
+7. Run 14 Routed
+================
 
-7. What Comes Next
+Run 14's global route was given to the detailed router at 8 threads by
+``make signoff BUILD=build/r14 THREADS=8 FINAL_SOURCE=5_route`` at commit
+"Run 14 global route at -7.8 ps of setup". The router took 3 h 4 min at a
+peak of 44.3 GB and left 4 violations, against run 13's 422 (router's log).
+
+====== ============ ============ ============ ============
+Pass   Run 13       Run 13       Run 14       Run 14
+       violations   time (min)   violations   time (min)
+====== ============ ============ ============ ============
+0      52,733       55.1         44,131       41.6
+1      11,474       62.8         5,629        59.3
+2      9,940        46.7         3,711        44.5
+3      1,770        27.7         116          26.8
+4      991          6.2          5            6.6
+5      674          3.8          4            3.9
+6      422          3.3          4            0.9
+====== ============ ============ ============ ============
+
+The four left are metal spacing markers at single points, two of them
+against VSS on M3, one against the SRAM ``u_source`` on M4 and one against
+cell obstructions on M2, none in the band under the keep-out. The wire
+came to 971,009 um, against 1,042,367 um in run 13.
+
+The extracted timing of the routing stage (OpenSTA in the stage's session,
+SS and FF) is given in the following table against the guides.
+
+=================== ============ ============
+Figure              5_1 guides   5_route
+=================== ============ ============
+Setup WNS (ps)      -7.8         -18.3
+Setup TNS (ns)      -0.063       -0.084
+Hold WNS (ps)       3.5          -14.2
+clk skew (ps)       41.3         47.3
+clk insertion (ps)  473.4        444.7
+=================== ============ ============
+
+The worst path now runs from ``u_merge_list.source[0]`` to
+``slot_compare[1]``, the compare that was moved a cycle ahead. Its data
+path is 795 ps, and the launch clock arrives 49.5 ps after the capture
+clock:
+
+::
+
+   452.4 ^ u_merge_list.source[0]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_L)
+  1247.8 ^ u_merge_list.slot_compare[1]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+  1291.9 ^ u_merge_list.slot_compare[1]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+   -18.3   slack (VIOLATED)
+
+8. Clock Insertion
 ==================
 
-* Route run 14 from its kept global route, or run 13b's if run 14's
-  guides are worse.
-* The tree's mean insertion is 460.5 ps after run 14's tree stage, against
-  400 ps, and is to be brought down before the route.
-* The ECO stage's route still runs whole-die passes whenever a net changes.
+The tree stage's balancing delays every leaf net to the latest mean of any
+leaf net. To find which net set that target on run 14, the tree stage was
+run again from run 14's placement up to the balancing (4 threads, the same
+settings), and the mean arrival on each leaf net was listed at that point.
+
+::
+
+   leafnet   466.6 ps clkbuf_leaf_34_u_merge_list.g_next_edge_cu[5].record_clk    6 sinks
+   leafnet   466.0 ps clkbuf_leaf_1_u_merge_list.g_next_edge_cu[6].record_clk     6 sinks
+   leafnet   464.7 ps clkbuf_leaf_36_u_merge_list.g_next_edge_cu[4].record_clk    6 sinks
+   leafnet   443.1 ps clkbuf_leaf_0_u_merge_list.g_next_edge_cu[7].record_clk     6 sinks
+   sinks on leaf nets whose mean is over 440 ps: 53 of 26673
+
+Three leaf nets of 6 registers each, below the record gates of
+``g_next_edge_cu[4]`` to ``[6]`` in ``merge_list``, set the target of
+466.6 ps, and only 53 of 26,673 clk sinks lie on leaf nets over 440 ps. The
+other 26,620 sinks are delayed to that target, which is why the mean
+insertion rose from 415.4 ps (run 13b) to 460.5 ps. Those gates clock 233
+registers each through four buffer levels below the gate. Larger sink
+clusters in the builder (sizes 30 and 40, diameters 80 and 120 um) were
+tried on the same placement and made the latest branches later, not
+earlier (474.5 and 471.1 ps targets), so they were not taken.
+
+9. Sign-off
+===========
+
+``make signoff`` went on from the routed database to the final stage and
+GDS, and ran the whole sign-off run (``signoff run signoff/ame.toml -D
+build=build/r14 -j 6 --record``, both modes, SS, TT and FF, with the sign-off
+command's own extraction) at commit "CI runs the module proofs of mutants 0
+and 14". The flow scripts of the stages it ran are those of commit "Run 14
+global route at -7.8 ps of setup". The sign-off run took 79 minutes. Its
+verdict was SIGNOFF FAIL, and the excerpt is ``run14/signoff.txt``.
+
+=============== ======== ==================================================
+Check           Result   Figure
+=============== ======== ==================================================
+bench, coverage pass     12 runs, 3,847 cycles a CTU, 99.3% of lines and
+                         98.8% of branches
+mutants         open     25 of 30 (bar 26), under a ``tool:`` row
+gatesim         pass     24 of 24 runs on the final netlist
+equiv           pass
+rtl             error    the random cycles moved none of the 168 points
+                         behind the ``[[retimed]]`` registers
+crossings       pass     mode shift not searched
+slack           open     func setup -18.3 ps at SS (14 endpoints), hold
+                         -14.2 ps at FF in both modes (6 endpoints), shift
+                         setup met by 730 ps
+clocks          open     clock slew 72.1 ps at TT on 12 ``tile_align``
+                         capture registers; port register skew 18.8 ps
+electrical      open     4 slew pins at SS (worst 346 ps), 1 at FF
+routing         fail     the 4 metal spacing markers of the router
+drc, lvs        pass     DRC on 135 of 672 windows
+ir              fail     3.18% on VDD at (19.7, 81.3) um, 2.74% on VSS
+power           pass     58.1 mW, 41.3 mW of it in the SRAMs (estimate)
+=============== ======== ==================================================
+
+Against run 10, the shift-mode miss from ``rst_n`` (-4.98 ns) and the port
+register skew (51.2 ps) are gone, the slew violations at SS fell from 355 pins
+to 4, and the clock slew misses from 28 pins to 12. The IR drop on VDD rose
+from 2.98% to 3.18%. Its worst point lies near the west edge above
+``u_ref_bank0``, on a clock trim buffer, and has not yet been analysed. The
+``rtl`` check passed on run 10 with the same ``[[retimed]]`` list, and its
+error on run 14 is not yet explained.
+
+The project's checks on the final database then ran (excerpt
+``run14/checks.txt``). The floorplan, scan shift through all 16 chains,
+four-state simulation and Vt share checks passed (SLVT 16.2% and RVT 58.8%
+of cells, utilization 51.8%). The clock skew check failed with 47.3 ps of
+clk skew and insertion from 426.5 to 473.8 ps at SS.
+
+10. ECO Repair Trial
+====================
+
+The ECO stage's two repair sessions (``flow/eco_setup.tcl`` and
+``flow/eco.tcl``) were run beside the sign-off run on a copy of run 14's
+routed database (``build/r14_eco``, 4 threads against the stage's 8, so the
+stage's own figures may differ a little). The ECO route did not run.
+
+=================== ============ ============ ============
+Figure              5_route      eco setup    eco grt
+=================== ============ ============ ============
+Setup WNS (ps)      -18.3        -3.2         -3.2
+Setup TNS (ns)      -0.084       -0.003       -0.003
+Hold WNS (ps)       -14.2        -14.2        10.0
+Cells               143,944      143,944      144,289
+Changed nets        -            -            702
+=================== ============ ============ ============
+
+The setup repair resized 25 cells (21 of them by Vt) and left one endpoint,
+``u_mode_decision.edge_unit[3]``, at -3.2 ps. The hold repair inserted 345
+buffers. An ECO route of 702 changed nets is the next run.
+
+11. What Comes Next
+===================
+
+* The late record branches of ``merge_list`` are to be brought forward at
+  the tree stage (a gate copy for each part of its registers, or a target
+  that leaves out a few late leaf nets and speeds them up instead), so
+  that the balancing target falls toward 420 ps.
+* The ECO stage is to repair run 14's -18.3 ps of setup and -14.2 ps of
+  hold on the routed database, and route again (section 10).
+* The IR drop on VDD near the west edge and the ``rtl`` check's error are
+  to be analysed.

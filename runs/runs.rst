@@ -52,6 +52,8 @@ Run   Stage       WNS (ps)  TNS (ns)    Hold (ps) Overflow   DRC    Area (um2)  
 14    4_cts       0.8       0.0         -17.9     not run    -      21,636      143,340
 14    5_0_grt     -60.3     -5.33       -19.1     0          -      21,636      143,340
 14    5_1_grt     -7.8      -0.063      3.5       0          -      21,703      143,944
+14    5_route     -18.3     -0.084      -14.2     -          4      21,703      143,944
+14    5_2_eco_grt -3.2      -0.003      10.0      -          -      21,739      144,289
 ===== =========== ========= =========== ========= ========== ====== =========== =========
 
 Run 2 changed two flow settings against run 1 at once and was slower, so both
@@ -128,8 +130,11 @@ ps. Run 14 rebuilt every stage with the band cap and the duplicate compare a
 cycle ahead. Its global routing stage stopped in the first repair round on
 GRT-0228 in the setup repair's buffer removal; with that move left out it
 ended at -7.8 ps (row ``5_1_grt``). Row ``5_route_1`` is run 13b's first
-detailed routing pass, after which the route was ended. Both runs are
-recorded in ``run14.rst``.
+detailed routing pass, after which the route was ended. Run 14's route
+left 4 markers after seven passes, and its sign-off figures are those of
+``make signoff`` on the unrepaired route. Row ``5_2_eco_grt`` is a trial of
+the ECO stage's repair sessions on a copy of that route, whose ECO route has
+not yet run. Both runs are recorded in ``run14.rst``.
 
 Synthesized cell counts against CAND_SLOTS are given in the next table
 (``make synth``, figures from ``build/ame/reports/1_synth_summary.txt``).
