@@ -178,8 +178,12 @@ check:
   with four slots it never decides a write. The miss is listed in
   `tb/README.rst`.
 - The leakage recovery ECO, the hand-off views and the release wait for a
-  final database that passes. Neither the ECO nor the views have run since
-  run 10.
+  final database that passes. The ECO has not run since run 10. `make views
+  BUILD=build/r14 FINAL_SOURCE=5_route` wrote every view from run 14's final
+  database at commit "Run 14 routed to 4 markers" (none committed): the LEF
+  abstract now carries 173,414 obstruction shapes instead of one that
+  covered the die, and the SS and FF models differ as they should (864 and
+  542 ps from `clk` to `result_valid` at the smallest load).
 - Routed utilization is 51.8% against the outline's 54%.
 
 ## Test
