@@ -85,6 +85,20 @@ R2-5    serious   After a core reset the left CTU is still           Merge decis
 R2-6    serious   A fabric reset, then a core reset, copies default  The commit, staging and active registers have no   bench ``fabric`` (reset sequence)
                   shadow values into the active configuration        reset and their gates open only on their loads.
                   through gates that open in reset.
+DR-18   serious   Run 14 routed a static drop of 3.18% on VDD        M8 and M9, which carry power only, take straps at  run15.rst section 2: 2.31% by the layer
+                  against 3%. The M9 straps are fed only at their    a 5.4 um pitch instead of 10.8 um.                 analysis on run 14's currents; no routed
+                  ends and carry most of it.                                                                            run yet
+DR-19   serious   Run 14's tree put gated registers two to four      Gate copies of at most 64 registers within 20 um   run 15b: 402.9 ps at the tree but setup
+                  buffer levels below their gate, so the balancing   can drive their registers directly (settings, off  -92.9 ps on the ungated port registers;
+                  target and the insertion (473.8 ps routed) exceed  by default).                                       open
+                  400 ps.
+DR-20   moderate  A balancing BUFx2 placed at its tree cell drove    Chains for the registers of a mixed net are placed run15.rst section 4; the clocks check on
+                  seven tile_align registers 47 um away, 72.1 ps of  at those registers' centroid.                      the next routed run
+                  clock slew at TT in run 14.
+DR-21   serious   The rtl check cannot pair registers that synthesis Synthesis keeps every register of the RTL under    signoff rtl and equiv on an unplaced
+                  removes (71 with a constant next state or no       its name (keep attribute and -keepdc), for 1,878   netlist of that synthesis: both pass (rtl
+                  reader), and its random cycles never start a CTU,  more cells.                                        7 of 7)
+                  so the check cannot decide what they feed.
 ======= ========= ================================================== ================================================== ==========================================
 
 2. Budgets Recomputed

@@ -7,9 +7,10 @@
 # ----------------------------------------------------------------------------
 
 # Cuts a list of load pins at the widest gap along the longer side of their
-# box, for as long as that gap exceeds gap or a part holds more than limit
-# pins. Without such a gap the cut falls at the middle.
-proc split_loads {iterms limit gap} {
+# box, for as long as that gap exceeds gap, a part holds more than limit pins
+# or its box is longer than span. Without such a gap the cut falls at the
+# middle.
+proc split_loads {iterms limit gap {span 1e12}} {
   if {[llength $iterms] < 2} {
     return [list $iterms]
   }
@@ -19,7 +20,9 @@ proc split_loads {iterms limit gap} {
   }
   set xs [lsort -integer [lmap point $points {lindex $point 1}]]
   set ys [lsort -integer [lmap point $points {lindex $point 2}]]
-  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set width  [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $axis $points]
 
   set widest 0
@@ -32,7 +35,7 @@ proc split_loads {iterms limit gap} {
     }
   }
   if {$widest <= $gap} {
-    if {[llength $iterms] <= $limit} {
+    if {[llength $iterms] <= $limit && max($width, $height) <= $span} {
       return [list $iterms]
     }
     set cut [expr {[llength $sorted] / 2}]
@@ -40,14 +43,15 @@ proc split_loads {iterms limit gap} {
 
   set low  [lmap point [lrange $sorted 0 $cut-1] {lindex $point 0}]
   set high [lmap point [lrange $sorted $cut end] {lindex $point 0}]
-  return [concat [split_loads $low $limit $gap] [split_loads $high $limit $gap]]
+  return [concat [split_loads $low $limit $gap $span] [split_loads $high $limit $gap $span]]
 }
 
 # Each part of a gate's registers gets its own copy of the gate, placed at
 # the centre of the part. The first part keeps the original gate.
-proc copy_clock_gates {limit gap_um} {
+proc copy_clock_gates {limit gap_um span_um} {
   set block [ord::get_db_block]
-  set gap [expr {$gap_um * [$block getDbUnitsPerMicron]}]
+  set gap  [expr {$gap_um * [$block getDbUnitsPerMicron]}]
+  set span [expr {$span_um * [$block getDbUnitsPerMicron]}]
   set gates {}
   foreach inst [$block getInsts] {
     if {[regexp {^ICG} [[$inst getMaster] getName]]} {
@@ -65,7 +69,7 @@ proc copy_clock_gates {limit gap_um} {
         lappend loads $iterm
       }
     }
-    set parts [split_loads $loads $limit $gap]
+    set parts [split_loads $loads $limit $gap $span]
     if {[llength $parts] < 2} continue
 
     set index 0
@@ -103,6 +107,56 @@ proc copy_clock_gates {limit gap_um} {
       [llength $parts] parts ([join [lmap part $parts {llength $part}] {, }])"
   }
   puts "copy_clock_gates: $copies copies added"
+}
+
+# Gated nets of at most limit registers lose the builder's buffers, and the
+# gate, resized to master, drives its registers itself. The builder puts two
+# or three buffer levels below even a small gate.
+proc collapse_gated_trees {limit master} {
+  set block [ord::get_db_block]
+  set gate_master [[ord::get_db] findMaster $master]
+  set collapsed 0
+  set removed 0
+  foreach gate [$block getInsts] {
+    if {![regexp {^ICG} [[$gate getMaster] getName]]} continue
+    set root [[$gate findITerm GCLK] getNet]
+    if {$root eq "NULL"} continue
+
+    set cells {}
+    set loads {}
+    set pending [list $root]
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set output [$inst getFirstOutput]
+        if {![[$inst getMaster] isBlock] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] &&
+            $output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend cells $inst
+          lappend pending [$output getNet]
+        } else {
+          lappend loads $iterm
+        }
+      }
+    }
+    if {![llength $cells] || [llength $loads] > $limit} continue
+    if {[lsearch -regexp [lmap cell $cells {[$cell getMaster] getName}] {^INV}] >= 0} continue
+
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $root
+    }
+    foreach cell $cells {
+      set net [[$cell getFirstOutput] getNet]
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $net
+      incr removed
+    }
+    $gate swapMaster $gate_master
+    incr collapsed
+  }
+  puts "collapse_gated_trees: $collapsed gates drive their registers, $removed buffers removed"
 }
 
 # ----------------------------------------------------------------------------
@@ -262,7 +316,19 @@ proc balance_clock_tree {port passes delays} {
         if {[llength $chain]} {
           # get_pins misses escaped names given as a list, so one at a time
           set pins [lmap pin $sinks($node) {get_pins $pin}]
-          lappend inserted {*}[insert_delay_chain $pins $chain $x $y]
+
+          # The chain sits among its sinks. At the tree cell, run 14 left a
+          # BUFx2 driving 47 um to seven tile_align registers (72 ps at TT).
+          set sum_x 0.0
+          set sum_y 0.0
+          foreach pin $pins {
+            lassign [lrange [[sta::sta_to_db_pin $pin] getAvgXY] 1 2] pin_x pin_y
+            set sum_x [expr {$sum_x + $pin_x}]
+            set sum_y [expr {$sum_y + $pin_y}]
+          }
+          set sink_x [expr {$sum_x / [llength $pins] / $dbu}]
+          set sink_y [expr {$sum_y / [llength $pins] / $dbu}]
+          lappend inserted {*}[insert_delay_chain $pins $chain $sink_x $sink_y]
         }
       }
     }

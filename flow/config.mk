@@ -64,6 +64,15 @@ export CAP_MARGIN_PCT   = 10
 # and the estimate runs low against the route.
 export CLOCK_SLEW_TARGET_PS = 45
 
+# Clock gate copies: registers at most, gap and span in um that start a new
+# copy. A gate copy with at most CLOCK_GATE_DIRECT registers drives them
+# without a buffer tree (0: never). Run 15 took 64, 12, 20 and 70, which cut
+# the insertion by 58 ps but left the ungated registers early.
+export CLOCK_GATE_REGISTERS = 400
+export CLOCK_GATE_GAP_UM    = 25
+export CLOCK_GATE_SPAN_UM   = 1000
+export CLOCK_GATE_DIRECT    = 0
+
 # Global route capacity taken off each layer, most where the pins are reached.
 # Run 9's first detailed pass left 25,308 of its 43,583 violations on M2 and
 # 9,836 on M3, while the global route used 20% of the resources, so M2 and M3

@@ -24,10 +24,11 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 
 # Flat synthesis gives each enable one gate, and the largest one clocks 3,192
-# registers spread across the die. Copies take at most 400 registers, and
-# registers 25 um from the rest of their gate get a copy of their own. They
-# come ahead of repair_design, which buffers the enables.
-copy_clock_gates 400 25
+# registers spread across the die. Copies take a bounded number of registers
+# within a bounded span, and registers far from the rest of their gate get a
+# copy of their own. They come ahead of repair_design, which buffers the
+# enables.
+copy_clock_gates $::env(CLOCK_GATE_REGISTERS) $::env(CLOCK_GATE_GAP_UM) $::env(CLOCK_GATE_SPAN_UM)
 
 # Gates in SLVT, as the tree buffers
 foreach inst [$block getInsts] {
@@ -106,6 +107,13 @@ foreach inst [$block getInsts] {
   incr chains
 }
 puts "cts: $chains delay buffers taken out of clk"
+
+# On run 14's placement the gated registers came last by up to 130 ps, two to
+# four buffer levels below their gate. A small gate copy can drive its
+# registers itself, with the strongest gate cell.
+if {$::env(CLOCK_GATE_DIRECT) > 0} {
+  collapse_gated_trees $::env(CLOCK_GATE_DIRECT) ICGx8DC_ASAP7_75t_SL
+}
 
 # ----------------------------------------------------------------------------
 # Top buffer under the clock pin

@@ -20,8 +20,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48  -pitch 21.6 -offset 2.4
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 10.8 -offset 2.4
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 10.8 -offset 2.4 \
+
+# M8 and M9 carry power only. At a 10.8 um pitch the M9 straps, fed at their
+# ends, gave run 14 a static drop of 3.18% on VDD. A 5.4 um pitch halves
+# their resistance (2.31% on run 14's currents).
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.1   -pitch 5.4  -offset 2.4
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.1   -pitch 5.4  -offset 2.4 \
   -extend_to_boundary
 
 add_pdn_connect -grid core -layers {M1 M2}

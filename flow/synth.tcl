@@ -60,9 +60,37 @@ hierarchy -check -top $top
 # ----------------------------------------------------------------------------
 
 set extra_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-# State machines keep their encoding, so that the final netlist can be matched
-# to the RTL register by register
-synth -top $top -noabc -nofsm -extra-map $extra_map
+
+# Every register of the RTL stays, so that the final netlist can be matched to
+# the RTL register by register. The steps are those of synth -noabc -nofsm:
+# keep stops opt_clean, -keepdc stops opt_dff from tying off registers with a
+# constant input, and wreduce, which ignores keep, is not given the registers.
+# State machines keep their encoding for the same reason.
+setattr -set keep 1 t:$*dff*
+yosys proc
+check
+opt_expr -keepdc
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+opt -keepdc
+wreduce t:$*dff* %n
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap
+opt_clean
+
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap -map +/techmap.v -map $extra_map
+opt -fast -keepdc
+hierarchy -check
+stat
+check
 
 # ----------------------------------------------------------------------------
 # Mapping
@@ -71,7 +99,7 @@ synth -top $top -noabc -nofsm -extra-map $extra_map
 # Flops take the names of their registers
 splitnets
 yosys rename -wire t:*DFF*
-opt -purge
+opt -purge -keepdc
 
 # No adder map: ABC maps adders faster than the kit's full adder cells
 dfflibmap -liberty $flop_lib {*}$dont_use_args

@@ -54,6 +54,10 @@ Run   Stage       WNS (ps)  TNS (ns)    Hold (ps) Overflow   DRC    Area (um2)  
 14    5_1_grt     -7.8      -0.063      3.5       0          -      21,703      143,944
 14    5_route     -18.3     -0.084      -14.2     -          4      21,703      143,944
 14    5_2_eco_grt -3.2      -0.003      10.0      -          -      21,739      144,289
+15    3_place     -79.8     -25.3       8.6       not run    -      18,928      122,662
+15a   4_cts       -96.8     -49.1       -0.8      not run    -      21,167      139,104
+15b   4_cts       -92.9     -53.8       0.2       not run    -      21,975      141,462
+15b   5_0_grt     -122.9    -64.7       -11.2     0          -      21,975      141,462
 ===== =========== ========= =========== ========= ========== ====== =========== =========
 
 Run 2 changed two flow settings against run 1 at once and was slower, so both
@@ -135,6 +139,13 @@ left 4 markers after seven passes, and its sign-off figures are those of
 ``make signoff`` on the unrepaired route. Row ``5_2_eco_grt`` is a trial of
 the ECO stage's repair sessions on a copy of that route, whose ECO route has
 not yet run. Both runs are recorded in ``run14.rst``.
+
+Run 15 rebuilt every stage to global routing with a denser M8 and M9 grid,
+gate copies that drive their registers without a tree, and a ``merge_list``
+that wrote its constant bits as constants. Its two tree stages (15a without
+a span limit on the copies, 15b with 20 um) cut the insertion to 402.9 ps
+but lost setup on the port registers of the ungated tree, so global routing
+was stopped and run 15 was not routed. It is recorded in ``run15.rst``.
 
 Synthesized cell counts against CAND_SLOTS are given in the next table
 (``make synth``, figures from ``build/ame/reports/1_synth_summary.txt``).
