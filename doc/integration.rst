@@ -11,11 +11,34 @@ ame Integration Notes
 
 ame is one flat ASAP7 macro of 311.04 x 207.36 um with eight SRAMs, clocked by
 the 1.125 GHz core clock ``clk`` and the 500 MHz fabric clock ``hclk``. It has
-two modes, func and shift. The block is signed off on its final routed
+two modes, func and shift. The block is to be signed off on its final routed
 database, and a leakage recovery ECO then swaps cells with slack to RVT in
 place. The views below are written from the database that is handed off.
 Figures that rest on the fakeram macros' typical-only Liberty are estimates,
 and are marked so.
+
+No database has passed sign-off yet (section 12). The figures of this issue
+are those of run 14, the best routed database so far. Its final database was
+taken from the routed database before any ECO (``FINAL_SOURCE=5_route``).
+The final stage, the project's checks and the sign-off run ran at commit
+f9f622f, with the flow scripts of commit 0089f30. The figures come from the
+sources below, all of them on that final database.
+
+===================================== ===================================================
+Source                                Figures
+===================================== ===================================================
+``scripts/integration_figures.tcl``   pin spans, feed pins, clock insertion and Vt mix,
+                                      measured on ``6_final.odb`` and ``5_route.spef``
+Sign-off report                       IR drop, leakage at TT and the clock arrival at the
+                                      port registers (``runs/run14/signoff.txt``)
+Project checks                        clock tree limits and Vt mix
+                                      (``runs/run14/checks.txt``)
+===================================== ===================================================
+
+The script reads the database, its SPEF and one corner (``SS`` or ``FF``)
+from ``INTEGRATION_DB``, ``INTEGRATION_SPEF`` and ``INTEGRATION_CORNER``,
+and the flow's settings from the environment as the stages do. It is run
+once for each corner and can be repeated on a later database.
 
 2. Views
 ========
@@ -64,29 +87,32 @@ build folder takes ``BUILD=FOLDER``, and sign-off ``-D build=FOLDER``.
 Signal pins follow the data flow. Stream pins are on the west edge north of
 the bank row, result pins on the east edge beside the keep-out, and ``clk``,
 the AHB, ``hclk`` and scan pins on the north edge. Horizontal pins are on M4
-and vertical pins on M5. The edges are listed below with run 10's routed
-spans, except for ``clk``, which run 10 still had on the west edge.
+and vertical pins on M5. The edges are listed below with the spans of the
+pin centres in run 14's final database.
 
 ====== ====== =========================================================== ==================
 Edge   Layer  Pins                                                        Span (um)
 ====== ====== =========================================================== ==================
 West   M4     ``motion_*``                                                y = 88.2 to 109.4
-West   M4     ``pixel_*``                                                 y = 90.3 to 125.6
-West   M4     ``rst_n``                                                   y = 156.7
+West   M4     ``pixel_*``                                                 y = 90.3 to 125.7
+West   M4     ``rst_n``                                                   y = 124.0
 East   M4     ``result_*``                                                y = 67.5 to 80.0
 North  M5     ``clk``                                                     x = 161.388 (fixed)
-North  M5     ``h*`` (AHB-Lite slave and ``hclk``)                        x = 16.5 to 85.8
-North  M5     ``scan_en``, ``scan_mode``, ``scan_in[*]``, ``scan_out[*]``   x = 28.7 to 308.0
-North  M9     ``VDD``, ``VSS`` strap ends                                 whole edge
-South  M9     ``VDD``, ``VSS`` strap ends                                 whole edge
+North  M5     ``h*`` (AHB-Lite slave and ``hclk``)                        x = 27.5 to 96.6
+North  M5     ``scan_en``, ``scan_mode``, ``scan_in[*]``, ``scan_out[*]``   x = 35.1 to 308.0
+North  M9     ``VDD``, ``VSS`` strap ends                                 x = 4.6 to 307.0
+South  M9     ``VDD``, ``VSS`` strap ends                                 x = 4.6 to 307.0
 ====== ====== =========================================================== ==================
 
 The unread inputs ``motion_last``, ``pixel_last``, ``htrans[0]`` and
-``hwdata[31:16]`` are placed at the far ends of their edges. The clock pin is
-placed on its own at a fixed coordinate, above the top buffer of the tree:
+``hwdata[31:16]`` are placed at the far ends of their edges and are left out
+of the spans above. ``motion_last`` and ``pixel_last`` lie at y = 205.4 and
+205.3 um on the west edge, and ``htrans[0]`` and ``hwdata[31:16]`` between
+x = 308.7 and 310.2 um on the north edge.
 
-``clk`` is on M5 of the north edge at x = 161.388 um, 10 um west of the
-keep-out, and the floorplan check holds it there.
+The clock pin is placed on its own at a fixed coordinate, above the top
+buffer of the tree. ``clk`` is on M5 of the north edge at x = 161.388 um,
+10 um west of the keep-out, and the floorplan check holds it there.
 
 4. Clocks
 =========
@@ -94,23 +120,42 @@ keep-out, and the floorplan check holds it there.
 ``clk`` and ``hclk`` are asynchronous and need no phase relation. Every
 crossing inside the block is a synchronizer or a word held behind one, and is
 bounded to one core period of 0.889 ns. The clocks are listed below. The
-insertion delay is the mean arrival at the registers' clock pins in the final
-database, and the top must balance its own tree to it.
+insertion delay is the mean arrival at the clock pins of the registers and
+SRAMs in run 14's final database, and the top must balance its own tree to
+it.
 
 ========= ====== ========== ======= ======= =================== =================
 Clock     Mode   Period     Setup   Hold    Insertion at SS     Insertion at FF
                             uncert. uncert.
 ========= ====== ========== ======= ======= =================== =================
-``clk``   func   0.889 ns   27 ps   8 ps    not yet measured    not yet measured
-``hclk``  func   2.0 ns     60 ps   8 ps    not yet measured    not yet measured
+``clk``   func   0.889 ns   27 ps   8 ps    444.7 ps            287.3 ps
+``hclk``  func   2.0 ns     60 ps   8 ps    195.6 ps            122.6 ps
 ``clk``   shift  10 ns      27 ps   8 ps    as in func          as in func
 ``hclk``  shift  10 ns      60 ps   8 ps    as in func          as in func
 ========= ====== ========== ======= ======= =================== =================
 
-No routed database has the north clock pin yet, so the insertion at hand-off
-is not measured. Run 10, with ``clk`` on the west edge, routed 412.1 to
-497.2 ps for clk and 180.6 to 219.1 ps for hclk at SS. The timing models
-carry the insertion delay in their clock-to-output and setup arcs.
+The arrivals behind the means are given below. They are late rise arrivals
+in func mode with propagated clocks and run 14's routed SPEF, and each corner
+was measured in an OpenROAD session of its own. The ``clk`` sinks include
+the eight SRAMs.
+
+========= ====== ======= ========== ========== ==========
+Clock     Corner Sinks   Minimum    Mean       Maximum
+========= ====== ======= ========== ========== ==========
+``clk``   SS     25,686  426.5 ps   444.7 ps   473.8 ps
+``clk``   FF     25,686  266.6 ps   287.3 ps   325.4 ps
+``hclk``  SS     989     175.6 ps   195.6 ps   210.8 ps
+``hclk``  FF     989     109.7 ps   122.6 ps   133.1 ps
+========= ====== ======= ========== ========== ==========
+
+The spread of ``clk`` is wider at FF than at SS. Its latest sink at SS is a
+``tile_align`` capture register, and at FF a record register below the
+``g_next_edge_cu[6]`` clock gate of ``merge_list``. The sign-off run's port
+register check gives lower means, since it reads only the 1,105 ``clk`` and
+524 ``hclk`` registers at the ports. They are 416.3 and 182.3 ps at SS and
+269.8 and 114.8 ps at FF. Run 14's ``clk`` tree misses the project's own
+limits at SS (section 12). The timing models carry the insertion delay in
+their clock-to-output and setup arcs.
 
 5. Port Budgets
 ===============
@@ -210,7 +255,7 @@ Signals route on M1 to M7. M8 and M9 carry only power.
 
 The grid has M1 rails and M8 and M9 straps. The chip grid joins the block at
 the ends of the M9 straps on the north and south edges, where each end carries
-a feed pin. The supply pins are listed below.
+a feed pin. The supply pins of run 14's final database are listed below.
 
 ====== ====== ========= ============ ================== ===============================
 Net    Layer  Straps    Feed pins    Strap end (um)     Strap centres (um)
@@ -220,23 +265,36 @@ VSS    M9     29        58           1.6 x 1.6          x = 4.56 to 306.96, pitc
 ====== ====== ========= ============ ================== ===============================
 
 The feed pins are centred at y = 0.8 um on the south edge and y = 206.56 um on
-the north edge.
+the north edge. Each strap end also carries a 1.6 x 0.04 um shape of the
+supply port itself at the die edge, so the abstract has 112 pin shapes for
+VDD and 116 for VSS.
+
+The flow now lays the M8 and M9 straps at a 5.4 um pitch for the next run.
+No database with that grid has been routed yet, so the straps and feed pins
+above are those of run 14 only.
 
 10.2 IR Drop
 ------------
 
 The block's own static drop, from the feed pins to the cells and as a share
-of the supply voltage, is given below. The analysis took 2 mW for each SRAM,
-since the fakeram macros carry no power model, so both figures are estimates.
-Drops of the chip grid and the block add, so the chip must share the 3%
-budget between its levels.
+of the supply voltage, is given below. It is run 14's sign-off figure, with
+ideal supplies on the M9 pin shapes at both ends of the straps on the north
+and south edges. The straps are 1.6 um wide at a 10.8 um pitch. The SRAMs'
+power is what their typical-only Liberty states with 2 mW added for each, so
+both figures are estimates.
 
-====== ============ ===================
-Rail   Block drop   Source
-====== ============ ===================
-VDD    2.98%        sign-off, run 10
-VSS    2.58%        sign-off, run 10
-====== ============ ===================
+====== ============ ============================ ===================
+Rail   Block drop   Worst point                  Source
+====== ============ ============================ ===================
+VDD    3.18%        22.2 mV at (19.7, 81.3) um   sign-off, run 14
+VSS    2.74%        19.2 mV at (19.7, 81.0) um   sign-off, run 14
+====== ============ ============================ ===================
+
+Drops of the chip grid and the block add, so the chip must share its 3%
+budget between its levels. On VDD the block alone takes more than the whole
+budget. The worst point of both rails lies on the clock trim buffer
+``clktrim_buf14286`` near the west edge. The drop of the 5.4 um grid is not
+yet measured.
 
 10.3 Vt Mix and Leakage
 -----------------------
@@ -245,17 +303,22 @@ The product's Vt mix holds at hand-off, with no setup or hold violation in
 any mode. The leakage ECO swaps LVT and SLVT cells to RVT where the slack at
 SS (setup) and FF (hold) keeps its margin, and leaves the SRAM read paths and
 the subblock vector accumulator loop fast unless they have the larger margin.
-Clock tree cells are never swapped. The shares and the leakage are given
-below.
+Clock tree cells are never swapped. The leakage ECO has not run on run 14,
+so the shares and the leakage are given below for its final database before
+any ECO.
 
 ==================== ============= =================================
-Figure               Limit         At hand-off
+Figure               Limit         Run 14, before the leakage ECO
 ==================== ============= =================================
-RVT share of cells   at least 30%  not yet measured
-SLVT share of cells  at most 32%   not yet measured
+RVT share of cells   at least 30%  58.8%
+SLVT share of cells  at most 32%   16.2%
 Leakage at SS        reported      not yet measured
-Leakage at TT        reported      not yet measured
+Leakage at TT        reported      1.61 mW (estimate)
 ==================== ============= =================================
+
+The shares count the 143,944 standard cells, without taps, fillers and
+macros. The leakage at TT is that of the sign-off run's power check on the
+workload in func mode.
 
 The ECO's margins are given below.
 
@@ -296,13 +359,23 @@ output, so the chains invert.
 
 The items below are open at this issue of the notes.
 
-* The insertion delays of both clocks at SS and FF are not yet measured on a
-  routed database with the north ``clk`` pin.
-* The Vt shares and leakage at hand-off are to be taken from the leakage ECO
-  on the signed-off database. Its dry run on run 10 stopped on one endpoint
-  that failed after the swaps. Run 10 itself has 60.7% RVT and 14.1% SLVT
-  cells, and 4.43 mW of leakage at SS before any swap (estimate).
+* The block is not signed off. Run 14's sign-off run (commit f9f622f) ended
+  in SIGNOFF FAIL. The rtl, routing and ir checks failed, and the mutants,
+  slack, clocks and electrical checks are open. Func setup misses by 18.3 ps
+  at SS and hold by 14.2 ps at FF.
+* Run 14 is the best routed database. Its ECO stage, which repairs setup and
+  hold and routes the changed nets again, is running. The figures of these
+  notes are to be measured again on the ECO's database.
+* Run 14's ``clk`` tree misses the project's limits at SS, with 47.3 ps of
+  skew against under 35 ps and insertion up to 473.8 ps against under
+  400 ps.
+* The static drop of 3.18% on VDD exceeds the 3% budget. The M8 and M9
+  straps at a 5.4 um pitch are in the flow for the next run and are not yet
+  routed.
+* The Vt shares and leakage at hand-off wait for the leakage ECO on a
+  signed-off database. The leakage at SS is not yet measured.
 * The timing models, the leakage totals and the IR drop rest on the fakeram
   macros' typical-only views and are estimates.
-* Run 10 misses setup and hold, so it is not the database to be handed off.
-  Its views serve only to test the view targets.
+* The views of section 2 were written from run 14's final database at commit
+  06da265 to test the view targets. They are not the hand-off views, since
+  run 14 is not signed off.
