@@ -306,6 +306,21 @@ proc read_corner_libraries {} {
   }
 }
 
+# One corner alone (SS or FF), for the sessions that write or read a view of
+# a single corner
+proc read_single_corner_libraries {tag} {
+  global lib_dir
+  set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
+  foreach vt $::env(VT_LIST) {
+    foreach {group release} $releases {
+      read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$release
+    }
+  }
+  foreach macro $::env(MACROS) {
+    read_liberty $lib_dir/$macro.lib
+  }
+}
+
 # Constraints with propagated clocks and port budgets from the built tree
 proc read_tree_constraints {sdc} {
   set ::clock_tree_built 1

@@ -14,15 +14,7 @@ read_db $::env(VIEWS_DB)
 # One corner a session, since with both loaded the fast model takes the slow
 # clock-to-output
 set tag [dict get {slow SS fast FF} $corner]
-set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
-foreach vt $::env(VT_LIST) {
-  foreach {group release} $releases {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$release
-  }
-}
-foreach macro $::env(MACROS) {
-  read_liberty $lib_dir/$macro.lib
-}
+read_single_corner_libraries $tag
 
 # The views copy of the constraints, without the driving cell on the inputs
 read_tree_constraints $::env(VIEWS_SDC_DIR)/$mode.sdc

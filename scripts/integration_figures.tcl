@@ -16,15 +16,7 @@ if {$corner ni {SS FF}} {
 
 read_db $::env(INTEGRATION_DB)
 
-set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
-foreach vt $::env(VT_LIST) {
-  foreach {group release} $releases {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release
-  }
-}
-foreach macro $::env(MACROS) {
-  read_liberty $lib_dir/$macro.lib
-}
+read_single_corner_libraries $corner
 
 read_tree_constraints [file join [file dirname [info script]] .. constraints func.sdc]
 read_spef $::env(INTEGRATION_SPEF)

@@ -21,9 +21,7 @@ project's checks on the final database, the floorplan, scan shift,
 four-state simulation and Vt share checks passed, and the clock skew check
 failed. Every figure in the table below that names run 14 comes
 from that run (`runs/run14.rst`, sections 7 to 10, and `runs/signoff.csv`).
-The ECO stage has not yet run on it. Its repair alone, tried on a copy of the
-routed database, took setup to -3.2 ps on one endpoint and hold to +10.0 ps
-with 345 cells, and leaves 702 nets for the ECO route.
+ECO_STATUS_PARAGRAPH
 
 ![Final layout of run 14, cells by unit](doc/figures/ame_final.png)
 
@@ -94,15 +92,15 @@ written by that run's `--record`, and its excerpt is `runs/run14/signoff.txt`.
 | Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 20 of 20 (0 and 14 proved equivalent by `make mutant-proofs`) | sign-off `mutants`, run 14 |
 | Cells | about 50,000 | 122,310 at synthesis, 143,944 routed | sign-off `size`, run 14 |
 | Equivalence with the synthesized netlist | pass | pass | sign-off `equiv`, run 14 |
-| RTL against the final netlist | pass | error: the random cycles moved none of the points behind the `[[retimed]]` registers | sign-off `rtl`, run 14 |
+| RTL against the final netlist | pass | error: the random cycles moved none of the points behind the `[[retimed]]` registers; with synthesis keeping every register, pass on an unplaced netlist of commit "Run 15 recorded" | sign-off `rtl`, run 14 and `build/t_synth` |
 | Setup WNS at SS | met | -18.3 ps in func (14 endpoints, TNS -0.084 ns); +730.0 ps in shift | sign-off `slack`, run 14 |
 | Hold WNS at FF | met | -14.2 ps in both modes (6 endpoints, the worst on scan inputs of `merge_list` record registers) | sign-off `slack`, run 14 |
-| Clock skew, insertion on clk at SS | under 35 ps, under 400 ps | 47.3 ps, 426.5 to 473.8 ps | `make clock-skew` in `make signoff`, run 14 |
+| Clock skew, insertion on clk at SS | under 35 ps, under 400 ps | 47.3 ps, 426.5 to 473.8 ps (run 15b's tree: 41.6 ps and 402.9 ps at the tree stage, not routed) | `make clock-skew` in `make signoff`, run 14; tree stage figures, run 15b |
 | Clock checks | pass | port register skew 18.8 ps; clock slew 72.1 ps at TT on 12 pins (limit 60), all `tile_align` capture registers | sign-off `clocks`, run 14 |
 | Slew and capacitance | pass | 4 pins over the 320 ps slew limit at SS (worst 346 ps), 1 at FF (320 ps) | sign-off `electrical`, run 14 |
 | Global and detailed route | no overflow, no violation | 0 overflow; 4 metal spacing markers after seven passes (3 h 4 min, 8 threads, 44.3 GB) | flow and sign-off `routing`, run 14 |
 | DRC, LVS | pass | pass (DRC on 135 of 672 windows) | sign-off, run 14 |
-| Static IR drop | under 3% per rail | 3.18% on VDD, 2.74% on VSS, both at (19.7, 81.3) um | sign-off `ir`, run 14 |
+| Static IR drop | under 3% per rail | 3.18% on VDD, 2.74% on VSS, both at (19.7, 81.3) um; 2.31% on VDD estimated for the 5.4 um M8 and M9 grid | sign-off `ir`, run 14; `scripts/ir_layers.tcl` on run 14 |
 | Power | reported | 58.1 mW on the workload, 41.3 mW of it in the SRAMs | sign-off `power`, run 14 |
 | SLVT share | at most 32% | 16.2% of cells (14.5% of area) | `make vt-share-exit` in `make signoff`, run 14 |
 | RVT share at exit | at least 30% | 58.8% of cells (36.6% of area) | `make vt-share-exit` in `make signoff`, run 14 |
@@ -145,6 +143,23 @@ seen to fail on a bad input. Since run 10:
   mutant-proofs`, in CI). The sign-off command's proof decides none of the
   five survivors on a design of this size, so the mutants row is a `tool:`
   row.
+- The `rtl` check's cause is found (`runs/run15.rst`, section 5): synthesis
+  removed 71 registers that the check's reading of the RTL keeps (15 with a
+  constant next state, 56 never read), and its random cycles never start a
+  CTU, so nothing behind them could be judged. Synthesis now keeps every
+  register under its name, for 1,878 more cells, and the check passed on
+  such a netlist (7 of 7 items) without a `[[retimed]]` table.
+- The static drop was analysed layer by layer (`scripts/ir_layers.tcl`,
+  which reproduces the sign-off figure on run 14). The M9 straps, fed only
+  at their ends, carry most of it, and the flow now lays M8 and M9 at a
+  5.4 um pitch (2.31% on run 14's currents).
+- The TT clock slew on the `tile_align` capture registers came from a
+  balancing `BUFx2` placed at its tree cell, 47 um from its registers. The
+  balancing now places such chains among their registers.
+- The ECO route's log reader takes the script's own DRT-1231 stop line,
+  which names no pin and had stopped run 14's ECO route after its first try.
+- The integration notes carry run 14's pins, clock insertion at SS and FF,
+  IR drop and Vt mix (`scripts/integration_figures.tcl`).
 
 Open, each listed in `signoff/pending` with its figure where it fails a
 check:
@@ -154,26 +169,28 @@ check:
   stage's repair, tried on a copy of the routed database, reached -3.2 ps
   and +10.0 ps, and its route (about 45 minutes a pass over the whole die)
   has not yet run on run 14.
-- Clock tree. Run 14 routed with 47.3 ps of clk skew and insertion
-  from 426.5 to 473.8 ps at SS, against under 35 and 400 ps. The mean insertion is set by
-  three late leaf nets of 6 registers each below the record gates of
-  `merge_list`, to which the balancing delays the other 26,620 sinks
-  (`runs/run14.rst`, section 8). Clock slew at TT is 72.1 ps on 12
-  `tile_align` capture registers against 60 ps.
+- Clock tree. Run 14 routed with 47.3 ps of clk skew and insertion from
+  426.5 to 473.8 ps at SS, against under 35 and 400 ps. Its gated registers
+  lie two to four buffer levels below their gates. Run 15 had small gate
+  copies drive their registers directly, which cut the insertion to
+  402.9 ps at the tree stage, but the ungated port registers came 50 ps
+  early and setup fell to -92.9 ps, so run 15 was not routed
+  (`runs/run15.rst`, section 6). The gate copies stay as settings that are
+  off by default. Clock slew at TT is 72.1 ps on 12 `tile_align` capture
+  registers against 60 ps, and its fix is not yet routed.
 - Slew. Four pins are over 320 ps at SS (worst 346 ps) and one at FF.
-- IR drop on VDD is 3.18% against 3%, at (19.7, 81.3) um near the west edge,
-  above `u_ref_bank0`, where run 10 gave 2.98%. It is not yet analysed.
+- IR drop on VDD is 3.18% against 3% on run 14. The denser grid that the
+  analysis puts at 2.31% has not been routed.
 - Routing. Four metal spacing markers are left, against VSS on M3 (two),
   the SRAM `u_source` on M4 and cell obstructions on M2.
-- The `rtl` check ended in an error on run 14: the random cycles moved none
-  of the points behind the registers listed under `[[retimed]]` (the SRAM
-  address pins among them). It passed on run 10. The cause is not yet
-  found.
+- The `rtl` check ended in an error on run 14. The synthesis that keeps
+  every register passes it, but no routed run has that synthesis yet.
 - Mutants: 25 of 30 against 26 (tool row). All five survivors give port
   traces equal to the design's in all twelve runs. Two are proved
   equivalent by the project's own proof, one is equivalent at the ports by
   its logic, and two are RAM-pin mutants of the set-aside kind
-  (`tb/README.rst`, section 4).
+  (`tb/README.rst`, section 4). A new run of the check on the current RTL
+  gave the same five survivors.
 - The bench cannot notice a slot-3 duplicate compare stuck off, since
   with four slots it never decides a write. The miss is listed in
   `tb/README.rst`.
@@ -210,7 +227,12 @@ KLayout.
 
 Runs outside `build/ame` take `BUILD=FOLDER`, and sign-off
 `-D build=FOLDER`; run 10 is in `build/next`, run 13 in `build/r13`, run
-13b in `build/t_band` and run 14 in `build/r14`. `make mutant-proofs` and
+13b in `build/t_band`, run 14 in `build/r14` and run 15 in `build/r15`.
+Run 14's ECO stage runs from commit "ECO route retry reads the script's
+own DRT-1231 stop line", whose flow up to the route is the one that built
+it. The flow on main has changed since for the next run, so `make signoff
+BUILD=build/r14` must run from a worktree of that commit, or it would
+rebuild every stage. `make mutant-proofs` and
 `make mutant-proofs-bad` run the module proofs of mutants 0 and 14 and the
 same proof on a bad patch.
 
