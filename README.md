@@ -21,7 +21,10 @@ project's checks on the final database, the floorplan, scan shift,
 four-state simulation and Vt share checks passed, and the clock skew check
 failed. Every figure in the table below that names run 14 comes
 from that run (`runs/run14.rst`, sections 7 to 10, and `runs/signoff.csv`).
-ECO_STATUS_PARAGRAPH
+The ECO stage is running on run 14's routed database (commit "ECO route
+retry reads the script's own DRT-1231 stop line"). Its repair took setup to
+-3.2 ps on one endpoint and hold to +10.0 ps with 345 cells, and its route
+of the 702 changed nets is in its third pass.
 
 ![Final layout of run 14, cells by unit](doc/figures/ame_final.png)
 
