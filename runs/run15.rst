@@ -219,6 +219,12 @@ Global routing began at -122.9 ps with no overflow and was stopped in its
 first repair round, since the tree, not the repair, was the cause. Run 15
 was not routed.
 
+The skew also grew from 41.6 ps at the tree to 61.2 ps on the guides. A
+gate that drives its registers itself has one long unbuffered net, whose
+delay moves with the wire model. Timed again with the kit's clock wire
+estimate instead of the tree stage's M5 values, run 15b's gated registers
+spread from 420 to 520 ps and the ungated ones from 440 to 480 ps.
+
 For the next run the tree needs the port registers and the ungated tree at
 the mean arrival before the gate copies are taken. Until then the defaults
 (``CLOCK_GATE_REGISTERS`` 400, ``CLOCK_GATE_GAP_UM`` 25, no span, no gate
