@@ -82,7 +82,7 @@ $(BUILD)/5_eco.odb $(BUILD)/5_eco.spef &: $(BUILD)/5_eco.stamp
 	$(run_openroad) flow/eco_setup.tcl 2>&1 | tee $(BUILD)/logs/5_2_eco_setup.log > /dev/null
 	$(run_openroad) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/5_eco.log > /dev/null
 	$(PYTHON) scripts/eco_route.py --log-dir $(BUILD)/logs --pins $(BUILD)/5_2_eco_free_pins.txt \
-	  --tries $(ECO_ROUTE_TRIES) --stall-min $(ECO_STALL_MIN) --silent-min $(ECO_SILENT_MIN) \
+	  --tries $(ECO_ROUTE_TRIES) --stall-min $(ECO_STALL_MIN) --silent-min $(ECO_SILENT_MIN) --last-all \
 	  --preload $(ROUTE_ALLOCATOR) $(if $(ECO_SEED_PINS),--seed $(ECO_SEED_PINS)) \
 	  -- $(run_openroad) flow/eco_route.tcl
 

@@ -50,6 +50,17 @@ set nets [destroy_pin_wires $block $pins]
 puts "eco_route: [llength $pins] pins freed from earlier tries;\
   [llength $nets] nets lose their wires: [join $nets { }]"
 
+# Last try: every signal net again from its guides
+if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr count
+  }
+  puts "eco_route: every signal net routed again, $count wires taken up"
+}
+
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------

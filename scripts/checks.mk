@@ -21,9 +21,9 @@ export SKEW_SPEF
 
 .PHONY: checks checks-bad xcheck xcheck-bad vt-share vt-share-exit utilization vt-share-bad \
         clock-skew clock-skew-bad scan-shift scan-shift-bad route-retry route-retry-bad \
-        eco-route-watch eco-route-watch-bad mutant-proofs mutant-proofs-bad
+        eco-route-watch eco-route-watch-all eco-route-watch-bad mutant-proofs mutant-proofs-bad
 
-checks: xcheck vt-share clock-skew scan-shift route-retry eco-route-watch mutant-proofs
+checks: xcheck vt-share clock-skew scan-shift route-retry eco-route-watch eco-route-watch-all mutant-proofs
 checks-bad: xcheck-bad vt-share-bad clock-skew-bad scan-shift-bad route-retry-bad eco-route-watch-bad \
             mutant-proofs-bad
 
@@ -196,12 +196,23 @@ ECO_HANG = tests/cases/eco_route_hang
 eco_route_watch = $(PYTHON) scripts/eco_route.py --log-dir $(CHECKS)/eco_route \
   --pins $(CHECKS)/eco_route/pins.txt --tries 3 --stall-min 0.02 --silent-min 1 --poll-s 0.5 \
   -- $(ECO_HANG)/router.sh
+eco_route_watch_all = $(PYTHON) scripts/eco_route.py --log-dir $(CHECKS)/eco_route \
+  --pins $(CHECKS)/eco_route/pins.txt --tries 2 --last-all --stall-min 0.02 --silent-min 1 --poll-s 0.5 \
+  -- $(ECO_HANG)/router.sh
 
 eco-route-watch:
 	@rm -rf $(CHECKS)/eco_route && mkdir -p $(CHECKS)/eco_route
 	$(eco_route_watch) | sed 's#$(CHECKS)/eco_route/##' > $(CHECKS)/eco_route.txt
 	diff $(ECO_HANG)/expected.txt $(CHECKS)/eco_route.txt
 	@echo "eco_route.py freed the hanging pin and ended"
+
+# With --last-all, the last try routes every net and ends even where the pin
+# hangs every try
+eco-route-watch-all:
+	@rm -rf $(CHECKS)/eco_route && mkdir -p $(CHECKS)/eco_route
+	HANG_ALWAYS=1 $(eco_route_watch_all) | sed 's#$(CHECKS)/eco_route/##' > $(CHECKS)/eco_route_all.txt
+	diff $(ECO_HANG)/expected_all.txt $(CHECKS)/eco_route_all.txt
+	@echo "eco_route.py routed every net in its last try and ended"
 
 eco-route-watch-bad:
 	@rm -rf $(CHECKS)/eco_route && mkdir -p $(CHECKS)/eco_route

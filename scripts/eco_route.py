@@ -9,14 +9,17 @@ command never came. This driver therefore watches the log: once a DRT-1231
 line stands in it and the log has not grown for --stall-min minutes, the
 session is stopped. After any failed try, the DRT-1231 pins of its log
 (read by scripts/route_retry_check.tcl) are added to the pin file, whose
-nets lose their wires in the next try, at most --tries tries in all.
+nets lose their wires in the next try, at most --tries tries in all. With
+--last-all the last try takes up every signal wire and routes the whole
+block again from its guides (ECO_ROUTE_ALL=1), since run 14's second try
+stopped on four new pins in its third pass.
 
 Any other failure, a DRT-1231 line that the reader cannot read, a try that
 names no new pin, or a log silent for --silent-min minutes without DRT-1231
 fails the stage.
 
     eco_route.py --log-dir D --pins F --tries N --stall-min M --silent-min S
-                 [--preload LIB] [--seed FILE] -- COMMAND ...
+                 [--last-all] [--preload LIB] [--seed FILE] -- COMMAND ...
 """
 
 import argparse
@@ -93,6 +96,8 @@ def main():
     parser.add_argument("--poll-s", type=float, default=30)
     parser.add_argument("--preload", default="")
     parser.add_argument("--seed", default="", help="file of pins freed from the first try")
+    parser.add_argument("--last-all", action="store_true",
+                        help="the last try routes every signal net again from its guides")
     parser.add_argument("command", nargs=argparse.REMAINDER)
     args = parser.parse_args()
     command = args.command[1:] if args.command[:1] == ["--"] else args.command
@@ -107,7 +112,11 @@ def main():
         with open(args.pins, "w") as file:
             file.writelines(pin + "\n" for pin in pins)
         log = os.path.join(args.log_dir, f"5_2_eco_route_{attempt}.log")
-        print(f"eco_route: try {attempt} with {len(pins)} pins freed, log {log}", flush=True)
+        whole = args.last_all and attempt == args.tries
+        env["ECO_ROUTE_ALL"] = "1" if whole else "0"
+        print(f"eco_route: try {attempt} with {len(pins)} pins freed"
+              + (", every signal net from its guides" if whole else "") + f", log {log}",
+              flush=True)
         code, reason = run_try(command, env, log, args.stall_min * 60,
                                args.silent_min * 60, args.poll_s)
         if code == 0 and reason is None:
