@@ -89,11 +89,14 @@ export ROUTE_THREADS    = 8
 # At 4 threads run 9 took 73, 94 and about 65 minutes for its first three
 # passes, so the router stops after its sixth
 export ROUTE_END_ITERATION = 6
-# The ECO routes again after a DRT-1231 stop, at most this often. A try
-# whose log stands still this long after DRT-1231 is stopped (run 13's ECO
-# route hung there); one silent this long without it fails the stage. The
-# first pass printed a line at least every 7 minutes.
-export ECO_ROUTE_TRIES  = 3
+# The ECO routes again after a DRT-1231 stop, at most this often, and the
+# last try routes every net from its guides. Run 14's incremental tries took
+# an hour a pass and stopped on new DRT-1231 pins, while its route stage
+# from the guides never did. A try whose log stands still this long after
+# DRT-1231 is stopped (run 13's ECO route hung there); one silent this long
+# without it fails the stage. The first pass printed a line at least every
+# 7 minutes.
+export ECO_ROUTE_TRIES  = 2
 export ECO_STALL_MIN    = 20
 export ECO_SILENT_MIN   = 90
 
