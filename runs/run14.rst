@@ -335,14 +335,46 @@ The setup repair resized 25 cells (21 of them by Vt) and left one endpoint,
 ``u_mode_decision.edge_unit[3]``, at -3.2 ps. The hold repair inserted 345
 buffers. An ECO route of 702 changed nets is the next run.
 
-11. What Comes Next
+11. The ECO Stage
+=================
+
+The ECO stage then ran on run 14's routed database at 8 threads (``make
+signoff BUILD=build/r14 THREADS=8``, from a worktree of commit "ECO route
+retry reads the script's own DRT-1231 stop line"). Its repair sessions gave
+the trial's figures exactly: -3.2 ps of setup on one endpoint, +10.0 ps of
+hold with 345 hold buffers, and 702 nets to route again, with 143,940 cells
+locked for legalization.
+
+The first start of the stage ended at once, because the ECO route's log
+reader did not know the script's own stop line (``Error: eco_route.tcl, 60
+DRT-1231``), which names no pin. The reader now passes over that line. The
+incremental tries that followed are given in the following table.
+
+===== ===================== ========================================== ===========
+Try   Pins freed            End                                        Time
+===== ===================== ========================================== ===========
+1     0                     DRT-1231 on ``sum_y[18]/SE`` in pass 0     10 min
+2     1                     passes 0 and 1 at 5,021 and 4,138          2 h 10 min
+                            violations, then DRT-1231 on four new
+                            pins (scan and data pins of
+                            ``merge_list`` and ``cost_store``
+                            registers) in pass 2
+3     5                     stopped in pass 0 by hand                  10 min
+===== ===================== ========================================== ===========
+
+A pass over the whole die took about an hour with the existing wires, and
+each try could stop on new pins hours in. The route stage, which routed the
+same block from its guides in 3 h 4 min, never stopped on DRT-1231. The
+ECO route therefore now ends with a try that takes up every signal wire
+and routes the block again from its guides (``--last-all``, two tries in
+all). That try was started on run 14's ECO database at 8
+threads (144,997 wires taken up) and had not ended when these notes were
+written. The stage's figures after it are not yet known.
+
+12. What Comes Next
 ===================
 
-* The late record branches of ``merge_list`` are to be brought forward at
-  the tree stage (a gate copy for each part of its registers, or a target
-  that leaves out a few late leaf nets and speeds them up instead), so
-  that the balancing target falls toward 420 ps.
-* The ECO stage is to repair run 14's -18.3 ps of setup and -14.2 ps of
-  hold on the routed database, and route again (section 10).
-* The IR drop on VDD near the west edge and the ``rtl`` check's error are
-  to be analysed.
+* The ECO stage's full route of run 14 is to be finished, then the final
+  database and ``make signoff`` from the same commit.
+* The tree, the grid and the ``rtl`` check are taken up in run 15
+  (``run15.rst``).

@@ -136,9 +136,11 @@ GRT-0228 in the setup repair's buffer removal; with that move left out it
 ended at -7.8 ps (row ``5_1_grt``). Row ``5_route_1`` is run 13b's first
 detailed routing pass, after which the route was ended. Run 14's route
 left 4 markers after seven passes, and its sign-off figures are those of
-``make signoff`` on the unrepaired route. Row ``5_2_eco_grt`` is a trial of
-the ECO stage's repair sessions on a copy of that route, whose ECO route has
-not yet run. Both runs are recorded in ``run14.rst``.
+``make signoff`` on the unrepaired route. Row ``5_2_eco_grt`` is the ECO stage's repair on that route, first tried
+on a copy and then repeated with the same figures by the stage itself. Its
+incremental route stopped twice on DRT-1231 at new pins, the second time
+after two passes in 2 h 10 min, and its last try, which routes every net
+from the guides, had not ended when this table was written. Both runs are recorded in ``run14.rst``.
 
 Run 15 rebuilt every stage to global routing with a denser M8 and M9 grid,
 gate copies that drive their registers without a tree, and a ``merge_list``
