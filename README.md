@@ -237,9 +237,10 @@ Runs outside `build/ame` take `BUILD=FOLDER`, and sign-off
 13b in `build/t_band`, run 14 in `build/r14` and run 15 in `build/r15`.
 Run 14's ECO stage runs from commit "ECO route retry reads the script's
 own DRT-1231 stop line", whose flow up to the route is the one that built
-it. The flow on main has changed since for the next run, so `make signoff
-BUILD=build/r14` must run from a worktree of that commit, or it would
-rebuild every stage. `make mutant-proofs` and
+it, with commits "ECO route: the last try takes up every signal wire" and
+"ECO route in two tries" applied on top. The flow on main has changed since
+for the next run, so `make signoff BUILD=build/r14` must run from such a
+worktree, or it would rebuild every stage. `make mutant-proofs` and
 `make mutant-proofs-bad` run the module proofs of mutants 0 and 14 and the
 same proof on a bad patch.
 
