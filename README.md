@@ -255,4 +255,4 @@ HOME and other runs on the machine, it passed in 33 minutes, and in 35
 minutes at commit "ECO trial on run 10's route recorded", against 37 to 40
 minutes plus about 9 for the mutants when each step ran in turn. The last
 rehearsal, on a clean clone of commit "Pending and README: the ECO stage's state on run 14", with an empty HOME,
-passed in CI_MIN minutes beside the ECO stage's detailed route.
+passed in 37 minutes beside the ECO stage's detailed route.
