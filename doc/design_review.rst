@@ -89,8 +89,8 @@ DR-18   serious   Run 14 routed a static drop of 3.18% on VDD        M8 and M9, 
                   against 3%. The M9 straps are fed only at their    a 5.4 um pitch instead of 10.8 um.                 analysis on run 14's currents; no routed
                   ends and carry most of it.                                                                            run yet
 DR-19   serious   Run 14's tree put gated registers two to four      Gate copies of at most 64 registers within 20 um   run 15b: 402.9 ps at the tree but setup
-                  buffer levels below their gate, so the balancing   can drive their registers directly (settings, off  -92.9 ps on the ungated port registers;
-                  target and the insertion (473.8 ps routed) exceed  by default).                                       open
+                  buffer levels below their gate, so the balancing   can drive their registers directly (settings, off  -92.9 ps on a placement already at -79.8
+                  target and the insertion (473.8 ps routed) exceed  by default).                                       ps; open
                   400 ps.
 DR-20   moderate  A balancing BUFx2 placed at its tree cell drove    Chains for the registers of a mixed net are placed run15.rst section 4; the clocks check on
                   seven tile_align registers 47 um away, 72.1 ps of  at those registers' centroid.                      the next routed run

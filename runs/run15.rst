@@ -210,11 +210,20 @@ Cells                   143,340      139,104      141,462      141,462
 The insertion fell by 58 ps, as the trial on run 14's placement foresaw,
 but setup did not hold. The worst paths of 15b end on the result queue
 (``result_ready`` to ``u_result_stream.g_queue[1].data[50]``, -92.9 ps). The
-builder gave the ungated registers a tree of their own
-(``clkbuf_regs_0_clk``), and after balancing and repair the queue registers
-were clocked at 352 ps, while the input budget counts from the reference
-register at 404 ps, so the port path lost about 50 ps. The balancing's
-four passes ended with sinks between 381.7 and 423.8 ps (target 405.6 ps).
+input budget counts from a reference register that the late clock reaches
+at 403.6 ps, and the early, derated clock reaches the queue register at
+352 ps. The builder gives the ungated registers a tree of their own from
+the root (``clk_regs``, in run 14 too), so the two clock paths share only
+the top buffer and the 5% OCV derate is not given back. The same path also
+took 464 ps inside the block. Run 15's placement had already missed by
+-79.8 ps (TNS -25.3 ns) against run 14's -34.6 ps (TNS -0.64 ns), before any
+tree, so the tree's own share of the loss cannot be told apart from the
+placement's: from placement to tree, 15b went from -79.8 to -92.9 ps and
+from -25.3 to -53.8 ns, where run 14 went from -34.6 to +0.8 ps. Timed
+with the tree stage's wire model on the final tree database, the late
+arrivals of 15b lie between 380 and 420 ps for the gated registers and
+between 390 and 410 ps for the ungated ones.
+
 Global routing began at -122.9 ps with no overflow and was stopped in its
 first repair round, since the tree, not the repair, was the cause. Run 15
 was not routed.
@@ -225,8 +234,11 @@ delay moves with the wire model. Timed again with the kit's clock wire
 estimate instead of the tree stage's M5 values, run 15b's gated registers
 spread from 420 to 520 ps and the ungated ones from 440 to 480 ps.
 
-For the next run the tree needs the port registers and the ungated tree at
-the mean arrival before the gate copies are taken. Until then the defaults
+The next trial of these gates should run on a placement that meets run
+14's figure. CI's placement of the current flow, with the synthesis that
+keeps every register and the original ``merge_list``, gave -40.6 ps
+(commit "Pending and README: the ECO stage's state on run 14"). Until then
+the defaults
 (``CLOCK_GATE_REGISTERS`` 400, ``CLOCK_GATE_GAP_UM`` 25, no span, no gate
 driving its registers) give run 14's tree.
 

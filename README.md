@@ -180,8 +180,8 @@ check:
   426.5 to 473.8 ps at SS, against under 35 and 400 ps. Its gated registers
   lie two to four buffer levels below their gates. Run 15 had small gate
   copies drive their registers directly, which cut the insertion to
-  402.9 ps at the tree stage, but the ungated port registers came 50 ps
-  early and setup fell to -92.9 ps, so run 15 was not routed
+  402.9 ps at the tree stage, but setup fell to -92.9 ps, from a placement
+  that had already missed by -79.8 ps, so run 15 was not routed
   (`runs/run15.rst`, section 6). The gate copies stay as settings that are
   off by default. Clock slew at TT is 72.1 ps on 12 `tile_align` capture
   registers against 60 ps, and its fix is not yet routed.
