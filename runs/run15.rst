@@ -221,8 +221,8 @@ tree, so the tree's own share of the loss cannot be told apart from the
 placement's: from placement to tree, 15b went from -79.8 to -92.9 ps and
 from -25.3 to -53.8 ns, where run 14 went from -34.6 to +0.8 ps. Timed
 with the tree stage's wire model on the final tree database, the late
-arrivals of 15b lie between 380 and 420 ps for the gated registers and
-between 390 and 410 ps for the ungated ones.
+arrivals of 15b lie between 380 and 430 ps for the gated registers of clk
+and between 390 and 410 ps for the ungated ones.
 
 Global routing began at -122.9 ps with no overflow and was stopped in its
 first repair round, since the tree, not the repair, was the cause. Run 15
@@ -232,7 +232,7 @@ The skew also grew from 41.6 ps at the tree to 61.2 ps on the guides. A
 gate that drives its registers itself has one long unbuffered net, whose
 delay moves with the wire model. Timed again with the kit's clock wire
 estimate instead of the tree stage's M5 values, run 15b's gated registers
-spread from 420 to 520 ps and the ungated ones from 440 to 480 ps.
+spread from 420 to 530 ps and the ungated ones from 440 to 490 ps.
 
 The next trial of these gates should run on a placement that meets run
 14's figure. CI's placement of the current flow, with the synthesis that
