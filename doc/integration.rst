@@ -303,22 +303,26 @@ The product's Vt mix holds at hand-off, with no setup or hold violation in
 any mode. The leakage ECO swaps LVT and SLVT cells to RVT where the slack at
 SS (setup) and FF (hold) keeps its margin, and leaves the SRAM read paths and
 the subblock vector accumulator loop fast unless they have the larger margin.
-Clock tree cells are never swapped. The leakage ECO has not run on run 14,
-so the shares and the leakage are given below for its final database before
-any ECO.
+Clock tree cells are never swapped. The leakage ECO has not run on a
+signed-off database. A trial on run 14's final database before its ECO
+stage (``make leakage``) gives the figures below, all from the ECO's own
+reports in one session a mode and corner set.
 
-==================== ============= =================================
-Figure               Limit         Run 14, before the leakage ECO
-==================== ============= =================================
-RVT share of cells   at least 30%  58.8%
-SLVT share of cells  at most 32%   16.2%
-Leakage at SS        reported      not yet measured
-Leakage at TT        reported      1.61 mW (estimate)
-==================== ============= =================================
+==================== ============= ============ ============
+Figure               Limit         Before       After
+==================== ============= ============ ============
+RVT share of cells   at least 30%  58.8%        72.5%
+SLVT share of cells  at most 32%   16.2%        8.7%
+Leakage at SS        reported      4.68 mW      4.01 mW
+Leakage at TT        reported      1.53 mW      1.43 mW
+==================== ============= ============ ============
 
 The shares count the 143,944 standard cells, without taps, fillers and
-macros. The leakage at TT is that of the sign-off run's power check on the
-workload in func mode.
+macros (``make vt-share-exit``). The leakage is that of func mode, and the
+1.03 mW of the eight SRAMs and 1.75 mW at SS of the clock tree are in both
+columns, since neither is swapped. The trial swapped 19,745 cells and
+changed neither the number of setup and hold violators nor the worst setup
+by more than 0.1 ps.
 
 The ECO's margins are given below.
 

@@ -371,7 +371,35 @@ all). That try was started on run 14's ECO database at 8
 threads (144,997 wires taken up) and had not ended when these notes were
 written. The stage's figures after it are not yet known.
 
-12. What Comes Next
+12. Leakage ECO Trial
+=====================
+
+The leakage recovery ECO (``make leakage``) ran on a copy of run 14's final
+database taken before the ECO stage, with its routed SPEF, at 4 threads.
+Run 14 is not signed off, so this is a trial of the stage's scripts at full
+size. It swapped 19,745 of 28,570 candidates to RVT (8,822 from LVT and
+10,923 from SLVT) and reverted 7,553. The clock tree (5,874 cells) and the
+cells with less than the shift margin (24,853) were left alone. The
+figures are given in the following table (``runs/run14/leakage.txt``, from
+``eco/leakage_summary.py``, and ``make leakage-vt-share``).
+
+====================== ============ ============
+Figure                 Before       After
+====================== ============ ============
+Setup WNS SS (ps)      -18.3        -18.4
+Setup TNS SS (ns)      -0.084       -0.082
+Hold WNS FF (ps)       -14.2        -14.2
+Violators, func        14 and 10    14 and 10
+Leakage SS (mW)        4.68         4.01
+Leakage TT (mW)        1.53         1.43
+RVT share of cells     58.8%        72.5%
+SLVT share of cells    16.2%        8.7%
+====================== ============ ============
+
+The stage passed its own rule, which allows no new violator in either mode.
+The clock tree, in SLVT, is the largest leakage left (1.75 mW at SS).
+
+13. What Comes Next
 ===================
 
 * The ECO stage's full route of run 14 is to be finished, then the final

@@ -202,7 +202,10 @@ check:
   with four slots it never decides a write. The miss is listed in
   `tb/README.rst`.
 - The leakage recovery ECO, the hand-off views and the release wait for a
-  final database that passes. The ECO has not run since run 10. `make views
+  final database that passes. A trial of the leakage ECO on run 14's final
+  database before its ECO stage swapped 19,745 cells to RVT with no new
+  violator: RVT 72.5% and SLVT 8.7% of cells, leakage at SS 4.68 to
+  4.01 mW (`runs/run14.rst`, section 12). `make views
   BUILD=build/r14 FINAL_SOURCE=5_route` wrote every view from run 14's final
   database at commit "Run 14 routed to 4 markers" (none committed): the LEF
   abstract now carries 173,414 obstruction shapes instead of one that
