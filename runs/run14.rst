@@ -368,8 +368,19 @@ same block from its guides in 3 h 4 min, never stopped on DRT-1231. The
 ECO route therefore now ends with a try that takes up every signal wire
 and routes the block again from its guides (``--last-all``, two tries in
 all). That try was started on run 14's ECO database at 8
-threads (144,997 wires taken up) and had not ended when these notes were
-written. The stage's figures after it are not yet known.
+threads (144,997 wires taken up). It was started again in the next working
+period, since the first start had died with the machine's session, and
+stopped by hand after 1 h 20 min, in its second pass (43,994 violations
+after the first), so that run 16 could be routed (``run16.rst``, section
+3). Run 14 has no repaired database.
+
+The cells of the DRT-1231 pins were read in both databases of the stage
+(``5_route.odb`` and ``5_2_eco_grt.odb``) for ``sum_y[18]`` and
+``left_unit[602]``: each cell, the 22 and 29 cells beside it (within 3 um,
+in its row and the rows above and below) and the nets on its pins kept their
+place, their masters and their wires, and each pin kept one saved access
+point. The ECO did not touch them; why the router found no access point
+there was not found.
 
 12. Leakage ECO Trial
 =====================

@@ -58,6 +58,10 @@ Run   Stage       WNS (ps)  TNS (ns)    Hold (ps) Overflow   DRC    Area (um2)  
 15a   4_cts       -96.8     -49.1       -0.8      not run    -      21,167      139,104
 15b   4_cts       -92.9     -53.8       0.2       not run    -      21,975      141,462
 15b   5_0_grt     -122.9    -64.7       -11.2     0          -      21,975      141,462
+16    3_place     -40.6     -0.055      8.8       not run    -      19,168      123,533
+16    4_cts       -32.3     -6.14       3.6       not run    -      22,023      145,899
+16    5_0_grt     -79.1     -14.3       -0.6      0          -      22,023      145,899
+16    5_1_grt     0.0       0.0         10.0      0          -      22,108      146,667
 ===== =========== ========= =========== ========= ========== ====== =========== =========
 
 Run 2 changed two flow settings against run 1 at once and was slower, so both
@@ -140,7 +144,8 @@ left 4 markers after seven passes, and its sign-off figures are those of
 on a copy and then repeated with the same figures by the stage itself. Its
 incremental route stopped twice on DRT-1231 at new pins, the second time
 after two passes in 2 h 10 min, and its last try, which routes every net
-from the guides, had not ended when this table was written. Both runs are recorded in ``run14.rst``.
+from the guides, was stopped in its second pass to free the machine for run
+16. Both runs are recorded in ``run14.rst``.
 
 Run 15 rebuilt every stage to global routing with a denser M8 and M9 grid,
 gate copies that drive their registers without a tree, and a ``merge_list``
@@ -148,6 +153,12 @@ that wrote its constant bits as constants. Its two tree stages (15a without
 a span limit on the copies, 15b with 20 um) cut the insertion to 402.9 ps
 but lost setup on the port registers of the ungated tree, so global routing
 was stopped and run 15 was not routed. It is recorded in ``run15.rst``.
+
+Run 16 rebuilt every stage on the flow that carries run 15's grid, chain
+placement and synthesis, with run 14's kind of tree. Global routing ended
+with no overflow, setup met (0.0 ps) and hold at its margin (+10.0 ps), and
+clk skew 34.8 ps on the guides, so it went on into detailed routing. It is
+recorded in ``run16.rst``.
 
 Synthesized cell counts against CAND_SLOTS are given in the next table
 (``make synth``, figures from ``build/ame/reports/1_synth_summary.txt``).

@@ -1,0 +1,69 @@
+.. ============================================================================
+.. run16.rst  Every stage on the flow of run 15's answers, default tree
+.. ============================================================================
+
+=============================================
+Run 16: The Flow With Run 15's Answers
+=============================================
+
+1. Inputs
+=========
+
+Run 16 rebuilt every stage from an empty folder (``build/r16``, 8 threads,
+commit "Leakage ECO trial on run 14's final database before its ECO stage",
+from a worktree). Its RTL is run 14's. Against run 14's flow it carries the
+three answers that run 15 took into the flow (``run15.rst``, section 1):
+
+* the M8 and M9 straps at a 5.4 um pitch, for the static drop;
+* the tree's balancing chains placed among their registers, for the clock
+  slew at TT;
+* a synthesis that keeps every register of the RTL, for the ``rtl`` check.
+
+The clock gate settings (``CLOCK_GATE_*``) are at their defaults, which give
+run 14's kind of tree.
+
+2. Stages to Global Routing
+===========================
+
+The stage figures of the flow's own timing (SS for setup, FF for hold) are
+given in the following table, with run 14's beside them. The clock figures
+are the flow's, on the stage's wire estimate or the guides.
+
+=================== ========= ========= ========= ========= ========= =========
+Stage               WNS (ps)  Run 14    Hold (ps) Run 14    clk skew  Run 14
+=================== ========= ========= ========= ========= ========= =========
+3_place             -40.6     -34.6     8.8       13.3      -         -
+4_1_tree            -76.6     -71.5     -54.2     -51.0     27.5      31.0
+4_cts               -32.3     0.8       3.6       -17.9     28.1      31.8
+5_0_global_route    -79.1     -60.3     -0.6      -19.1     34.8      41.3
+5_1_grt, round 1    -32.5     -31.0     8.6       7.8       34.8      41.3
+5_1_global_route    0.0       -7.8      10.0      3.5       34.8      41.3
+=================== ========= ========= ========= ========= ========= =========
+
+* Synthesis gave 124,111 cells at the floorplan, the same count as CI's
+  placement of the same commit, and the placement's figures equal CI's
+  (-40.6 ps, 54.8 ps TNS).
+* The placement's repair reached -0.1 ps before legalization; legalization
+  then lost 40.5 ps (average move 0.3 um, largest 34.7 um).
+* The tree stage's clk insertion fell from run 14's 460.5 ps to 429.9 ps,
+  and on the guides from 473.4 ps to 443.5 ps. The chain placement and the
+  kept registers both changed the tree; their shares were not told apart.
+* The tree stage's setup repair ended at -34.6 ps, against run 14's -0.2
+  ps, and its hold repair used 3,276 buffers to end at +4.2 ps, against
+  run 14's 397 and -17.2 ps. Both stopped at the area bound (+5.3%).
+* Global routing: no overflow, 1,210,428 um of wire. The two repair rounds
+  met setup (0.0 ps) and the hold margin (+10.0 ps), with 768 cells added,
+  at 146,667 cells, 52.5% utilization, RVT 58.6% and SLVT 16.5%.
+
+Global routing met the bar for detailed routing (no overflow, hold met,
+setup within about 20 ps), which no earlier run had met with setup at zero.
+
+3. Run 14's ECO Route Stopped
+=============================
+
+Run 14's ECO stage was routing every signal net again from its guides
+(``run14.rst``, section 11), in the first of its passes after 1 h 20 min
+(43,994 violations after pass 0). That route and run 16's detailed route
+cannot run side by side in the machine's memory, and a repaired run 14 would
+still carry the grid, the tree and the synthesis that run 16 replaces. It
+was stopped, and run 16 was routed instead.
