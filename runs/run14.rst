@@ -379,8 +379,13 @@ The cells of the DRT-1231 pins were read in both databases of the stage
 ``left_unit[602]``: each cell, the 22 and 29 cells beside it (within 3 um,
 in its row and the rows above and below) and the nets on its pins kept their
 place, their masters and their wires, and each pin kept one saved access
-point. The ECO did not touch them; why the router found no access point
-there was not found.
+point. Pin access was then computed again on the ECO database alone
+(``pin_access`` at 4 threads, 15 minutes) and compared pin by pin with the
+access points that the route had saved: of 493,529 signal pins, 690 (the
+pins of the 345 hold buffers) had none saved, 58 changed their access class
+and 16 their preferred point. The DRT-1231 pins kept both their class and
+their preferred point, so the stops do not come from access points that the
+ECO changed. Their cause was not found.
 
 12. Leakage ECO Trial
 =====================
