@@ -35,7 +35,7 @@ leakage: $(LEAKAGE)/6_leakage.gds
 
 $(LEAKAGE)/6_leakage.stamp: FORCE
 	@$(STAMP) $@ $(BUILD)/$(LEAKAGE_SOURCE).odb $(LEAKAGE_SPEF) $(SDC_FILES) flow/setup.tcl \
-	  eco/leakage.tcl eco/leakage_report.tcl eco/leakage_summary.py $(call settings,$(LEAKAGE_SETTINGS) DESIGN VT_LIST MACROS OPENROAD_VERSION)
+	  flow/vt_swap.tcl eco/leakage.tcl eco/leakage_report.tcl eco/leakage_summary.py $(call settings,$(LEAKAGE_SETTINGS) DESIGN VT_LIST MACROS OPENROAD_VERSION)
 
 # Every report and check is remade with the database, and a new violation in
 # either mode fails the stage

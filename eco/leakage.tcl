@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
 source [file join [file dirname [info script]] leakage_report.tcl]
+source [file join [file dirname [info script]] .. flow vt_swap.tcl]
 
 read_db $build/6_start.odb
 read_corner_libraries
@@ -26,26 +27,6 @@ write_violators $build/reports/func_before_violators.txt
 # ----------------------------------------------------------------------------
 # Footprints
 # ----------------------------------------------------------------------------
-
-# Size, site and every pin shape by layer, without the master's name
-proc footprint {master} {
-  set shape [list [$master getWidth] [$master getHeight] [[$master getSite] getName]]
-  foreach mterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
-                   [$master getMTerms]] {
-    set boxes {}
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        if {[$box getTechLayer] eq "NULL"} {
-          lappend boxes [list via [[$box getTechVia] getName] [$box xMin] [$box yMin]]
-          continue
-        }
-        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-    lappend shape [list [$mterm getName] [$mterm getSigType] [$mterm getIoType] [lsort $boxes]]
-  }
-  return $shape
-}
 
 # RVT twin of each LVT and SLVT master with the same footprint
 set twins [dict create]

@@ -16,7 +16,7 @@ GLOBAL_ROUTE_SETTINGS = DESIGN VT_LIST DONT_USE_CELLS MACROS THREADS OPENROAD_VE
 ROUTE_SETTINGS = DESIGN VT_LIST DONT_USE_CELLS MACROS ROUTE_THREADS OPENROAD_VERSION \
                  MAX_ROUTING_LAYER ROUTE_END_ITERATION
 ECO_SETTINGS   = $(ROUTE_SETTINGS) ECO_ROUTE_TRIES GRT_ADJUSTMENTS GRT_CONGESTION_ITERATIONS SETUP_REPAIR_TNS \
-                 HOLD_MARGIN_PS SLEW_MARGIN_PCT CAP_MARGIN_PCT
+                 HOLD_MARGIN_PS SLEW_MARGIN_PCT CAP_MARGIN_PCT ECO_VT_SETUP_MARGIN_PS ECO_VT_ALLOWANCE_PS
 FINAL_SETTINGS = DESIGN VT_LIST MACROS THREADS OPENROAD_VERSION FILL_CELLS FINAL_SOURCE
 
 VT_TAGS     = $(patsubst %VT,%,$(VT_LIST))
@@ -67,7 +67,7 @@ $(BUILD)/5_route.odb $(BUILD)/5_route.spef &: $(BUILD)/5_route.stamp
 
 $(BUILD)/5_eco.stamp: $(BUILD)/5_route.odb $(BUILD)/5_route.spef FORCE
 	@$(STAMP) $@ $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(SDC_FILES) flow/setup.tcl \
-	  flow/net_pins.tcl flow/eco_session.tcl flow/route_retry.tcl flow/eco_setup.tcl flow/eco.tcl \
+	  flow/net_pins.tcl flow/eco_session.tcl flow/route_retry.tcl flow/vt_swap.tcl flow/eco_setup.tcl flow/eco.tcl \
 	  flow/eco_route.tcl flow/routed_reports.tcl scripts/eco_route.py scripts/route_retry_check.tcl \
 	  $(call settings,$(ECO_SETTINGS))
 

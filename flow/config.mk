@@ -100,6 +100,12 @@ export ECO_ROUTE_TRIES  = 2
 export ECO_STALL_MIN    = 20
 export ECO_SILENT_MIN   = 90
 
+# The ECO stage swaps cells to a slower flavour for hold where the function
+# mode's setup slack on their outputs is at least the margin, and takes the
+# allowance off that slack for each swap
+export ECO_VT_SETUP_MARGIN_PS = 20
+export ECO_VT_ALLOWANCE_PS    = 10
+
 # One set for each Vt, since a gap takes the implant of its neighbours
 export FILL_CELLS       = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
                           FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \

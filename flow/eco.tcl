@@ -70,6 +70,9 @@ dict for {name pins} [net_pins $block] {
   incr changed
 }
 puts "eco: $changed nets to route again"
+set file [open $build/5_2_eco_changed.txt w]
+puts $file $changed
+close $file
 
 global_route -end_incremental -congestion_report_file $build/reports/5_2_eco_congestion.rpt
 global_connect

@@ -65,11 +65,38 @@ if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
 # Detailed route
 # ----------------------------------------------------------------------------
 
+# With no net to route again, no pin freed and no marker left by the
+# routing stage, the routed wires stand as they are. A missing count or
+# marker file routes.
+proc nothing_to_route {pins} {
+  global build
+  if {([info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)) || [llength $pins]} {
+    return 0
+  }
+  foreach name [list $build/5_2_eco_changed.txt $build/reports/5_route_drc.rpt] {
+    if {![file exists $name]} {
+      return 0
+    }
+  }
+  set file [open $build/5_2_eco_changed.txt]
+  set changed [string trim [read $file]]
+  close $file
+  set file [open $build/reports/5_route_drc.rpt]
+  set markers [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return [expr {$changed eq "0" && $markers == 0}]
+}
+
 # The violations that the routing stage left are worked again here, so the
 # passes stop where that stage's did
-detailed_route -verbose 1 -droute_end_iter $::env(ROUTE_END_ITERATION) \
-  -output_drc $build/reports/5_2_eco_drc.rpt
-set violations [drt::detailed_route_num_drvs]
+if {[nothing_to_route $pins]} {
+  puts "eco_route: no net to route again and no marker left, the detailed route is skipped"
+  set violations 0
+} else {
+  detailed_route -verbose 1 -droute_end_iter $::env(ROUTE_END_ITERATION) \
+    -output_drc $build/reports/5_2_eco_drc.rpt
+  set violations [drt::detailed_route_num_drvs]
+}
 
 if {![design_is_routed -verbose]} {
   error "eco_route: some nets are not routed"

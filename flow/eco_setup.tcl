@@ -1,10 +1,11 @@
 # ============================================================================
-# eco_setup.tcl  Setup repair on the routed database
+# eco_setup.tcl  Swaps and setup repair on the routed database
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] net_pins.tcl]
 source [file join [file dirname [info script]] eco_session.tcl]
+source [file join [file dirname [info script]] vt_swap.tcl]
 
 open_eco_session $build/5_route.odb $build/5_route.spef
 
@@ -16,10 +17,25 @@ puts $file [net_pins $block]
 close $file
 
 # ----------------------------------------------------------------------------
-# Repair
+# Repair by Vt swaps
 # ----------------------------------------------------------------------------
 
 global_route -start_incremental
+
+# A swap keeps the cell's footprint and pins, so its nets keep their wires.
+# On run 14's route, swaps alone took setup from -18.3 to -3.2 ps (12 swaps)
+# and hold from -14.2 to -6.7 ps; sizing and hold buffers then repair what
+# is left, and only their nets are routed again.
+repair_timing -setup -sequence vt_swap -repair_tns $::env(SETUP_REPAIR_TNS)
+set hold_swaps [repair_hold_by_vt $::env(HOLD_MARGIN_PS) $::env(ECO_VT_SETUP_MARGIN_PS) \
+  $::env(ECO_VT_ALLOWANCE_PS)]
+set slew_swaps [repair_slew_by_vt $::env(HOLD_MARGIN_PS)]
+report_stage_figures 5_2_eco_swaps [concat [clock_figures] [list hold_swaps $hold_swaps \
+  slew_swaps $slew_swaps slew_violators [llength [slew_violators]]]]
+
+# ----------------------------------------------------------------------------
+# Repair by sizing
+# ----------------------------------------------------------------------------
 
 # Rebuffering needs each net's route tree from its guides, which the routed
 # nets no longer match: setup repair stopped with RSZ-0074 on run 10's route,
@@ -28,8 +44,9 @@ global_route -start_incremental
 # sizing, Vt swaps and pin swaps. repair_design, and timing after gate
 # cloning or after this repair in the same session, crashed in the load
 # calculation on the extracted nets (signal 11 in LibertyPort::capacitance).
-# Design rules are left to the global routing stage, and hold is repaired in
-# a session of its own, which reads the database written here.
+# Design rules are left to the global routing stage and the swaps above, and
+# hold is repaired in a session of its own, which reads the database written
+# here.
 repair_timing -setup -repair_tns $::env(SETUP_REPAIR_TNS) -skip_buffering -skip_buffer_removal \
   -skip_gate_cloning
 

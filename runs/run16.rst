@@ -67,3 +67,43 @@ Run 14's ECO stage was routing every signal net again from its guides
 cannot run side by side in the machine's memory, and a repaired run 14 would
 still carry the grid, the tree and the synthesis that run 16 replaces. It
 was stopped, and run 16 was routed instead.
+
+4. ECO by Vt Swaps, Trial on Run 14's Route
+===========================================
+
+Run 14's ECO stage added 345 hold buffers and routed 702 nets again, and
+its incremental route stopped on DRT-1231 (``run14.rst``, section 11). A
+swap between flavours of one cell keeps its footprint and pins, so its nets
+keep their wires. The ECO stage now repairs by swaps first
+(``flow/vt_swap.tcl``): setup by ``repair_timing -sequence vt_swap``, hold
+by slower flavours on the cells of each path under the hold margin where
+the function mode's setup slack on their outputs is at least 20 ps (10 ps
+taken off for each swap, and every swap on a path that then misses setup
+taken back), and slew by a faster driver where hold stays above the
+margin. Sizing and hold buffers then repair what is left. With no net to
+route again and no marker left by the routing stage, the ECO route keeps
+the routed wires as they are.
+
+The two repair sessions of the stage were run on run 14's routed database
+and parasitics at 4 threads (``build/vt14``). The figures are the flow's
+(SS for setup, FF for hold, both corners loaded, ``scan_en`` free for
+hold), given in the following table with run 14's own ECO stage beside
+them.
+
+======================= ================== ===================
+Step                    Swaps first        Run 14's ECO stage
+======================= ================== ===================
+Start                   -18.3 / -14.2 ps   -18.3 / -14.2 ps
+Setup swaps             26 Vt, 1 size      -
+Hold swaps              353 (3 taken back) -
+Slew swaps              1                  -
+After the swaps         -3.2 / -6.7 ps     -
+Setup sizing            2 cells, +0.7 ps   -3.2 ps
+Hold buffers            21                 345
+End                     +0.7 / +10.0 ps    -3.2 / +10.0 ps
+Nets to route again     50                 702
+======================= ================== ===================
+
+The figures are setup and hold, in that order. The flow's slew check found
+one driver to swap and no pin over the limit after it; the sign-off slew
+check was not run on the trial, and the 50 nets were not routed.
