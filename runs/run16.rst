@@ -107,3 +107,58 @@ Nets to route again     50                 702
 The figures are setup and hold, in that order. The flow's slew check found
 one driver to swap and no pin over the limit after it; the sign-off slew
 check was not run on the trial, and the 50 nets were not routed.
+
+5. Detailed Routing
+===================
+
+Run 16 was detail-routed at 8 threads from its global route. The router
+ended with no violation after its seventh pass, in 3 h 50 min at a peak of
+46.0 GB (CI's rehearsal and the trials of section 4 ran beside it for part
+of the time); its passes left 44,158, 5,683, 3,664, 100, 5, 5 and 0
+violations. No antenna net was reported. The flow's timing on the extracted
+database is given in the following table with run 14's routed figures.
+
+======================= ================ ================
+Figure                  Run 16           Run 14
+======================= ================ ================
+Setup WNS at SS         -22.5 ps         -18.3 ps
+Setup TNS               -0.703 ns        -0.084 ns
+Hold WNS at FF          -2.4 ps          -14.2 ps
+clk insertion (mean)    413.8 ps         444.7 ps
+clk skew                44.5 ps          47.3 ps
+hclk insertion, skew    196.9, 34.4 ps   195.6, 35.2 ps
+Router markers          0                4
+======================= ================ ================
+
+6. ECO Stage
+============
+
+The ECO stage of commit "ECO stage repairs by Vt swaps first" ran on run
+16's route at 8 threads (``make build/r16/5_eco.odb``, from a worktree of
+that commit, whose earlier stages equal run 16's). Its figures by session
+are given in the following table (SS for setup, FF for hold).
+
+======================= ========= ========= ========= ===========================
+Step                    WNS (ps)  TNS (ns)  Hold (ps) Changes
+======================= ========= ========= ========= ===========================
+Start                   -22.5     -0.703    -2.4      -
+Setup swaps             -         -         -         26 Vt, 6 sized, 3 pin swaps
+Hold and slew swaps     0.0       0.0       5.6       664 hold, 6 slew
+Read again              -4.0      -0.019    5.6       sizing: nothing to repair
+Hold buffers            -9.1      -0.101    10.0      13 buffers, 55 nets
+======================= ========= ========= ========= ===========================
+
+* ``repair_timing -sequence vt_swap`` also sized 6 cells and swapped pins
+  on 3, so it is not restricted to swaps of flavour.
+* The session that reads the swapped database again finds -4.0 ps where
+  the swapping session ended at 0.0 ps. The cause was not found; the pin
+  swaps, whose nets keep the parasitics of their old pins until they are
+  extracted again, are one candidate.
+* Setup went from -4.0 to -9.1 ps with the 13 hold buffers, whose new nets
+  are timed on estimated parasitics until they are routed.
+
+The ECO route (try 1, incremental, 55 nets) was running when this record
+was written. Its extracted figures, the final stage and a sign-off run of
+the repaired database are not yet known. Beside it, ``make signoff
+BUILD=build/r16 FINAL_SOURCE=5_route SIGNOFF_JOBS=3`` was started on the
+unrepaired route, and had not ended either.

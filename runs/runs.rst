@@ -62,6 +62,8 @@ Run   Stage       WNS (ps)  TNS (ns)    Hold (ps) Overflow   DRC    Area (um2)  
 16    4_cts       -32.3     -6.14       3.6       not run    -      22,023      145,899
 16    5_0_grt     -79.1     -14.3       -0.6      0          -      22,023      145,899
 16    5_1_grt     0.0       0.0         10.0      0          -      22,108      146,667
+16    5_route     -22.5     -0.703      -2.4      -          0      22,108      146,667
+16    5_2_eco_grt -9.1      -0.101      10.0      -          -      22,110      146,680
 ===== =========== ========= =========== ========= ========== ====== =========== =========
 
 Run 2 changed two flow settings against run 1 at once and was slower, so both
@@ -157,8 +159,10 @@ was stopped and run 15 was not routed. It is recorded in ``run15.rst``.
 Run 16 rebuilt every stage on the flow that carries run 15's grid, chain
 placement and synthesis, with run 14's kind of tree. Global routing ended
 with no overflow, setup met (0.0 ps) and hold at its margin (+10.0 ps), and
-clk skew 34.8 ps on the guides, so it went on into detailed routing. It is
-recorded in ``run16.rst``.
+clk skew 34.8 ps on the guides, so it went on into detailed routing, which
+ended with no violation after seven passes. Row ``5_2_eco_grt`` is the ECO
+stage of the swaps-first flow on that route, before its route of 55 nets.
+It is recorded in ``run16.rst``.
 
 Synthesized cell counts against CAND_SLOTS are given in the next table
 (``make synth``, figures from ``build/ame/reports/1_synth_summary.txt``).

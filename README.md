@@ -24,11 +24,29 @@ from that run (`runs/run14.rst`, sections 7 to 10, and `runs/signoff.csv`).
 The ECO stage ran on run 14's routed database from commit "ECO route retry
 reads the script's own DRT-1231 stop line". Its repair took setup to
 -3.2 ps on one endpoint and hold to +10.0 ps with 345 cells. Its
-incremental route stopped twice on DRT-1231 at new pins, the second time
-after two passes in 2 h 10 min, so the stage now ends with a try that
-routes every net again from the guides. That try was running on run 14
-when this README was written, so no sign-off run has read a repaired
-database (`runs/run14.rst`, section 11).
+incremental route stopped twice on DRT-1231 at new pins, and its route of
+every net from the guides was stopped in its second pass to free the
+machine for run 16, so no sign-off run has read a repaired database
+(`runs/run14.rst`, section 11).
+
+Run 16 (`build/r16`, commit "Leakage ECO trial on run 14's final database
+before its ECO stage") rebuilt every stage on the flow that carries the
+5.4 um M8 and M9 grid, the balancing chains placed among their registers
+and the synthesis that keeps every register. Its global routing ended with
+setup met (0.0 ps), hold at +10.0 ps, no overflow and 34.8 ps of clk skew
+on the guides, the first run to reach detailed routing with setup at zero
+(`runs/run16.rst`). It was detail-routed with no violation after seven
+passes, at -22.5 ps of setup, -2.4 ps of hold, 44.5 ps of clk skew and a
+mean clk insertion of 413.8 ps at SS (the flow's timing on the extracted
+database). Its ECO stage reached -9.1 ps of setup and +10.0 ps of hold with
+55 nets to route again, and its route, the final stage and sign-off had
+not ended when this README was written.
+
+The ECO stage now repairs by Vt swaps first, which keep every wire, and
+then by sizing and hold buffers, and it keeps the routed wires when
+nothing changed. On run 14's route its repair sessions reached +0.7 ps of
+setup and +10.0 ps of hold with 50 nets to route again, against 702 before
+(`runs/run16.rst`, section 4, review row DR-22).
 
 ![Final layout of run 14, cells by unit](doc/figures/ame_final.png)
 
@@ -169,13 +187,21 @@ seen to fail on a bad input. Since run 10:
   from its guides (`make eco-route-watch-all` covers it in CI).
 - The integration notes carry run 14's pins, clock insertion at SS and FF,
   IR drop and Vt mix (`scripts/integration_figures.tcl`).
+- The ECO stage repairs by Vt swaps first (`flow/vt_swap.tcl`): setup by
+  `repair_timing -sequence vt_swap`, hold by slower flavours where the
+  function mode's setup slack allows, and slew by faster drivers. Sizing
+  and hold buffers repair what is left, so fewer nets are routed again,
+  and with nothing changed and no marker left the routed wires stay.
+- Run 16 carries the grid, the chain placement and the synthesis into a
+  full run, and met setup at global routing.
 
 Open, each listed in `signoff/pending` with its figure where it fails a
 check:
 
 - Setup and hold. Run 14 routed at -18.3 ps of setup (14 endpoints) and
-  -14.2 ps of hold (6 endpoints) with no repair after the route. The ECO
-  stage's repair reached -3.2 ps and +10.0 ps, and its route had not ended.
+  -14.2 ps of hold (6 endpoints) with no repair after the route; its ECO
+  route was stopped. Run 16 routed at -22.5 ps and -2.4 ps, and its ECO
+  stage reached -9.1 ps and +10.0 ps before its route of 55 nets.
 - Clock tree. Run 14 routed with 47.3 ps of clk skew and insertion from
   426.5 to 473.8 ps at SS, against under 35 and 400 ps. Its gated registers
   lie two to four buffer levels below their gates. Run 15 had small gate
@@ -183,15 +209,22 @@ check:
   402.9 ps at the tree stage, but setup fell to -92.9 ps, from a placement
   that had already missed by -79.8 ps, so run 15 was not routed
   (`runs/run15.rst`, section 6). The gate copies stay as settings that are
-  off by default. Clock slew at TT is 72.1 ps on 12 `tile_align` capture
-  registers against 60 ps, and its fix is not yet routed.
-- Slew. Four pins are over 320 ps at SS (worst 346 ps) and one at FF.
-- IR drop on VDD is 3.18% against 3% on run 14. The denser grid that the
-  analysis puts at 2.31% has not been routed.
-- Routing. Four metal spacing markers are left, against VSS on M3 (two),
-  the SRAM `u_source` on M4 and cell obstructions on M2.
+  off by default. Run 16 routed at 44.5 ps of skew and a mean insertion of
+  413.8 ps (the flow's figures). Clock slew at TT is 72.1 ps on 12
+  `tile_align` capture registers against 60 ps on run 14; run 16 is routed
+  with its fix, but sign-off has not yet read it.
+- Slew. Four pins are over 320 ps at SS (worst 346 ps) and one at FF on
+  run 14. Run 16's ECO stage swapped six drivers to a faster flavour, after
+  which the flow's check found none over the limit.
+- IR drop on VDD is 3.18% against 3% on run 14. Run 16 is routed with the
+  denser grid that the analysis puts at 2.31%, but sign-off has not yet
+  read it.
+- Routing. Four metal spacing markers are left on run 14, against VSS on
+  M3 (two), the SRAM `u_source` on M4 and cell obstructions on M2. Run 16's
+  router left none; sign-off has not yet read it.
 - The `rtl` check ended in an error on run 14. The synthesis that keeps
-  every register passes it, but no routed run has that synthesis yet.
+  every register passes it on an unplaced netlist; run 16 is routed with
+  it, but sign-off has not yet read it.
 - Mutants: 25 of 30 against 26 (tool row). All five survivors give port
   traces equal to the design's in all twelve runs. Two are proved
   equivalent by the project's own proof, one is equivalent at the ports by
@@ -237,7 +270,8 @@ KLayout.
 
 Runs outside `build/ame` take `BUILD=FOLDER`, and sign-off
 `-D build=FOLDER`; run 10 is in `build/next`, run 13 in `build/r13`, run
-13b in `build/t_band`, run 14 in `build/r14` and run 15 in `build/r15`.
+13b in `build/t_band`, run 14 in `build/r14`, run 15 in `build/r15` and run
+16 in `build/r16`.
 Run 14's ECO stage runs from commit "ECO route retry reads the script's
 own DRT-1231 stop line", whose flow up to the route is the one that built
 it, with commits "ECO route: the last try takes up every signal wire" and
@@ -257,5 +291,5 @@ clone of commit "Shift mode holds rst_n high by case analysis", with an empty
 HOME and other runs on the machine, it passed in 33 minutes, and in 35
 minutes at commit "ECO trial on run 10's route recorded", against 37 to 40
 minutes plus about 9 for the mutants when each step ran in turn. The last
-rehearsal, on a clean clone of commit "Pending and README: the ECO stage's state on run 14", with an empty HOME,
-passed in 37 minutes beside the ECO stage's detailed route.
+rehearsal, on a clean clone of commit "Review row DR-22", with an empty
+HOME, passed in 40 minutes beside run 16's detailed route.
