@@ -158,7 +158,7 @@ Hold buffers            -9.1      -0.101    10.0      13 buffers, 55 nets
   are timed on estimated parasitics until they are routed.
 
 The ECO route (try 1, incremental, 55 nets) was running when this record
-was written. Its extracted figures, the final stage and a sign-off run of
+was written, and had passed a tenth of its first pass without DRT-1231. Its extracted figures, the final stage and a sign-off run of
 the repaired database are not yet known. Beside it, ``make signoff
 BUILD=build/r16 FINAL_SOURCE=5_route SIGNOFF_JOBS=3`` was started on the
 unrepaired route, and had not ended either.
