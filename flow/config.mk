@@ -106,6 +106,10 @@ export ECO_SILENT_MIN   = 90
 export ECO_VT_SETUP_MARGIN_PS = 20
 export ECO_VT_ALLOWANCE_PS    = 10
 
+# Hold buffers of the ECO stage repair to this margin; the swaps above keep
+# HOLD_MARGIN_PS
+export ECO_HOLD_BUFFER_MARGIN_PS = 0
+
 # One set for each Vt, since a gap takes the implant of its neighbours
 export FILL_CELLS       = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
                           FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \

@@ -24,11 +24,15 @@ global_route -start_incremental
 
 # As at global route, scan_en is freed for hold. The repair crashed in one
 # of two tries at 4 threads on run 10's route (signal 11 in the load
-# calculation) and passed at 1 thread, so it runs on one.
+# calculation) and passed at 1 thread, so it runs on one. Hold buffers
+# repair only to their own margin: each one is a net to route and costs
+# setup on the paths beside it (13 buffers took run 16's setup from -4.0 to
+# -9.1 ps), and the sign-off timing at FF read run 16's route at the same
+# -2.4 ps as this stage, so the swaps' margin is not needed for them.
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells HB*]
 set_thread_count 1
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_BUFFER_MARGIN_PS)
 set_thread_count $::env(ROUTE_THREADS)
 set_dont_use_cells
 read_tree_constraints constraints/func.sdc

@@ -25,8 +25,14 @@ global_route -start_incremental
 # A swap keeps the cell's footprint and pins, so its nets keep their wires.
 # On run 14's route, swaps alone took setup from -18.3 to -3.2 ps (12 swaps)
 # and hold from -14.2 to -6.7 ps; sizing and hold buffers then repair what
-# is left, and only their nets are routed again.
-repair_timing -setup -sequence vt_swap -repair_tns $::env(SETUP_REPAIR_TNS)
+# is left, and only their nets are routed again. The last gasp and pin swaps
+# are left to the sizing below: on run 16's route they sized 6 cells and
+# swapped the pins of 3 in this call, which the routed parasitics no longer
+# fit, and a session that read the database again found -4.0 ps where this
+# one had ended at 0.0 ps. With swaps alone, reading the parasitics again
+# gave the slack that the repair had ended at (-3.3 ps).
+repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_last_gasp \
+  -repair_tns $::env(SETUP_REPAIR_TNS)
 set hold_swaps [repair_hold_by_vt $::env(HOLD_MARGIN_PS) $::env(ECO_VT_SETUP_MARGIN_PS) \
   $::env(ECO_VT_ALLOWANCE_PS)]
 set slew_swaps [repair_slew_by_vt $::env(HOLD_MARGIN_PS)]
@@ -47,7 +53,9 @@ report_stage_figures 5_2_eco_swaps [concat [clock_figures] [list hold_swaps $hol
 # Design rules are left to the global routing stage and the swaps above, and
 # hold is repaired in a session of its own, which reads the database written
 # here.
+# Pin swaps are left out, since the parasitics read with the database would
+# no longer fit the swapped pins in the hold session.
 repair_timing -setup -repair_tns $::env(SETUP_REPAIR_TNS) -skip_buffering -skip_buffer_removal \
-  -skip_gate_cloning
+  -skip_gate_cloning -skip_pin_swap
 
 write_db $build/5_2_eco_setup.odb
