@@ -106,6 +106,10 @@ export ECO_SILENT_MIN   = 90
 export ECO_VT_SETUP_MARGIN_PS = 20
 export ECO_VT_ALLOWANCE_PS    = 10
 
+# Capture registers whose setup slack is under this target swap to a faster
+# flavour where their hold allows
+export ECO_VT_ENDPOINT_TARGET_PS = 5
+
 # Hold buffers of the ECO stage repair to this margin; the swaps above keep
 # HOLD_MARGIN_PS
 export ECO_HOLD_BUFFER_MARGIN_PS = 0

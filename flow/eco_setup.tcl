@@ -33,11 +33,12 @@ global_route -start_incremental
 # gave the slack that the repair had ended at (-3.3 ps).
 repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_last_gasp \
   -repair_tns $::env(SETUP_REPAIR_TNS)
+set endpoint_swaps [repair_setup_by_endpoint_vt $::env(ECO_VT_ENDPOINT_TARGET_PS) $::env(HOLD_MARGIN_PS)]
 set hold_swaps [repair_hold_by_vt $::env(HOLD_MARGIN_PS) $::env(ECO_VT_SETUP_MARGIN_PS) \
   $::env(ECO_VT_ALLOWANCE_PS)]
 set slew_swaps [repair_slew_by_vt $::env(HOLD_MARGIN_PS)]
-report_stage_figures 5_2_eco_swaps [concat [clock_figures] [list hold_swaps $hold_swaps \
-  slew_swaps $slew_swaps slew_violators [llength [slew_violators]]]]
+report_stage_figures 5_2_eco_swaps [concat [clock_figures] [list endpoint_swaps $endpoint_swaps \
+  hold_swaps $hold_swaps slew_swaps $slew_swaps slew_violators [llength [slew_violators]]]]
 
 # ----------------------------------------------------------------------------
 # Repair by sizing

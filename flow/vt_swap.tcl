@@ -204,3 +204,54 @@ proc repair_slew_by_vt {hold_margin} {
   set_case_analysis 0 [get_ports scan_en]
   return $kept
 }
+
+# ----------------------------------------------------------------------------
+# Setup by faster capture registers
+# ----------------------------------------------------------------------------
+
+# repair_timing swaps the cells that drive a path, never the register that
+# captures it, whose setup time also falls with its threshold. On run 16's
+# route, after the swaps above, the two worst endpoints missed by 2.5 ps at
+# the end of a path that wires dominate (82 ps of its wire delay is on three
+# long nets after result_ready), where no other drive strength of any of its
+# cells raised the worst slack; SLVT capture registers met it.
+
+# Registers whose setup slack in the function mode is under the target
+# swap to the next faster flavour, kept where hold at their pins, with
+# scan_en free, stays at least the margin or does not fall. Returns the
+# number of swaps kept.
+proc repair_setup_by_endpoint_vt {target hold_margin} {
+  set db [ord::get_db]
+  set faster [vt_steps faster]
+  set kept 0
+  for {set round 0} {$round < 3} {incr round} {
+    set cells [dict create]
+    foreach path [find_timing_paths -path_delay max -slack_max $target -group_path_count 100000 \
+                    -endpoint_path_count 1] {
+      set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+      if {[llength $cell] != 1} continue
+      set inst [sta::sta_to_db_inst $cell]
+      if {[dict exists $faster [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        dict set cells [$inst getName] $cell
+      }
+    }
+    unset_case_analysis [get_ports scan_en]
+    set done 0
+    dict for {name cell} $cells {
+      set inst [sta::sta_to_db_inst $cell]
+      set master [[$inst getMaster] getName]
+      set before [cell_hold_slack $cell]
+      $inst swapMaster [$db findMaster [dict get $faster $master]]
+      if {[cell_hold_slack $cell] < min($hold_margin, $before)} {
+        $inst swapMaster [$db findMaster $master]
+        continue
+      }
+      incr done
+    }
+    set_case_analysis 0 [get_ports scan_en]
+    puts "vt_swap: endpoint round $round, [dict size $cells] registers under the target, $done swaps"
+    incr kept $done
+    if {!$done} break
+  }
+  return $kept
+}
