@@ -110,7 +110,8 @@ export ECO_VT_ALLOWANCE_PS    = 10
 # flavour where their hold allows
 export ECO_VT_ENDPOINT_TARGET_PS = 5
 
-# Hold buffers of the ECO stage repair to this margin; the swaps above keep
+# Hold buffers of the ECO stage repair to this margin, and a clock buffer's
+# swap for setup keeps its registers' hold above it; the other swaps keep
 # HOLD_MARGIN_PS
 export ECO_HOLD_BUFFER_MARGIN_PS = 0
 

@@ -37,8 +37,10 @@ set endpoint_swaps [repair_setup_by_endpoint_vt $::env(ECO_VT_ENDPOINT_TARGET_PS
 set hold_swaps [repair_hold_by_vt $::env(HOLD_MARGIN_PS) $::env(ECO_VT_SETUP_MARGIN_PS) \
   $::env(ECO_VT_ALLOWANCE_PS)]
 set slew_swaps [repair_slew_by_vt $::env(HOLD_MARGIN_PS)]
+set clock_swaps [repair_setup_by_clock_vt $::env(ECO_HOLD_BUFFER_MARGIN_PS)]
 report_stage_figures 5_2_eco_swaps [concat [clock_figures] [list endpoint_swaps $endpoint_swaps \
-  hold_swaps $hold_swaps slew_swaps $slew_swaps slew_violators [llength [slew_violators]]]]
+  hold_swaps $hold_swaps slew_swaps $slew_swaps clock_swaps $clock_swaps \
+  slew_violators [llength [slew_violators]]]]
 
 # ----------------------------------------------------------------------------
 # Repair by sizing

@@ -255,3 +255,75 @@ proc repair_setup_by_endpoint_vt {target hold_margin} {
   }
   return $kept
 }
+
+# ----------------------------------------------------------------------------
+# Setup by later capture clocks
+# ----------------------------------------------------------------------------
+
+# Where a violator's own register is already at its fastest flavour, the
+# buffer that drives its clock pin swaps to a slower flavour, which delays
+# the capture clock of every register on that net by a few ps. The swap is
+# kept where hold at those registers, with scan_en free, stays at least the
+# margin or does not fall, and is taken back if any of them then fails
+# setup in the function mode. Returns the number of swaps kept.
+proc repair_setup_by_clock_vt {hold_margin} {
+  set db [ord::get_db]
+  set slower [vt_steps slower]
+  set kept 0
+  for {set round 0} {$round < 3} {incr round} {
+    set leaves [dict create]
+    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 \
+                    -endpoint_path_count 1] {
+      set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+      if {[llength $cell] != 1} continue
+      set clock_pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
+      if {[llength $clock_pin] != 1} continue
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] \
+                        -filter "direction == output"] {
+        set buffer [get_cells -of_objects $driver]
+        set inst [sta::sta_to_db_inst $buffer]
+        if {[dict exists $slower [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+          dict set leaves [$inst getName] [list $buffer [get_nets -of_objects $clock_pin]]
+        }
+      }
+    }
+    unset_case_analysis [get_ports scan_en]
+    set swapped [dict create]
+    dict for {name leaf} $leaves {
+      lassign $leaf buffer net
+      set inst [sta::sta_to_db_inst $buffer]
+      set master [[$inst getMaster] getName]
+      set sinks [get_cells -of_objects [get_pins -of_objects $net -filter "direction == input"]]
+      set before [lmap sink $sinks {cell_hold_slack $sink}]
+      $inst swapMaster [$db findMaster [dict get $slower $master]]
+      set keep 1
+      foreach sink $sinks slack $before {
+        if {[cell_hold_slack $sink] < min($hold_margin, $slack)} {
+          set keep 0
+        }
+      }
+      if {!$keep} {
+        $inst swapMaster [$db findMaster $master]
+        continue
+      }
+      dict set swapped $name [list $inst $master $sinks]
+    }
+    set_case_analysis 0 [get_ports scan_en]
+    set back 0
+    dict for {name swap} $swapped {
+      lassign $swap inst master sinks
+      foreach sink $sinks {
+        if {[output_setup_slack $sink] < 0} {
+          $inst swapMaster [$db findMaster $master]
+          incr back
+          break
+        }
+      }
+    }
+    set done [expr {[dict size $swapped] - $back}]
+    puts "vt_swap: clock round $round, [dict size $leaves] clock buffers, $done swaps"
+    incr kept $done
+    if {!$done} break
+  }
+  return $kept
+}
