@@ -63,11 +63,14 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# repair_timing takes up the wires of the nets on each cell that it swaps,
+# so a net with no wire counts as changed too
 set changed 0
 dict for {name pins} [net_pins $block] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
   set net [$block findNet $name]
   set wire [$net getWire]
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins &&
+      ($wire ne "NULL" || [llength $pins] + [llength [$net getBTerms]] < 2)} continue
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }

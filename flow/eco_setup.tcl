@@ -23,24 +23,17 @@ close $file
 global_route -start_incremental
 
 # A swap keeps the cell's footprint and pins, so its nets keep their wires.
-# On run 14's route, swaps alone took setup from -18.3 to -3.2 ps (12 swaps)
-# and hold from -14.2 to -6.7 ps; sizing and hold buffers then repair what
-# is left, and only their nets are routed again. The last gasp and pin swaps
-# are left to the sizing below: on run 16's route they sized 6 cells and
-# swapped the pins of 3 in this call, which the routed parasitics no longer
-# fit, and a session that read the database again found -4.0 ps where this
-# one had ended at 0.0 ps. With swaps alone, reading the parasitics again
-# gave the slack that the repair had ended at (-3.3 ps).
-repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_last_gasp \
-  -repair_tns $::env(SETUP_REPAIR_TNS)
+# Sizing and hold buffers then repair what is left, and only their nets are
+# routed again.
+set setup_swaps [repair_setup_by_vt $::env(HOLD_MARGIN_PS)]
 set endpoint_swaps [repair_setup_by_endpoint_vt $::env(ECO_VT_ENDPOINT_TARGET_PS) $::env(HOLD_MARGIN_PS)]
 set hold_swaps [repair_hold_by_vt $::env(HOLD_MARGIN_PS) $::env(ECO_VT_SETUP_MARGIN_PS) \
   $::env(ECO_VT_ALLOWANCE_PS)]
 set slew_swaps [repair_slew_by_vt $::env(HOLD_MARGIN_PS)]
 set clock_swaps [repair_setup_by_clock_vt $::env(ECO_HOLD_BUFFER_MARGIN_PS)]
-report_stage_figures 5_2_eco_swaps [concat [clock_figures] [list endpoint_swaps $endpoint_swaps \
-  hold_swaps $hold_swaps slew_swaps $slew_swaps clock_swaps $clock_swaps \
-  slew_violators [llength [slew_violators]]]]
+report_stage_figures 5_2_eco_swaps [concat [clock_figures] [list setup_swaps $setup_swaps \
+  endpoint_swaps $endpoint_swaps hold_swaps $hold_swaps slew_swaps $slew_swaps \
+  clock_swaps $clock_swaps slew_violators [llength [slew_violators]]]]
 
 # ----------------------------------------------------------------------------
 # Repair by sizing

@@ -84,6 +84,65 @@ proc path_cell_names {path} {
   return [lsort -unique $names]
 }
 
+# Setup by faster flavours, one cell on each violating path in a round: the
+# one with the largest cell delay that has a faster twin. repair_timing's
+# own Vt swap takes up the wires of every net on a swapped cell (741 nets
+# for 322 swaps on run 16's route), which then have to be routed again. A
+# swap is kept where hold at the cell's pins, with scan_en free, stays at
+# least the margin or does not fall. Returns the number of swaps kept.
+proc repair_setup_by_vt {hold_margin} {
+  set db [ord::get_db]
+  set faster [vt_steps faster]
+  set kept 0
+  for {set round 0} {$round < 24} {incr round} {
+    set cells [dict create]
+    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 \
+                    -endpoint_path_count 1] {
+      set best {}
+      set best_delay -1
+      set previous {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {[get_property $pin direction] eq "output" && $previous ne {}} {
+          set cell [get_cells -quiet -of_objects $pin]
+          if {[llength $cell] == 1} {
+            set inst [sta::sta_to_db_inst $cell]
+            set name [$inst getName]
+            if {[dict exists $faster [[$inst getMaster] getName]] && ![$inst isDoNotTouch] &&
+                ![dict exists $cells $name] && $arrival - $previous > $best_delay} {
+              set best_delay [expr {$arrival - $previous}]
+              set best [list $name $cell]
+            }
+          }
+        }
+        set previous $arrival
+      }
+      if {[llength $best]} {
+        dict set cells {*}$best
+      }
+    }
+    unset_case_analysis [get_ports scan_en]
+    set done 0
+    dict for {name cell} $cells {
+      set inst [sta::sta_to_db_inst $cell]
+      set master [[$inst getMaster] getName]
+      set before [cell_hold_slack $cell]
+      $inst swapMaster [$db findMaster [dict get $faster $master]]
+      if {[cell_hold_slack $cell] < min($hold_margin, $before)} {
+        $inst swapMaster [$db findMaster $master]
+        continue
+      }
+      incr done
+    }
+    set_case_analysis 0 [get_ports scan_en]
+    puts "vt_swap: setup round $round, [dict size $cells] paths, $done swaps"
+    incr kept $done
+    if {!$done} break
+  }
+  return $kept
+}
+
 # Hold by slower flavours. The setup slack of each candidate is read in the
 # function mode, before scan_en is freed, since the free scan_en input gives
 # the enable pins no meaningful setup. Each swap on a path's cells takes
