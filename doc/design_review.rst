@@ -99,11 +99,12 @@ DR-21   serious   The rtl check cannot pair registers that synthesis Synthesis k
                   removes (71 with a constant next state or no       its name (keep attribute and -keepdc), for 1,878   netlist of that synthesis: both pass (rtl
                   reader), and its random cycles never start a CTU,  more cells.                                        7 of 7)
                   so the check cannot decide what they feed.
-DR-22   serious   Run 14's ECO stage repaired hold with 345 buffers, The ECO stage repairs by Vt swaps first, which     run16.rst section 4: on run 14's route 50
-                  so 702 nets had to be routed again; its            keep every wire, then by sizing and hold buffers;  nets instead of 702, +0.7 ps setup and
-                  incremental route stopped on DRT-1231 at pins that with nothing changed it keeps the routed wires.    +10.0 ps hold; not routed
-                  it had not touched, and a route of every net takes
-                  about 3 h.
+DR-22   serious   Run 14's ECO stage repaired hold with 345 buffers, The ECO stage repairs by Vt swaps first, which     run16.rst section 6: on run 16's route
+                  so 702 nets had to be routed again; its            keep every wire, then by sizing and hold buffers;  +1.2 ps setup and +5.0 ps hold by swaps
+                  incremental route stopped on DRT-1231 at pins that with nothing changed it keeps the routed wires.    alone, no net routed again; run 14's trial
+                  it had not touched, and a route of every net takes Its setup swaps are the project's own, since       count of 50 nets left out the nets whose
+                  about 3 h.                                         repair_timing's Vt swap takes up the wires of the  wires repair_timing took up
+                                                                     nets on each swapped cell.
 ======= ========= ================================================== ================================================== ==========================================
 
 2. Budgets Recomputed

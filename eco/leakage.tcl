@@ -8,10 +8,13 @@ source [file join [file dirname [info script]] .. flow vt_swap.tcl]
 
 read_db $build/6_start.odb
 read_corner_libraries
-read_tree_constraints constraints/func.sdc
 foreach corner {slow fast} {
   read_spef -corner $corner $build/6_leakage.spef
 }
+
+# After the parasitics, since the port budgets' reference register is chosen
+# by clock arrival as the constraints are read
+read_tree_constraints constraints/func.sdc
 
 set block [ord::get_db_block]
 set db    [ord::get_db]

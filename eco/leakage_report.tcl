@@ -81,10 +81,10 @@ switch $::env(REPORT_LIBS) {
   slow {
     set corners {slow fast}
     read_corner_libraries
-    read_tree_constraints constraints/$::env(REPORT_MODE).sdc
     foreach corner {slow fast} {
       read_spef -corner $corner $::env(REPORT_SPEF)
     }
+    read_tree_constraints constraints/$::env(REPORT_MODE).sdc
   }
   typical {
     set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
@@ -98,8 +98,8 @@ switch $::env(REPORT_LIBS) {
     foreach macro $::env(MACROS) {
       read_liberty -corner typical $lib_dir/$macro.lib
     }
-    read_tree_constraints constraints/$::env(REPORT_MODE).sdc
     read_spef -corner typical $::env(REPORT_SPEF)
+    read_tree_constraints constraints/$::env(REPORT_MODE).sdc
   }
   default {
     error "leakage_report: REPORT_LIBS is slow or typical, not $::env(REPORT_LIBS)"

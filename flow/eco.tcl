@@ -35,7 +35,7 @@ set_thread_count 1
 repair_timing -hold -hold_margin $::env(ECO_HOLD_BUFFER_MARGIN_PS)
 set_thread_count $::env(ROUTE_THREADS)
 set_dont_use_cells
-read_tree_constraints constraints/func.sdc
+set_case_analysis 0 [get_ports scan_en]
 
 # Cells that kept their footprint and place since the route are locked, so
 # that legalization moves only new and resized cells. Unlocked, it moved

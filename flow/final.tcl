@@ -6,10 +6,13 @@ source [file join [file dirname [info script]] setup.tcl]
 
 read_db $build/$::env(FINAL_SOURCE).odb
 read_corner_libraries
-read_tree_constraints constraints/func.sdc
 foreach corner {slow fast} {
   read_spef -corner $corner $build/$::env(FINAL_SOURCE).spef
 }
+
+# After the parasitics, since the port budgets' reference register is chosen
+# by clock arrival as the constraints are read
+read_tree_constraints constraints/func.sdc
 
 set block [ord::get_db_block]
 

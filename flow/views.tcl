@@ -16,9 +16,10 @@ read_db $::env(VIEWS_DB)
 set tag [dict get {slow SS fast FF} $corner]
 read_single_corner_libraries $tag
 
-# The views copy of the constraints, without the driving cell on the inputs
-read_tree_constraints $::env(VIEWS_SDC_DIR)/$mode.sdc
+# The views copy of the constraints, without the driving cell on the inputs,
+# after the parasitics, which choose the port budgets' reference register
 read_spef $::env(VIEWS_SPEF)
+read_tree_constraints $::env(VIEWS_SDC_DIR)/$mode.sdc
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

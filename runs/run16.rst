@@ -133,32 +133,79 @@ Router markers          0                4
 6. ECO Stage
 ============
 
-The ECO stage of commit "ECO stage repairs by Vt swaps first" ran on run
-16's route at 8 threads (``make build/r16/5_eco.odb``, from a worktree of
-that commit, whose earlier stages equal run 16's). Its figures by session
-are given in the following table (SS for setup, FF for hold).
+The ECO stage ran on run 16's route four times at 8 threads, each from a
+worktree of the commit named, whose earlier stages equal run 16's. The
+figures by step are given in the following table (the flow's timing on the
+extracted parasitics, SS for setup, FF for hold).
 
-======================= ========= ========= ========= ===========================
-Step                    WNS (ps)  TNS (ns)  Hold (ps) Changes
-======================= ========= ========= ========= ===========================
-Start                   -22.5     -0.703    -2.4      -
-Setup swaps             -         -         -         26 Vt, 6 sized, 3 pin swaps
-Hold and slew swaps     0.0       0.0       5.6       664 hold, 6 slew
-Read again              -4.0      -0.019    5.6       sizing: nothing to repair
-Hold buffers            -9.1      -0.101    10.0      13 buffers, 55 nets
-======================= ========= ========= ========= ===========================
+========================= ========= ========= ========= =========================================
+Step                      WNS (ps)  TNS (ns)  Hold (ps) Changes
+========================= ========= ========= ========= =========================================
+Start                     -22.5     -0.703    -2.4      -
+A: swaps, sizing, buffers -9.1      -0.101    10.0      26 Vt, 6 sized, 3 pin swaps, 664 hold
+                                                        swaps, 13 hold buffers
+B: Vt swaps, sizing       -2.5      -0.005    5.0       322 Vt, 664 hold swaps, 2 sized
+C: endpoint, clock swaps  1.2       0.0       5.0       322 Vt, 51 endpoint, 659 hold, 6 slew,
+                                                        1 clock swaps; 741 nets lost their wires
+D: own setup swaps        1.2       0.0       5.0       124 setup, 58 endpoint, 659 hold, 6 slew,
+                                                        1 clock swaps; no net routed again
+========================= ========= ========= ========= =========================================
 
-* ``repair_timing -sequence vt_swap`` also sized 6 cells and swapped pins
-  on 3, so it is not restricted to swaps of flavour.
-* The session that reads the swapped database again finds -4.0 ps where
-  the swapping session ended at 0.0 ps. The cause was not found; the pin
-  swaps, whose nets keep the parasitics of their old pins until they are
-  extracted again, are one candidate.
-* Setup went from -4.0 to -9.1 ps with the 13 hold buffers, whose new nets
-  are timed on estimated parasitics until they are routed.
+A is commit "ECO stage repairs by Vt swaps first", B to D are the commits
+named below. Its findings, in order:
 
-The ECO route (try 1, incremental, 55 nets) was running when this record
-was written, and had passed a tenth of its first pass without DRT-1231. Its extracted figures, the final stage and a sign-off run of
-the repaired database are not yet known. Beside it, ``make signoff
-BUILD=build/r16 FINAL_SOURCE=5_route SIGNOFF_JOBS=3`` was started on the
-unrepaired route, and had not ended either.
+* **Last gasp and pin swaps (A).** ``repair_timing -sequence vt_swap``
+  also sized 6 cells and swapped pins on 3. The session that read the
+  database again found -4.0 ps where the repair had ended at 0.0 ps, and
+  STA-1651 named the three pin-swapped cells, whose parasitics no longer
+  fit. With ``-skip_pin_swap -skip_last_gasp`` the repair ended at -3.3 ps
+  and a second reading of the parasitics in the same session gave the same
+  -3.3 ps. The 13 hold buffers took setup from -4.0 to -9.1 ps. Commit "ECO
+  stage: setup swaps without last gasp or pin swaps" (B) also has hold
+  buffers repair to 0 ps, since sign-off's FF timing of the unrepaired
+  route gave the same -2.4 ps as the flow.
+* **Wire-bound path (B).** The last two violators (-2.5 ps,
+  ``u_result_stream.g_queue[2].data[47]`` and ``[45]``) end a path from
+  ``result_ready`` whose cells are all SLVT. 82 ps of it is wire delay on
+  three long nets (39.1 ps on the 30.4 fF net of ``wire1284``). A probe
+  tried every other drive strength of each cell on it, and none raised the
+  worst slack.
+* **Capture side (C).** The capture register's own setup time falls with
+  its threshold: SLVT capture registers took the two endpoints to +0.1 ps
+  in a probe. The register's clock leaf buffer (``clkbuf_leaf_177_clk_regs``,
+  11 queue registers, capture clock 354.5 ps against the launch reference
+  of 408.4 ps) then went from SLVT to LVT, which gave +1.2 ps with hold
+  unchanged.
+* **repair_timing's Vt swap takes up wires (C).** C's detailed route
+  stopped at once: 741 nets had no wire. A probe counted the nets without
+  a wire after each step: 0 before, 741 after ``repair_timing -sequence
+  vt_swap`` (322 swaps), and no more after the project's own swaps, which
+  use ``dbInst::swapMaster``. The ECO routes of A and B, and of run 14's
+  trial (``run14.rst``, section 11), therefore routed these nets too,
+  although the stage counted only the nets whose pins changed.
+* **Own setup swaps (D).** Commit "ECO stage: setup by the project's own Vt
+  swaps" swaps, on each violating path, the cell with the largest delay
+  that has a faster flavour, where hold allows. 124 swaps in two rounds met
+  setup, against 322 by ``repair_timing``. Nothing was left for sizing or
+  hold buffers, so no net changed and the stage kept every routed wire.
+  The stage's figures after the incremental global route (-3.9 ps) time
+  the swapped cells' nets on estimates. The extraction after it gave
+  +1.2 ps.
+
+The ECO stage D (``make build/r16/5_eco.odb`` at commit "ECO stage: setup
+by the project's own Vt swaps", 18 min) ended as follows.
+
+.. code-block:: text
+
+   stage              5_2_eco
+   wns_ps             1.2
+   tns_ps             0.0
+   hold_wns_ps        5.0
+   cells              146667
+   lvt_pct            24.6
+   rvt_pct            58.9
+   slvt_pct           16.5
+   clk_insertion_ps   413.8
+   clk_skew_ps        44.5
+   drc_violations     0
+   antenna_nets       0

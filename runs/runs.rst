@@ -64,6 +64,7 @@ Run   Stage       WNS (ps)  TNS (ns)    Hold (ps) Overflow   DRC    Area (um2)  
 16    5_1_grt     0.0       0.0         10.0      0          -      22,108      146,667
 16    5_route     -22.5     -0.703      -2.4      -          0      22,108      146,667
 16    5_2_eco_grt -9.1      -0.101      10.0      -          -      22,110      146,680
+16    5_2_eco     1.2       0.0         5.0       -          0      22,108      146,667
 ===== =========== ========= =========== ========= ========== ====== =========== =========
 
 Run 2 changed two flow settings against run 1 at once and was slower, so both
@@ -161,8 +162,11 @@ placement and synthesis, with run 14's kind of tree. Global routing ended
 with no overflow, setup met (0.0 ps) and hold at its margin (+10.0 ps), and
 clk skew 34.8 ps on the guides, so it went on into detailed routing, which
 ended with no violation after seven passes. Row ``5_2_eco_grt`` is the ECO
-stage of the swaps-first flow on that route, before its route of 55 nets.
-It is recorded in ``run16.rst``.
+stage of the swaps-first flow on that route, before its route of 55 nets,
+which was not finished. Row ``5_2_eco`` is the ECO stage of commit "ECO
+stage: setup by the project's own Vt swaps", which met setup and hold by
+Vt swaps alone and kept every routed wire. It is recorded in
+``run16.rst``.
 
 Synthesized cell counts against CAND_SLOTS are given in the next table
 (``make synth``, figures from ``build/ame/reports/1_synth_summary.txt``).
