@@ -18,8 +18,10 @@ read_db $::env(INTEGRATION_DB)
 
 read_single_corner_libraries $corner
 
-read_tree_constraints [file join [file dirname [info script]] .. constraints func.sdc]
+# Parasitics first, since the port budgets' reference register is chosen by
+# clock arrival as the constraints are read
 read_spef $::env(INTEGRATION_SPEF)
+read_tree_constraints [file join [file dirname [info script]] .. constraints func.sdc]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
