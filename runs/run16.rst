@@ -149,6 +149,8 @@ C: endpoint, clock swaps  1.2       0.0       5.0       322 Vt, 51 endpoint, 659
                                                         1 clock swaps; 741 nets lost their wires
 D: own setup swaps        1.2       0.0       5.0       124 setup, 58 endpoint, 659 hold, 6 slew,
                                                         1 clock swaps; no net routed again
+E: parasitics read first  0.1       0.0       5.0       171 setup, 85 endpoint, 626 hold, 6 slew,
+                                                        3 clock swaps; no net routed again
 ========================= ========= ========= ========= =========================================
 
 A is commit "ECO stage repairs by Vt swaps first", B to D are the commits
@@ -192,8 +194,23 @@ named below. Its findings, in order:
   the swapped cells' nets on estimates. The extraction after it gave
   +1.2 ps.
 
+* **Port budgets (E).** Sign-off read D's final database at -4.6 ps of
+  setup (section 7), on the ``result_ready`` paths. The port budgets count
+  from the register nearest the mean clock arrival, which
+  ``at_mean_arrival`` chooses as the constraints are read. Every routed
+  session read the constraints before the parasitics, so the ECO stage
+  chose ``u_merge_list.left_unit[203]`` at 408.4 ps, while sign-off chose
+  ``u_cost_store.g_row[19].row_value[38]`` at 414.2 ps. Commit "Routed
+  sessions read the parasitics before the constraints" reads them first
+  in the ECO, final, leakage and views sessions. The start of E shows the
+  same -22.5 ps WNS as before, with TNS of -0.847 ns against -0.703 ns.
+  Detailed routing and its extraction (``route.tcl``, ``eco_route.tcl``)
+  still read the constraints before they extract, so their stage figures
+  keep the early reference (E's ``5_2_eco`` figures: +3.4 ps, +3.5 ps).
+
 The ECO stage D (``make build/r16/5_eco.odb`` at commit "ECO stage: setup
-by the project's own Vt swaps", 18 min) ended as follows.
+by the project's own Vt swaps", 18 min) ended as follows, with the early
+reference.
 
 .. code-block:: text
 
@@ -209,3 +226,32 @@ by the project's own Vt swaps", 18 min) ended as follows.
    clk_skew_ps        44.5
    drc_violations     0
    antenna_nets       0
+
+E (commit "Routed sessions read the parasitics before the constraints",
+20 min) ended its swaps at +0.1 ps of setup (TNS 0) and +5.0 ps of hold,
+LVT 24.6%, RVT 58.9% and SLVT 16.5% of cells, with no net to route again.
+
+7. Sign-off of D
+================
+
+``make signoff BUILD=build/r16 THREADS=8 SIGNOFF_JOBS=6`` ran on D's
+database at commit "ECO stage: setup by the project's own Vt swaps" (1 h
+42 min). Its verdict is quoted below.
+
+.. code-block:: text
+
+   SIGNOFF FAIL ame (not signed off): 22 passed; failed: routing, ir, clocks,
+   electrical; open: mutants, slack
+
+``routing``, ``ir``, ``clocks`` and ``electrical`` failed only because each
+still had its pending row ("nothing fails under the pending row"), so run
+16 met the router, drop, clock slew and slew limits, and the rows are gone.
+``rtl`` passed (7 of 7). The slack check missed by 4.6 ps, on 30 endpoints,
+for the reason given under E above.
+
+.. code-block:: text
+
+   OPEN  slack        35 of 36 items passed
+         fail setup/func/SS: -0.004551 ns (at least 0), result_ready to
+         u_result_stream.g_queue[2].data[21]$_DFFE_PP_/D; 30 of 55778
+         endpoints miss, by 0.04792 ns in all

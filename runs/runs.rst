@@ -65,6 +65,7 @@ Run   Stage       WNS (ps)  TNS (ns)    Hold (ps) Overflow   DRC    Area (um2)  
 16    5_route     -22.5     -0.703      -2.4      -          0      22,108      146,667
 16    5_2_eco_grt -9.1      -0.101      10.0      -          -      22,110      146,680
 16    5_2_eco     1.2       0.0         5.0       -          0      22,108      146,667
+16    5_2_eco_vt  0.1       0.0         5.0       -          -      22,108      146,667
 ===== =========== ========= =========== ========= ========== ====== =========== =========
 
 Run 2 changed two flow settings against run 1 at once and was slower, so both
@@ -165,7 +166,11 @@ ended with no violation after seven passes. Row ``5_2_eco_grt`` is the ECO
 stage of the swaps-first flow on that route, before its route of 55 nets,
 which was not finished. Row ``5_2_eco`` is the ECO stage of commit "ECO
 stage: setup by the project's own Vt swaps", which met setup and hold by
-Vt swaps alone and kept every routed wire. It is recorded in
+Vt swaps alone and kept every routed wire; sign-off found -4.6 ps on it,
+since the stage chose the port budgets' reference register before it read
+the parasitics. Row ``5_2_eco_vt`` is the ECO stage with the parasitics
+read first (commit "Routed sessions read the parasitics before the
+constraints"). It is recorded in
 ``run16.rst``.
 
 Synthesized cell counts against CAND_SLOTS are given in the next table
