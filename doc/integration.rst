@@ -88,18 +88,18 @@ Signal pins follow the data flow. Stream pins are on the west edge north of
 the bank row, result pins on the east edge beside the keep-out, and ``clk``,
 the AHB, ``hclk`` and scan pins on the north edge. Horizontal pins are on M4
 and vertical pins on M5. The edges are listed below with the spans of the
-pin centres in run 14's final database.
+pin centres in run 16's final database.
 
 ====== ====== =========================================================== ==================
 Edge   Layer  Pins                                                        Span (um)
 ====== ====== =========================================================== ==================
-West   M4     ``motion_*``                                                y = 88.2 to 109.4
-West   M4     ``pixel_*``                                                 y = 90.3 to 125.7
-West   M4     ``rst_n``                                                   y = 124.0
+West   M4     ``motion_*``                                                y = 88.2 to 125.7
+West   M4     ``pixel_*``                                                 y = 90.3 to 125.5
+West   M4     ``rst_n``                                                   y = 125.6
 East   M4     ``result_*``                                                y = 67.5 to 80.0
 North  M5     ``clk``                                                     x = 161.388 (fixed)
-North  M5     ``h*`` (AHB-Lite slave and ``hclk``)                        x = 27.5 to 96.6
-North  M5     ``scan_en``, ``scan_mode``, ``scan_in[*]``, ``scan_out[*]``   x = 35.1 to 308.0
+North  M5     ``h*`` (AHB-Lite slave and ``hclk``)                        x = 38.4 to 66.9
+North  M5     ``scan_en``, ``scan_mode``, ``scan_in[*]``, ``scan_out[*]``   x = 29.4 to 307.5
 North  M9     ``VDD``, ``VSS`` strap ends                                 x = 4.6 to 307.0
 South  M9     ``VDD``, ``VSS`` strap ends                                 x = 4.6 to 307.0
 ====== ====== =========================================================== ==================
@@ -121,41 +121,37 @@ buffer of the tree. ``clk`` is on M5 of the north edge at x = 161.388 um,
 crossing inside the block is a synchronizer or a word held behind one, and is
 bounded to one core period of 0.889 ns. The clocks are listed below. The
 insertion delay is the mean arrival at the clock pins of the registers and
-SRAMs in run 14's final database, and the top must balance its own tree to
+SRAMs in run 16's final database, and the top must balance its own tree to
 it.
 
 ========= ====== ========== ======= ======= =================== =================
 Clock     Mode   Period     Setup   Hold    Insertion at SS     Insertion at FF
                             uncert. uncert.
 ========= ====== ========== ======= ======= =================== =================
-``clk``   func   0.889 ns   27 ps   8 ps    444.7 ps            287.3 ps
-``hclk``  func   2.0 ns     60 ps   8 ps    195.6 ps            122.6 ps
+``clk``   func   0.889 ns   27 ps   8 ps    413.8 ps            267.0 ps
+``hclk``  func   2.0 ns     60 ps   8 ps    196.9 ps            123.6 ps
 ``clk``   shift  10 ns      27 ps   8 ps    as in func          as in func
 ``hclk``  shift  10 ns      60 ps   8 ps    as in func          as in func
 ========= ====== ========== ======= ======= =================== =================
 
 The arrivals behind the means are given below. They are late rise arrivals
-in func mode with propagated clocks and run 14's routed SPEF, and each corner
+in func mode with propagated clocks and run 16's routed SPEF, and each corner
 was measured in an OpenROAD session of its own. The ``clk`` sinks include
 the eight SRAMs.
 
 ========= ====== ======= ========== ========== ==========
 Clock     Corner Sinks   Minimum    Mean       Maximum
 ========= ====== ======= ========== ========== ==========
-``clk``   SS     25,686  426.5 ps   444.7 ps   473.8 ps
-``clk``   FF     25,686  266.6 ps   287.3 ps   325.4 ps
-``hclk``  SS     989     175.6 ps   195.6 ps   210.8 ps
-``hclk``  FF     989     109.7 ps   122.6 ps   133.1 ps
+``clk``   SS     26,192  391.2 ps   413.8 ps   435.7 ps
+``clk``   FF     26,192  248.6 ps   267.0 ps   297.7 ps
+``hclk``  SS     989     179.1 ps   196.9 ps   213.5 ps
+``hclk``  FF     989     112.0 ps   123.6 ps   136.9 ps
 ========= ====== ======= ========== ========== ==========
 
-The spread of ``clk`` is wider at FF than at SS. Its latest sink at SS is a
-``tile_align`` capture register, and at FF a record register below the
-``g_next_edge_cu[6]`` clock gate of ``merge_list``. The sign-off run's port
-register check gives lower means, since it reads only the 1,105 ``clk`` and
-524 ``hclk`` registers at the ports. They are 416.3 and 182.3 ps at SS and
-269.8 and 114.8 ps at FF. Run 14's ``clk`` tree misses the project's own
-limits at SS (section 12). The timing models carry the insertion delay in
-their clock-to-output and setup arcs.
+The spread of ``clk`` is wider at FF than at SS. Its latest sink is a
+``tile_align`` register at both corners. PORT_MEANS Run 16's ``clk`` tree
+misses the project's own limits at SS (section 12). The timing models carry
+the insertion delay in their clock-to-output and setup arcs.
 
 5. Port Budgets
 ===============
@@ -255,23 +251,19 @@ Signals route on M1 to M7. M8 and M9 carry only power.
 
 The grid has M1 rails and M8 and M9 straps. The chip grid joins the block at
 the ends of the M9 straps on the north and south edges, where each end carries
-a feed pin. The supply pins of run 14's final database are listed below.
+a feed pin. The supply pins of run 16's final database are listed below.
 
 ====== ====== ========= ============ ================== ===============================
 Net    Layer  Straps    Feed pins    Strap end (um)     Strap centres (um)
 ====== ====== ========= ============ ================== ===============================
-VDD    M9     28        56           1.6 x 1.6          x = 7.76 to 299.36, pitch 10.8
-VSS    M9     29        58           1.6 x 1.6          x = 4.56 to 306.96, pitch 10.8
+VDD    M9     56        112          1.6 x 1.6          x = 7.26 to 304.26, pitch 5.4
+VSS    M9     57        114          1.6 x 1.6          x = 4.56 to 306.96, pitch 5.4
 ====== ====== ========= ============ ================== ===============================
 
 The feed pins are centred at y = 0.8 um on the south edge and y = 206.56 um on
 the north edge. Each strap end also carries a 1.6 x 0.04 um shape of the
-supply port itself at the die edge, so the abstract has 112 pin shapes for
-VDD and 116 for VSS.
-
-The flow now lays the M8 and M9 straps at a 5.4 um pitch for the next run.
-No database with that grid has been routed yet, so the straps and feed pins
-above are those of run 14 only.
+supply port itself at the die edge, so the abstract has 224 pin shapes for
+VDD and 228 for VSS.
 
 10.2 IR Drop
 ------------
@@ -349,7 +341,7 @@ listed below.
 ========== ======= ============== ====================================
 Chains     Clock   Flops a chain  Ports
 ========== ======= ============== ====================================
-0 to 14    clk     1,694 to 1,695 ``scan_in[14:0]``, ``scan_out[14:0]``
+0 to 14    clk     1,745 to 1,746 ``scan_in[14:0]``, ``scan_out[14:0]``
 15         hclk    989            ``scan_in[15]``, ``scan_out[15]``
 ========== ======= ============== ====================================
 

@@ -231,7 +231,7 @@ proc path_neighbours {path} {
     foreach pin [get_pins -of_objects $cell] {
       foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
         set neighbour [get_cells -quiet -of_objects $load]
-        if {[llength $neighbour] == 1} {
+        if {[llength $neighbour] == 1 && [sta::sta_to_db_inst $neighbour] ne "NULL"} {
           lappend names [[sta::sta_to_db_inst $neighbour] getName]
         }
       }
@@ -252,8 +252,12 @@ proc path_cones {path} {
     }
   }
   set names {}
+  # The fanin can hold the top cell, which has no instance in the database
   foreach cell [get_fanin -to $pins -flat -only_cells] {
-    lappend names [[sta::sta_to_db_inst $cell] getName]
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ne "NULL"} {
+      lappend names [$inst getName]
+    }
   }
   return $names
 }

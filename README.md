@@ -9,53 +9,21 @@ SRAMs. The specification is `doc/specification.rst`, the ports and registers
 are in `doc/interface.rst`, and the review findings with their tests are in
 `doc/design_review.rst`.
 
-The block is not signed off. Run 14 (`build/r14`, flow of commit "Run 14
-global route at -7.8 ps of setup") was routed to 4 router markers and taken
-to GDS unrepaired by `make signoff BUILD=build/r14 THREADS=8
-FINAL_SOURCE=5_route` at commit "CI runs the module proofs of mutants 0 and
-14". Its whole sign-off run, in both modes at SS, TT and FF, gave SIGNOFF
-FAIL: 21 checks passed, `rtl` ended in an error, `routing` failed on 4
-markers and `ir` on 3.18% of VDD drop, and `mutants`, `slack`, `clocks` and
-`electrical` stayed open under their rows in `signoff/pending`. Of the
-project's checks on the final database, the floorplan, scan shift,
-four-state simulation and Vt share checks passed, and the clock skew check
-failed. Every figure in the table below that names run 14 comes
-from that run (`runs/run14.rst`, sections 7 to 10, and `runs/signoff.csv`).
-The ECO stage ran on run 14's routed database from commit "ECO route retry
-reads the script's own DRT-1231 stop line". Its repair took setup to
--3.2 ps on one endpoint and hold to +10.0 ps with 345 cells. Its
-incremental route stopped twice on DRT-1231 at new pins, and its route of
-every net from the guides was stopped in its second pass to free the
-machine for run 16, so no sign-off run has read a repaired database
-(`runs/run14.rst`, section 11).
+The block is not signed off. Its best database is run 16 (`build/r16`),
+which rebuilt every stage on the flow that carries the 5.4 um M8 and M9
+grid, the balancing chains placed among their registers and the synthesis
+that keeps every register, and was detail-routed with no violation after
+seven passes. Its ECO stage then met setup and hold by Vt swaps alone,
+without routing any net again (`runs/run16.rst`, section 6). SIGNOFF_RESULT
 
-Run 16 (`build/r16`, commit "Leakage ECO trial on run 14's final database
-before its ECO stage") rebuilt every stage on the flow that carries the
-5.4 um M8 and M9 grid, the balancing chains placed among their registers
-and the synthesis that keeps every register. Its global routing ended with
-setup met (0.0 ps), hold at +10.0 ps, no overflow and 34.8 ps of clk skew
-on the guides, the first run to reach detailed routing with setup at zero
-(`runs/run16.rst`). It was detail-routed with no violation after seven
-passes, at -22.5 ps of setup, -2.4 ps of hold, 44.5 ps of clk skew and a
-mean clk insertion of 413.8 ps at SS (the flow's timing on the extracted
-database). Its ECO stage reached -9.1 ps of setup and +10.0 ps of hold with
-55 nets to route again, and its route, the final stage and sign-off had
-not ended when this README was written.
+![Final layout of run 16, cells by unit](doc/figures/ame_final.png)
 
-The ECO stage now repairs by Vt swaps first, which keep every wire, and
-then by sizing and hold buffers, and it keeps the routed wires when
-nothing changed. On run 14's route its repair sessions reached +0.7 ps of
-setup and +10.0 ps of hold with 50 nets to route again, against 702 before
-(`runs/run16.rst`, section 4, review row DR-22).
-
-![Final layout of run 14, cells by unit](doc/figures/ame_final.png)
-
-The picture shows run 14's final database on the die of 311.04 x 207.36 um,
+The picture shows run 16's final database on the die of 311.04 x 207.36 um,
 without wires or fill: standard cells coloured by top-level unit, tree,
 repair and tap cells in grey, the eight SRAMs and the keep-out square
 outlined. The bank row lies on the south edge and the keep-out a third of
 the width in from the east edge. The placement of the same run is
-`doc/figures/ame_place.png`. Both were drawn by `make pictures BUILD=build/r14`
+`doc/figures/ame_place.png`. Both were drawn by `make pictures BUILD=build/r16`
 (`scripts/dump_layout.tcl`, `scripts/layout_picture.py`). Cells that
 synthesis named without a unit are given the unit of their neighbours, so
 the unit borders are close but not exact.
@@ -187,44 +155,39 @@ seen to fail on a bad input. Since run 10:
   from its guides (`make eco-route-watch-all` covers it in CI).
 - The integration notes carry run 14's pins, clock insertion at SS and FF,
   IR drop and Vt mix (`scripts/integration_figures.tcl`).
-- The ECO stage repairs by Vt swaps first (`flow/vt_swap.tcl`): setup by
-  `repair_timing -sequence vt_swap`, hold by slower flavours where the
-  function mode's setup slack allows, and slew by faster drivers. Sizing
-  and hold buffers repair what is left, so fewer nets are routed again,
-  and with nothing changed and no marker left the routed wires stay.
-- Run 16 carries the grid, the chain placement and the synthesis into a
-  full run, and met setup at global routing.
+- The ECO stage repairs by Vt swaps, which keep every wire
+  (`flow/vt_swap.tcl`, review row DR-22): setup by faster flavours on the
+  violating paths, then faster capture registers, hold by slower flavours
+  where setup allows, slew by faster drivers, and a later capture clock by a
+  slower clock leaf buffer. Sizing and hold buffers repair what is left, and
+  with nothing changed the routed wires stay. On run 16 the swaps alone met
+  setup and hold, and no net was routed again.
+- `repair_timing`'s own Vt swap takes up the wires of the nets on each
+  swapped cell (741 nets for 322 swaps on run 16), so the stage uses its own
+  swaps. The detailed route's check that every net is routed caught it.
+- Routed sessions read the parasitics before the constraints, since the
+  port budgets take the register nearest the mean clock arrival as the
+  constraints are read. Read first, the choice was 5.8 ps early, and
+  sign-off found -4.6 ps where the ECO stage had found +1.2 ps.
+- Sign-off read run 16's first ECO database (commit "ECO stage: setup by
+  the project's own Vt swaps") and passed `rtl`, `routing` (no violation,
+  no open), `ir` (2.39% on VDD, 2.28% on VSS), `clocks` (clock slew 46.5 ps
+  at TT) and `electrical` (no pin over its slew or capacitance limit), so
+  their pending rows are gone (`runs/run16.rst`, section 7).
 
 Open, each listed in `signoff/pending` with its figure where it fails a
 check:
 
-- Setup and hold. Run 14 routed at -18.3 ps of setup (14 endpoints) and
-  -14.2 ps of hold (6 endpoints) with no repair after the route; its ECO
-  route was stopped. Run 16 routed at -22.5 ps and -2.4 ps, and its ECO
-  stage reached -9.1 ps and +10.0 ps before its route of 55 nets.
-- Clock tree. Run 14 routed with 47.3 ps of clk skew and insertion from
-  426.5 to 473.8 ps at SS, against under 35 and 400 ps. Its gated registers
-  lie two to four buffer levels below their gates. Run 15 had small gate
-  copies drive their registers directly, which cut the insertion to
-  402.9 ps at the tree stage, but setup fell to -92.9 ps, from a placement
-  that had already missed by -79.8 ps, so run 15 was not routed
-  (`runs/run15.rst`, section 6). The gate copies stay as settings that are
-  off by default. Run 16 routed at 44.5 ps of skew and a mean insertion of
-  413.8 ps (the flow's figures). Clock slew at TT is 72.1 ps on 12
-  `tile_align` capture registers against 60 ps on run 14; run 16 is routed
-  with its fix, but sign-off has not yet read it.
-- Slew. Four pins are over 320 ps at SS (worst 346 ps) and one at FF on
-  run 14. Run 16's ECO stage swapped six drivers to a faster flavour, after
-  which the flow's check found none over the limit.
-- IR drop on VDD is 3.18% against 3% on run 14. Run 16 is routed with the
-  denser grid that the analysis puts at 2.31%, but sign-off has not yet
-  read it.
-- Routing. Four metal spacing markers are left on run 14, against VSS on
-  M3 (two), the SRAM `u_source` on M4 and cell obstructions on M2. Run 16's
-  router left none; sign-off has not yet read it.
-- The `rtl` check ended in an error on run 14. The synthesis that keeps
-  every register passes it on an unplaced netlist; run 16 is routed with
-  it, but sign-off has not yet read it.
+SETUP_OPEN
+- Clock tree. Run 16 routed at 44.5 ps of clk skew and a mean insertion of
+  413.8 ps at SS by the flow's timing, against under 35 and 400 ps. Run 14
+  had 47.3 ps and 426.5 to 473.8 ps; its gated registers lie two to four
+  buffer levels below their gates. Run 15 had small gate copies drive their
+  registers directly, which cut the insertion to 402.9 ps at the tree
+  stage, but setup fell to -92.9 ps, from a placement that had already
+  missed by -79.8 ps, so run 15 was not routed (`runs/run15.rst`, section
+  6). The gate copies stay as settings that are off by default. Three
+  attempts have not met both limits.
 - Mutants: 25 of 30 against 26 (tool row). All five survivors give port
   traces equal to the design's in all twelve runs. Two are proved
   equivalent by the project's own proof, one is equivalent at the ports by
