@@ -18,21 +18,24 @@ Figures that rest on the fakeram macros' typical-only Liberty are estimates,
 and are marked so.
 
 No database has passed sign-off yet (section 12). The figures of this issue
-are those of run 14, the best routed database so far. Its final database was
-taken from the routed database before any ECO (``FINAL_SOURCE=5_route``).
-The final stage, the project's checks and the sign-off run ran at commit
-f9f622f, with the flow scripts of commit 0089f30. The figures come from the
-sources below, all of them on that final database.
+are those of run 16, the best routed database so far. Its final database
+was made from the ECO stage's database, which repaired setup and hold by Vt
+swaps alone. ``make signoff BUILD=build/r16`` at commit d76cc52 made the
+final database, ran the sign-off and the project's checks, and gave SIGNOFF
+OPEN, with only the ``mutants`` row open, and a failing clock skew check.
+The figures come from the sources below, all of them on that final
+database or on the leakage ECO's copy of it.
 
 ===================================== ===================================================
 Source                                Figures
 ===================================== ===================================================
 ``scripts/integration_figures.tcl``   pin spans, feed pins, clock insertion and Vt mix,
-                                      measured on ``6_final.odb`` and ``5_route.spef``
-Sign-off report                       IR drop, leakage at TT and the clock arrival at the
-                                      port registers (``runs/run14/signoff.txt``)
+                                      measured on ``6_final.odb`` and ``5_eco.spef``
+Sign-off report                       IR drop and the clock arrival at the port registers
+                                      (``runs/run16/signoff.txt``)
 Project checks                        clock tree limits and Vt mix
-                                      (``runs/run14/checks.txt``)
+                                      (``runs/run16/checks.txt``)
+Leakage ECO reports                   Vt mix and leakage before and after the ECO
 ===================================== ===================================================
 
 The script reads the database, its SPEF and one corner (``SS`` or ``FF``)
@@ -149,7 +152,10 @@ Clock     Corner Sinks   Minimum    Mean       Maximum
 ========= ====== ======= ========== ========== ==========
 
 The spread of ``clk`` is wider at FF than at SS. Its latest sink is a
-``tile_align`` register at both corners. PORT_MEANS Run 16's ``clk`` tree
+``tile_align`` register at both corners. The sign-off run's port register
+check gives lower means for ``clk``, since it reads only the 1,105 ``clk``
+and 524 ``hclk`` registers at the ports. They are 387.2 and 183.4 ps at SS
+and 250.7 and 115.7 ps at FF. Run 16's ``clk`` tree
 misses the project's own limits at SS (section 12). The timing models carry
 the insertion delay in their clock-to-output and setup arcs.
 
@@ -269,24 +275,25 @@ VDD and 228 for VSS.
 ------------
 
 The block's own static drop, from the feed pins to the cells and as a share
-of the supply voltage, is given below. It is run 14's sign-off figure, with
+of the supply voltage, is given below. It is run 16's sign-off figure, with
 ideal supplies on the M9 pin shapes at both ends of the straps on the north
-and south edges. The straps are 1.6 um wide at a 10.8 um pitch. The SRAMs'
+and south edges. The straps are 1.6 um wide, and each net's straps are at a
+5.4 um pitch. The SRAMs'
 power is what their typical-only Liberty states with 2 mW added for each, so
 both figures are estimates.
 
 ====== ============ ============================ ===================
 Rail   Block drop   Worst point                  Source
 ====== ============ ============================ ===================
-VDD    3.18%        22.2 mV at (19.7, 81.3) um   sign-off, run 14
-VSS    2.74%        19.2 mV at (19.7, 81.0) um   sign-off, run 14
+VDD    2.39%        16.7 mV at (20.9, 85.6) um   sign-off, run 16
+VSS    2.28%        16.0 mV at (109.0, 85.9) um  sign-off, run 16
 ====== ============ ============================ ===================
 
 Drops of the chip grid and the block add, so the chip must share its 3%
-budget between its levels. On VDD the block alone takes more than the whole
-budget. The worst point of both rails lies on the clock trim buffer
-``clktrim_buf14286`` near the west edge. The drop of the 5.4 um grid is not
-yet measured.
+budget between its levels, of which the block alone takes 2.4% on VDD. The
+worst point of VDD lies on the clock trim buffer ``clktrim_buf16366`` near
+the west edge, and that of VSS on the SRAM clock buffer
+``sram_clkbuf15107``.
 
 10.3 Vt Mix and Leakage
 -----------------------
@@ -295,26 +302,35 @@ The product's Vt mix holds at hand-off, with no setup or hold violation in
 any mode. The leakage ECO swaps LVT and SLVT cells to RVT where the slack at
 SS (setup) and FF (hold) keeps its margin, and leaves the SRAM read paths and
 the subblock vector accumulator loop fast unless they have the larger margin.
-Clock tree cells are never swapped. The leakage ECO has not run on a
-signed-off database. A trial on run 14's final database before its ECO
-stage (``make leakage``) gives the figures below, all from the ECO's own
-reports in one session a mode and corner set.
+Clock tree cells are never swapped. The figures below come from the leakage
+ECO on run 16's final database (``make leakage BUILD=build/r16``), all from
+the ECO's own reports in one session a mode and corner set.
 
 ==================== ============= ============ ============
 Figure               Limit         Before       After
 ==================== ============= ============ ============
-RVT share of cells   at least 30%  58.8%        72.5%
-SLVT share of cells  at most 32%   16.2%        8.7%
-Leakage at SS        reported      4.68 mW      4.01 mW
-Leakage at TT        reported      1.53 mW      1.43 mW
+RVT share of cells   at least 30%  58.9%        72.7%
+SLVT share of cells  at most 32%   16.5%        8.7%
+Setup WNS at SS      met           +0.1 ps      +0.1 ps
+Hold WNS at FF       met           +5.0 ps      +5.0 ps
+Leakage at SS        reported      4.71 mW      4.01 mW
+Leakage at TT        reported      1.54 mW      1.43 mW
 ==================== ============= ============ ============
 
-The shares count the 143,944 standard cells, without taps, fillers and
-macros (``make vt-share-exit``). The leakage is that of func mode, and the
-1.03 mW of the eight SRAMs and 1.75 mW at SS of the clock tree are in both
-columns, since neither is swapped. The trial swapped 19,745 cells and
-changed neither the number of setup and hold violators nor the worst setup
-by more than 0.1 ps.
+The shares count the 146,667 standard cells, without taps, fillers and
+macros (``make leakage-vt-share``). The leakage is that of func mode, and
+the 1.03 mW of the eight SRAMs and 1.71 mW at SS of the clock tree are in
+both columns, since neither is swapped. The ECO swapped 20,292 of 29,807
+candidates (8,764 from LVT and 11,528 from SLVT) and took back 7,415. Its
+first pass made two new violators and its first reversal one, and it took
+back the swaps on and beside their paths in two rounds, so neither mode has
+a violator that it did not have before by its own timing. Its sign-off run
+(``signoff run signoff/ame_leakage.toml -D build=build/r16``) failed
+``electrical``, with 57 pins over the 320 ps slew limit at SS (worst
+398.6 ps), since the ECO checks slack but not slew, and ``slack``, with
+-0.7 ps of setup on 2 endpoints of the ``result_ready`` paths, where the
+ECO's own timing gave +0.1 ps. The figures above are therefore not yet
+those of a database that can be handed off.
 
 The ECO's margins are given below.
 
@@ -355,23 +371,17 @@ output, so the chains invert.
 
 The items below are open at this issue of the notes.
 
-* The block is not signed off. Run 14's sign-off run (commit f9f622f) ended
-  in SIGNOFF FAIL. The rtl, routing and ir checks failed, and the mutants,
-  slack, clocks and electrical checks are open. Func setup misses by 18.3 ps
-  at SS and hold by 14.2 ps at FF.
-* Run 14 is the best routed database. Its ECO stage, which repairs setup and
-  hold and routes the changed nets again, is running. The figures of these
-  notes are to be measured again on the ECO's database.
-* Run 14's ``clk`` tree misses the project's limits at SS, with 47.3 ps of
-  skew against under 35 ps and insertion up to 473.8 ps against under
+* The block is not signed off. Run 16's sign-off run (commit d76cc52) gave
+  SIGNOFF OPEN, with every check passed but ``mutants``, whose row is a
+  ``tool:`` row, and the project's clock skew check failed.
+* Run 16's ``clk`` tree misses the project's limits at SS, with 44.5 ps of
+  skew against under 35 ps and insertion up to 435.7 ps against under
   400 ps.
-* The static drop of 3.18% on VDD exceeds the 3% budget. The M8 and M9
-  straps at a 5.4 um pitch are in the flow for the next run and are not yet
-  routed.
-* The Vt shares and leakage at hand-off wait for the leakage ECO on a
-  signed-off database. The leakage at SS is not yet measured.
+* The leakage ECO's database fails its own sign-off on slew (57 pins at SS)
+  and on setup (-0.7 ps on 2 endpoints), so the Vt mix and leakage at
+  hand-off are not final.
 * The timing models, the leakage totals and the IR drop rest on the fakeram
   macros' typical-only views and are estimates.
-* The views of section 2 were written from run 14's final database at commit
-  06da265 to test the view targets. They are not the hand-off views, since
-  run 14 is not signed off.
+* The views of section 2 were written from the leakage ECO's database of
+  run 16 to test the view targets. They are not the hand-off views, since
+  that database does not pass its sign-off.

@@ -255,3 +255,69 @@ for the reason given under E above.
          fail setup/func/SS: -0.004551 ns (at least 0), result_ready to
          u_result_stream.g_queue[2].data[21]$_DFFE_PP_/D; 30 of 55778
          endpoints miss, by 0.04792 ns in all
+
+8. Sign-off of E
+================
+
+``make signoff BUILD=build/r16 THREADS=8 SIGNOFF_JOBS=6`` ran on E's
+database at commit "Pending: the slack row goes" (d76cc52). Only the final
+stage was made again. Its verdict and the project's checks are quoted
+below, and the full excerpts are ``run16/signoff.txt`` and
+``run16/checks.txt``.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  ir           2 of 2 items passed
+   SIGNOFF OPEN ame (not signed off): 27 passed; open: mutants
+   FAIL clk: skew 44.5 ps, limit under 35 ps
+   FAIL clk: insertion 435.7 ps, limit under 400 ps
+   make signoff: failed: clock-skew
+
+Sign-off's worst setup is +0.7 ps at SS in func mode and its worst hold
++5.0 ps at FF in both modes, against the ECO stage's +0.1 ps and +5.0 ps,
+so with the parasitics read first the two agree to 0.6 ps. The static drop
+is 2.39% on VDD and 2.28% on VSS, the clock slew 46.5 ps at TT, and power
+59.0 mW on the workload. Scan shift, four-state simulation, the floorplan
+check and the Vt shares passed.
+
+9. Leakage ECO
+==============
+
+``make leakage BUILD=build/r16`` ran on E's final database at commit
+"Leakage ECO: cells of a path's cones without a database instance are
+skipped", after its first try stopped on a cell of the top in a path's
+fanin. It swapped 20,292 of 29,807 candidates to RVT, took back 7,415, and
+ended with no new violator by its own timing.
+
+================= ========= =========
+Figure            Before    After
+================= ========= =========
+RVT of cells      58.9%     72.7%
+SLVT of cells     16.5%     8.7%
+Setup WNS at SS   +0.1 ps   +0.1 ps
+Hold WNS at FF    +5.0 ps   +5.0 ps
+Leakage at SS     4.71 mW   4.01 mW
+Leakage at TT     1.54 mW   1.43 mW
+================= ========= =========
+
+Its sign-off run (``signoff run signoff/ame_leakage.toml -D build=build/r16
+-j 3``) passed ``frozen`` (logic, pins, outline and placement kept),
+``rtl``, ``power``, ``lvs`` and the other early checks, and failed two.
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/SS: 57 pins over; worst _190657_/B 0.3986 ns (at most
+         0.32), u_tile_align.tile[236]$_DFF_P_/D 0.396 ns (at most 0.32)
+   FAIL  slack        35 of 36 items passed
+         fail setup/func/SS: -0.000656 ns (at least 0), result_ready to
+         u_result_stream.g_queue[2].data[74]$_DFFE_PP_/D; 2 of 55778
+         endpoints miss, by 0.00071 ns in all
+
+The ECO checks slack and not slew, so swaps to RVT left 57 pins over the
+limit. The setup miss of 0.7 ps on the ``result_ready`` paths, where the
+ECO's own timing gave +0.1 ps, has not been explained. The run had not
+ended when this record was written.

@@ -170,7 +170,8 @@ Vt swaps alone and kept every routed wire; sign-off found -4.6 ps on it,
 since the stage chose the port budgets' reference register before it read
 the parasitics. Row ``5_2_eco_vt`` is the ECO stage with the parasitics
 read first (commit "Routed sessions read the parasitics before the
-constraints"). It is recorded in
+constraints"), on which ``make signoff`` gave SIGNOFF OPEN with only the
+``mutants`` row open and the clock skew check failing. It is recorded in
 ``run16.rst``.
 
 Synthesized cell counts against CAND_SLOTS are given in the next table

@@ -14,7 +14,17 @@ which rebuilt every stage on the flow that carries the 5.4 um M8 and M9
 grid, the balancing chains placed among their registers and the synthesis
 that keeps every register, and was detail-routed with no violation after
 seven passes. Its ECO stage then met setup and hold by Vt swaps alone,
-without routing any net again (`runs/run16.rst`, section 6). SIGNOFF_RESULT
+without routing any net again (`runs/run16.rst`, section 6). `make signoff
+BUILD=build/r16 THREADS=8` on that database, at commit "Pending: the slack
+row goes" (d76cc52), gave SIGNOFF OPEN: 27 checks passed, among them
+`slack` (+0.7 ps of setup at SS, +5.0 ps of hold at FF), `routing`, `ir`,
+`clocks`, `electrical`, `rtl`, DRC and LVS, and only `mutants` stayed open
+under its `tool:` row. Of the project's checks on the final database, the
+floorplan, scan shift, four-state simulation and Vt share checks passed, and
+the clock skew check failed (44.5 ps of clk skew and 435.7 ps of insertion
+against under 35 and 400 ps). The block is therefore not signed off. Every
+figure in the table below that names run 16 comes from that run
+(`runs/run16/signoff.txt`, `runs/run16/checks.txt` and `runs/signoff.csv`).
 
 ![Final layout of run 16, cells by unit](doc/figures/ame_final.png)
 
@@ -69,38 +79,37 @@ the outline as a goal on `die_area_um2` (64,496 to 64,498).
 
 ## Targets and Measured Results
 
-Figures come from run 14 unless a row says otherwise: its netlist was
-synthesized from the RTL of commit "merge_list: duplicate compare split at
-the control points", placed, given its tree and globally routed at commit
-"Global route repair skips buffer removal", and detail-routed, finished and
-judged by `make signoff BUILD=build/r14 THREADS=8 FINAL_SOURCE=5_route` at
-commit "CI runs the module proofs of mutants 0 and 14". The database had no
-repair after the route. Sign-off's figures are in `runs/signoff.csv`,
-written by that run's `--record`, and its excerpt is `runs/run14/signoff.txt`.
+Figures come from run 16. Its netlist was synthesized from the RTL of
+commit "merge_list: duplicate compare split at the control points", and it
+was placed, given its tree, routed and taken through the ECO stage by the
+flow of main. `make signoff BUILD=build/r16 THREADS=8` at commit d76cc52
+made its final database and judged it. Sign-off's figures are in
+`runs/signoff.csv`, written by that run's `--record`, and its excerpt is
+`runs/run16/signoff.txt`.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| CTU interval | at most 5,514 cycles | 3,847 cycles | sign-off `goals`, run 14 |
-| Bench, coverage, gate-level simulation | pass | 12 runs pass, 99.3% of lines and 98.8% of branches, 24 of 24 runs on the final netlist | sign-off, run 14 |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 20 of 20 (0 and 14 proved equivalent by `make mutant-proofs`) | sign-off `mutants`, run 14 |
-| Cells | about 50,000 | 122,310 at synthesis, 143,944 routed | sign-off `size`, run 14 |
-| Equivalence with the synthesized netlist | pass | pass | sign-off `equiv`, run 14 |
-| RTL against the final netlist | pass | error: the random cycles moved none of the points behind the `[[retimed]]` registers; with synthesis keeping every register, pass on an unplaced netlist of commit "Run 15 recorded" | sign-off `rtl`, run 14 and `build/t_synth` |
-| Setup WNS at SS | met | -18.3 ps in func (14 endpoints, TNS -0.084 ns); +730.0 ps in shift | sign-off `slack`, run 14 |
-| Hold WNS at FF | met | -14.2 ps in both modes (6 endpoints, the worst on scan inputs of `merge_list` record registers) | sign-off `slack`, run 14 |
-| Clock skew, insertion on clk at SS | under 35 ps, under 400 ps | 47.3 ps, 426.5 to 473.8 ps (run 15b's tree: 41.6 ps and 402.9 ps at the tree stage, not routed) | `make clock-skew` in `make signoff`, run 14; tree stage figures, run 15b |
-| Clock checks | pass | port register skew 18.8 ps; clock slew 72.1 ps at TT on 12 pins (limit 60), all `tile_align` capture registers | sign-off `clocks`, run 14 |
-| Slew and capacitance | pass | 4 pins over the 320 ps slew limit at SS (worst 346 ps), 1 at FF (320 ps) | sign-off `electrical`, run 14 |
-| Global and detailed route | no overflow, no violation | 0 overflow; 4 metal spacing markers after seven passes (3 h 4 min, 8 threads, 44.3 GB) | flow and sign-off `routing`, run 14 |
-| DRC, LVS | pass | pass (DRC on 135 of 672 windows) | sign-off, run 14 |
-| Static IR drop | under 3% per rail | 3.18% on VDD, 2.74% on VSS, both at (19.7, 81.3) um; 2.31% on VDD estimated for the 5.4 um M8 and M9 grid | sign-off `ir`, run 14; `scripts/ir_layers.tcl` on run 14 |
-| Power | reported | 58.1 mW on the workload, 41.3 mW of it in the SRAMs | sign-off `power`, run 14 |
-| SLVT share | at most 32% | 16.2% of cells (14.5% of area) | `make vt-share-exit` in `make signoff`, run 14 |
-| RVT share at exit | at least 30% | 58.8% of cells (36.6% of area) | `make vt-share-exit` in `make signoff`, run 14 |
-| Utilization | 54% routed | 51.8% with taps and macros | sign-off `placement`, run 14 |
-| Floorplan on the routed database | keep-out, pin sides, macro orientation, layers | pass | `make check-floorplan FLOORPLAN_STAGE=6_final`, run 14 |
-| Four-state simulation | no unknown control output | pass | `make xcheck` in `make signoff` |
-| Scan shift | all 16 chains | pass on the routed database | `make scan-shift` in `make signoff`, run 14 |
+| CTU interval | at most 5,514 cycles | 3,847 cycles | sign-off `goals`, run 16 |
+| Bench, coverage, gate-level simulation | pass | 12 runs pass, 99.3% of lines and 98.8% of branches, 24 of 24 runs on the final netlist | sign-off, run 16 |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 20 of 20 (0 and 14 proved equivalent by `make mutant-proofs`) | sign-off `mutants`, run 16 |
+| Cells | about 50,000 | 124,111 at synthesis, 146,667 routed | sign-off `size`, run 16 |
+| Equivalence with the synthesized netlist | pass | pass | sign-off `equiv`, run 16 |
+| RTL against the final netlist | pass | pass (7 of 7 items) | sign-off `rtl`, run 16 |
+| Setup WNS at SS | met | +0.7 ps in func, +690.3 ps in shift | sign-off `slack`, run 16 |
+| Hold WNS at FF | met | +5.0 ps in both modes | sign-off `slack`, run 16 |
+| Clock skew, insertion on clk at SS | under 35 ps, under 400 ps | 44.5 ps, 391.2 to 435.7 ps | `make clock-skew` in `make signoff`, run 16 |
+| Clock checks | pass | port register skew 18.7 ps; clock slew 46.5 ps at TT (limit 60) | sign-off `clocks`, run 16 |
+| Slew and capacitance | pass | no pin over; worst slew 313.8 ps at SS (limit 320) | sign-off `electrical`, run 16 |
+| Global and detailed route | no overflow, no violation | 0 overflow; 0 violations after seven passes (3 h 50 min, 8 threads, 46.0 GB); no net routed again by the ECO stage | flow and sign-off `routing`, run 16 |
+| DRC, LVS | pass | pass | sign-off, run 16 |
+| Static IR drop | under 3% per rail | 2.39% on VDD, 2.28% on VSS | sign-off `ir`, run 16 |
+| Power | reported | 59.0 mW on the workload at TT | sign-off `power`, run 16 |
+| SLVT share | at most 32% | 16.5% of cells (14.7% of area); 8.7% after the leakage ECO | `make vt-share-exit` in `make signoff`, run 16; `make leakage-vt-share` |
+| RVT share at exit | at least 30% | 58.9% of cells (37.3% of area); 72.7% after the leakage ECO | `make vt-share-exit` in `make signoff`, run 16; `make leakage-vt-share` |
+| Utilization | 54% routed | 52.5% with taps and macros | sign-off `placement`, run 16 |
+| Floorplan on the routed database | keep-out, pin sides, macro orientation, layers | pass | `make check-floorplan FLOORPLAN_STAGE=6_final`, run 16 |
+| Four-state simulation | no unknown control output | pass | `make xcheck` in `make signoff`, run 16 |
+| Scan shift | all 16 chains | pass on the routed database | `make scan-shift` in `make signoff`, run 16 |
 
 The SRAMs' power is only what their Liberty states, so the power and IR drop
 figures are estimates, as are the slacks of paths through the SRAMs, which
@@ -178,9 +187,9 @@ seen to fail on a bad input. Since run 10:
 Open, each listed in `signoff/pending` with its figure where it fails a
 check:
 
-SETUP_OPEN
-- Clock tree. Run 16 routed at 44.5 ps of clk skew and a mean insertion of
-  413.8 ps at SS by the flow's timing, against under 35 and 400 ps. Run 14
+- Clock tree. Run 16's final database has 44.5 ps of clk skew and
+  insertion from 391.2 to 435.7 ps at SS (`make clock-skew` in `make
+  signoff`), against under 35 and 400 ps. Run 14
   had 47.3 ps and 426.5 to 473.8 ps; its gated registers lie two to four
   buffer levels below their gates. Run 15 had small gate copies drive their
   registers directly, which cut the insertion to 402.9 ps at the tree
@@ -197,17 +206,23 @@ SETUP_OPEN
 - The bench cannot notice a slot-3 duplicate compare stuck off, since
   with four slots it never decides a write. The miss is listed in
   `tb/README.rst`.
-- The leakage recovery ECO, the hand-off views and the release wait for a
-  final database that passes. A trial of the leakage ECO on run 14's final
-  database before its ECO stage swapped 19,745 cells to RVT with no new
-  violator: RVT 72.5% and SLVT 8.7% of cells, leakage at SS 4.68 to
-  4.01 mW (`runs/run14.rst`, section 12). `make views
-  BUILD=build/r14 FINAL_SOURCE=5_route` wrote every view from run 14's final
-  database at commit "Run 14 routed to 4 markers" (none committed): the LEF
-  abstract now carries 173,414 obstruction shapes instead of one that
-  covered the die, and the SS and FF models differ as they should (864 and
-  542 ps from `clk` to `result_valid` at the smallest load).
-- Routed utilization is 51.8% against the outline's 54%.
+- The leakage recovery ECO ran on run 16's final database (`make leakage
+  BUILD=build/r16`). It swapped 20,292 cells to RVT with no new violator:
+  RVT 72.7% and SLVT 8.7% of cells, leakage at SS 4.71 to 4.01 mW and at TT
+  1.54 to 1.43 mW (`doc/integration.rst`, section 10.3). Its own sign-off
+  run (`signoff run signoff/ame_leakage.toml -D build=build/r16`) passed
+  `frozen`, `rtl`, `power` and 17 other checks, but failed `electrical`
+  (57 pins over the 320 ps slew limit at SS, worst 398.6 ps, since the ECO
+  checks slack but not slew) and `slack` (-0.7 ps of setup on 2 endpoints
+  of the `result_ready` paths, where the ECO's own timing gave +0.1 ps).
+  The run had not ended when this README was written. The ECO needs a slew
+  guard and the slack difference needs its cause found.
+- The hand-off views are written from the leakage ECO's database (`make
+  views BUILD=build/r16 VIEWS_SOURCE=leakage/6_leakage`), but that database
+  does not pass its sign-off, so they are not hand-off views yet. The
+  release waits for it, and `signoff run --release` has not run; with the
+  `mutants` row open it cannot pass.
+- Routed utilization is 52.5% against the outline's 54% (run 16).
 
 ## Test
 
@@ -235,11 +250,10 @@ Runs outside `build/ame` take `BUILD=FOLDER`, and sign-off
 `-D build=FOLDER`; run 10 is in `build/next`, run 13 in `build/r13`, run
 13b in `build/t_band`, run 14 in `build/r14`, run 15 in `build/r15` and run
 16 in `build/r16`.
-Run 14's ECO stage runs from commit "ECO route retry reads the script's
-own DRT-1231 stop line", whose flow up to the route is the one that built
-it, with commits "ECO route: the last try takes up every signal wire" and
-"ECO route in two tries" applied on top. The flow on main has changed since
-for the next run, so `make signoff BUILD=build/r14` must run from such a
+Run 16's stages up to the route equal those that main's flow makes, so
+`make signoff BUILD=build/r16` on main redoes only what changed since. Run
+14's ECO stage ran from commit "ECO route retry reads the script's own
+DRT-1231 stop line", and `make signoff BUILD=build/r14` must run from such a
 worktree, or it would rebuild every stage. `make mutant-proofs` and
 `make mutant-proofs-bad` run the module proofs of mutants 0 and 14 and the
 same proof on a bad patch.
@@ -254,5 +268,6 @@ clone of commit "Shift mode holds rst_n high by case analysis", with an empty
 HOME and other runs on the machine, it passed in 33 minutes, and in 35
 minutes at commit "ECO trial on run 10's route recorded", against 37 to 40
 minutes plus about 9 for the mutants when each step ran in turn. The last
-rehearsal, on a clean clone of commit "Review row DR-22", with an empty
-HOME, passed in 40 minutes beside run 16's detailed route.
+rehearsal, on a clean clone of commit "Leakage ECO: cells of a path's cones
+without a database instance are skipped", with an empty HOME, passed in 35
+minutes beside run 16's sign-off runs.
