@@ -84,6 +84,28 @@ proc path_cell_names {path} {
   return [lsort -unique $names]
 }
 
+# Each cell of a dict of names and timing cells swaps to its faster flavour,
+# kept where hold at its pins, with scan_en free, stays at least the margin
+# or does not fall. Returns the number of swaps kept.
+proc swap_faster_where_hold_allows {cells faster hold_margin} {
+  set db [ord::get_db]
+  unset_case_analysis [get_ports scan_en]
+  set done 0
+  dict for {name cell} $cells {
+    set inst [sta::sta_to_db_inst $cell]
+    set master [[$inst getMaster] getName]
+    set before [cell_hold_slack $cell]
+    $inst swapMaster [$db findMaster [dict get $faster $master]]
+    if {[cell_hold_slack $cell] < min($hold_margin, $before)} {
+      $inst swapMaster [$db findMaster $master]
+      continue
+    }
+    incr done
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  return $done
+}
+
 # Setup by faster flavours, one cell on each violating path in a round: the
 # one with the largest cell delay that has a faster twin. repair_timing's
 # own Vt swap takes up the wires of every net on a swapped cell (741 nets
@@ -91,7 +113,6 @@ proc path_cell_names {path} {
 # swap is kept where hold at the cell's pins, with scan_en free, stays at
 # least the margin or does not fall. Returns the number of swaps kept.
 proc repair_setup_by_vt {hold_margin} {
-  set db [ord::get_db]
   set faster [vt_steps faster]
   set kept 0
   for {set round 0} {$round < 24} {incr round} {
@@ -122,20 +143,7 @@ proc repair_setup_by_vt {hold_margin} {
         dict set cells {*}$best
       }
     }
-    unset_case_analysis [get_ports scan_en]
-    set done 0
-    dict for {name cell} $cells {
-      set inst [sta::sta_to_db_inst $cell]
-      set master [[$inst getMaster] getName]
-      set before [cell_hold_slack $cell]
-      $inst swapMaster [$db findMaster [dict get $faster $master]]
-      if {[cell_hold_slack $cell] < min($hold_margin, $before)} {
-        $inst swapMaster [$db findMaster $master]
-        continue
-      }
-      incr done
-    }
-    set_case_analysis 0 [get_ports scan_en]
+    set done [swap_faster_where_hold_allows $cells $faster $hold_margin]
     puts "vt_swap: setup round $round, [dict size $cells] paths, $done swaps"
     incr kept $done
     if {!$done} break
@@ -280,7 +288,6 @@ proc repair_slew_by_vt {hold_margin} {
 # scan_en free, stays at least the margin or does not fall. Returns the
 # number of swaps kept.
 proc repair_setup_by_endpoint_vt {target hold_margin} {
-  set db [ord::get_db]
   set faster [vt_steps faster]
   set kept 0
   for {set round 0} {$round < 3} {incr round} {
@@ -294,20 +301,7 @@ proc repair_setup_by_endpoint_vt {target hold_margin} {
         dict set cells [$inst getName] $cell
       }
     }
-    unset_case_analysis [get_ports scan_en]
-    set done 0
-    dict for {name cell} $cells {
-      set inst [sta::sta_to_db_inst $cell]
-      set master [[$inst getMaster] getName]
-      set before [cell_hold_slack $cell]
-      $inst swapMaster [$db findMaster [dict get $faster $master]]
-      if {[cell_hold_slack $cell] < min($hold_margin, $before)} {
-        $inst swapMaster [$db findMaster $master]
-        continue
-      }
-      incr done
-    }
-    set_case_analysis 0 [get_ports scan_en]
+    set done [swap_faster_where_hold_allows $cells $faster $hold_margin]
     puts "vt_swap: endpoint round $round, [dict size $cells] registers under the target, $done swaps"
     incr kept $done
     if {!$done} break
