@@ -268,6 +268,6 @@ clone of commit "Shift mode holds rst_n high by case analysis", with an empty
 HOME and other runs on the machine, it passed in 33 minutes, and in 35
 minutes at commit "ECO trial on run 10's route recorded", against 37 to 40
 minutes plus about 9 for the mutants when each step ran in turn. The last
-rehearsal, on a clean clone of commit "Leakage ECO: cells of a path's cones
-without a database instance are skipped", with an empty HOME, passed in 35
-minutes beside run 16's sign-off runs.
+rehearsal, on a clean clone of commit "vt_swap: the faster swap under a
+hold guard is one proc", with an empty HOME, passed in 27 minutes beside
+the leakage ECO's sign-off run.
