@@ -18,11 +18,14 @@ LEAKAGE_HOLD_MARGIN_PS  = 10
 LEAKAGE_FAST_MARGIN_PS  = 45
 LEAKAGE_SHIFT_MARGIN_PS = 1000
 LEAKAGE_BATCH           = 2000
+# Slew held under the sign-off limit of 320 ps, with room for sign-off's own
+# extraction
+LEAKAGE_SLEW_GUARD_PS   = 300
 LEAKAGE_FAST_MACROS     = fakeram_256x128
 LEAKAGE_FAST_LOOPS      = u_subblock_vectors.sum_* u_subblock_vectors.row_start_*
 
 LEAKAGE_SETTINGS = LEAKAGE_SETUP_MARGIN_PS LEAKAGE_HOLD_MARGIN_PS LEAKAGE_FAST_MARGIN_PS \
-                   LEAKAGE_SHIFT_MARGIN_PS LEAKAGE_BATCH LEAKAGE_FAST_MACROS LEAKAGE_FAST_LOOPS
+                   LEAKAGE_SHIFT_MARGIN_PS LEAKAGE_BATCH LEAKAGE_SLEW_GUARD_PS LEAKAGE_FAST_MACROS LEAKAGE_FAST_LOOPS
 export $(LEAKAGE_SETTINGS)
 
 leakage_report = REPORT_DB=$(1) REPORT_MODE=$(2) REPORT_LIBS=$(3) REPORT_NAME=$(4) REPORT_OUT=$(LEAKAGE) \

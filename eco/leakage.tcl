@@ -19,12 +19,19 @@ read_tree_constraints constraints/func.sdc
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
+# Slew is held under a guard below the sign-off limit, since a swapped cell
+# drives its net more weakly; the guard stands in for the Liberty limit in
+# this session only
+set slew_guard $::env(LEAKAGE_SLEW_GUARD_PS)
+set_max_transition $slew_guard [current_design]
+
 set setup_margin $::env(LEAKAGE_SETUP_MARGIN_PS)
 set hold_margin  $::env(LEAKAGE_HOLD_MARGIN_PS)
 set fast_margin  $::env(LEAKAGE_FAST_MARGIN_PS)
 set batch_size   $::env(LEAKAGE_BATCH)
 
 write_figures func_before {slow fast}
+set slew_before [llength [slew_violators]]
 write_violators $build/reports/func_before_violators.txt
 
 # ----------------------------------------------------------------------------
@@ -109,10 +116,20 @@ proc drives_clock {inst} {
   return 0
 }
 
+# Registers keep their flavour: their clock pins load the tree, and a swap
+# moves the clock arrivals and with them the register that sign-off takes as
+# the port budgets' reference (on run 16, the reference moved 1.3 ps late at
+# SS with 1,130 registers swapped, and two result_ready paths missed by
+# 0.7 ps)
+set registers [dict create]
+foreach cell [all_registers -cells] {
+  dict set registers [[sta::sta_to_db_inst $cell] getName] 1
+}
+
 set scene [sta::find_scene slow]
 set cells [dict create]
 set candidates {}
-set skipped [dict create clock 0 shift 0 dont_touch 0]
+set skipped [dict create clock 0 register 0 shift 0 dont_touch 0]
 foreach cell [get_cells *] {
   set inst [sta::sta_to_db_inst $cell]
   set name [$inst getName]
@@ -120,6 +137,8 @@ foreach cell [get_cells *] {
   if {![dict exists $twins $master]} continue
   if {[drives_clock $inst]} {
     dict incr skipped clock
+  } elseif {[dict exists $registers $name]} {
+    dict incr skipped register
   } elseif {[$inst isDoNotTouch]} {
     dict incr skipped dont_touch
   } elseif {[dict exists $tight $name]} {
@@ -160,16 +179,44 @@ proc swap {name master} {
   $inst swapMaster [[ord::get_db] findMaster $master]
 }
 
-# Cells swapped in this batch whose slack fell under the margin go back, until
-# none does
+# Cells that set the slew at each pin over the guard: the net's driver and
+# the drivers of its inputs, since input slew reaches the output
+proc slew_suspects {} {
+  set names [dict create]
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] \
+                      -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      set inst [sta::sta_to_db_inst $cell]
+      if {$inst eq "NULL"} continue
+      dict set names [$inst getName] 1
+      foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+        foreach upstream [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] \
+                            -filter "direction == output"] {
+          set inst [sta::sta_to_db_inst [get_cells -of_objects $upstream]]
+          if {$inst ne "NULL"} {
+            dict set names [$inst getName] 1
+          }
+        }
+      }
+    }
+  }
+  return $names
+}
+
+# Cells swapped in this batch whose slack fell under the margin, or that set
+# the slew at a pin over the guard, go back, until none does
 proc revert_batch {names} {
   global swapped hold_margin
   set reverted 0
   while {[llength $names]} {
     set under {}
+    set suspects [slew_suspects]
     foreach name $names {
       lassign [cell_slacks $name] setup hold
-      if {$setup < [margin_of $name] || $hold < $hold_margin} {
+      if {$setup < [margin_of $name] || $hold < $hold_margin || [dict exists $suspects $name]} {
         lappend under $name
       }
     }
@@ -328,6 +375,14 @@ dict for {name record} $swapped {
 # Checks
 # ----------------------------------------------------------------------------
 
+# No swapped cell sets the slew at a pin over the guard
+set slew_after [llength [slew_violators]]
+set slew_swapped [lmap name [dict keys [slew_suspects]] {expr {[dict exists $swapped $name] ? $name : [continue]}}]
+puts "leakage: pins over the slew guard of $slew_guard ps, $slew_before before and $slew_after after"
+if {[llength $slew_swapped]} {
+  error "leakage: swapped cells set the slew at pins over the guard: $slew_swapped"
+}
+
 # Every swapped cell keeps its place, box and the net on each pin
 set moved 0
 dict for {name record} $swapped {
@@ -370,6 +425,9 @@ foreach {key value} $skipped {
   puts $file [format "%-18s %d" skipped_$key $value]
 }
 puts $file [format "%-18s %d" fast_cells [dict size $fast]]
+puts $file [format "%-18s %d" slew_guard_ps $slew_guard]
+puts $file [format "%-18s %d" slew_over_before $slew_before]
+puts $file [format "%-18s %d" slew_over_after $slew_after]
 close $file
 
 write_figures func_after {slow fast}

@@ -39,8 +39,10 @@ def main():
         print(f"{'swaps':<30} {counts['swapped']} of {counts['candidates']} candidates "
               f"({counts['swapped_from_L']} from LVT, {counts['swapped_from_SL']} from SLVT), "
               f"{counts['reverted']} reverted, {counts['fill_swapped']} fillers")
-        print(f"{'left alone':<30} {counts['skipped_clock']} clock tree, {counts['skipped_shift']} "
-              f"shift margin, {counts['skipped_dont_touch']} dont_touch")
+        print(f"{'left alone':<30} {counts['skipped_clock']} clock tree, {counts['skipped_register']} "
+              f"registers, {counts['skipped_shift']} shift margin, {counts['skipped_dont_touch']} dont_touch")
+        print(f"{'pins over the slew guard':<30} {counts['slew_over_before']} before, "
+              f"{counts['slew_over_after']} after (guard {counts['slew_guard_ps']} ps)")
         print()
         print(f"{'mode':<6} {'corner':<8} {'check':<6} {'figure':<18} {'before':>10} {'after':>10}")
         for mode, before_name, after_name in SESSIONS:
