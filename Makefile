@@ -163,4 +163,5 @@ signoff:
 	  $(MAKE) $$check || failed="$$failed $${check%% *}"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: SIGNOFF PASS and every project check passed"
+	verdict=$$($(PYTHON) -c "import json, sys; print(json.load(open(sys.argv[1]))['verdict'])" $(SIGNOFF_OUT)/report.json); \
+	echo "make signoff: SIGNOFF $$verdict from the sign-off command, and every project check passed"

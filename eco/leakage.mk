@@ -32,7 +32,7 @@ leakage_report = REPORT_DB=$(1) REPORT_MODE=$(2) REPORT_LIBS=$(3) REPORT_NAME=$(
   REPORT_SPEF=$(LEAKAGE)/6_leakage.spef $(run_openroad) eco/leakage_report.tcl 2>&1 \
   | tee $(LEAKAGE)/logs/$(4).log > /dev/null
 
-.PHONY: leakage leakage-gds leakage-vt-share views
+.PHONY: leakage leakage-gds leakage-vt-share signoff-leakage views
 
 leakage: $(LEAKAGE)/6_leakage.gds
 
@@ -72,6 +72,22 @@ leakage-gds: $(LEAKAGE)/6_leakage.gds
 # Shares at exit on the ECO's database, by the project's own check
 leakage-vt-share:
 	$(MAKE) --no-print-directory vt-share-exit CELLS_DB=$(LEAKAGE)/6_leakage.odb
+
+# The ECO, its own sign-off configuration and the Vt share check on its
+# database. Every part runs, and any failure fails the target. The block's
+# final database is given: run make signoff first.
+LEAKAGE_SIGNOFF_OUT ?= $(BUILD)/signoff_leakage
+
+signoff-leakage:
+	@test -f $(BUILD)/$(LEAKAGE_SOURCE).odb || { echo "signoff-leakage: no $(BUILD)/$(LEAKAGE_SOURCE).odb"; exit 1; }
+	$(MAKE) leakage
+	@failed=""; \
+	signoff run signoff/ame_leakage.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --record \
+	  --out $(LEAKAGE_SIGNOFF_OUT) || failed="$$failed signoff"; \
+	$(MAKE) leakage-vt-share || failed="$$failed leakage-vt-share"; \
+	if [ -n "$$failed" ]; then echo "make signoff-leakage: failed:$$failed"; exit 1; fi; \
+	verdict=$$($(PYTHON) -c "import json, sys; print(json.load(open(sys.argv[1]))['verdict'])" $(LEAKAGE_SIGNOFF_OUT)/report.json); \
+	echo "make signoff-leakage: SIGNOFF $$verdict from the sign-off command, and the Vt share check passed"
 
 # ----------------------------------------------------------------------------
 # Hand-off views
