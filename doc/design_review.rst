@@ -86,15 +86,15 @@ R2-6    serious   A fabric reset, then a core reset, copies default  The commit,
                   shadow values into the active configuration        reset and their gates open only on their loads.
                   through gates that open in reset.
 DR-18   serious   Run 14 routed a static drop of 3.18% on VDD        M8 and M9, which carry power only, take straps at  run15.rst section 2: 2.31% by the layer
-                  against 3%. The M9 straps are fed only at their    a 5.4 um pitch instead of 10.8 um.                 analysis on run 14's currents; no routed
-                  ends and carry most of it.                                                                            run yet
+                  against 3%. The M9 straps are fed only at their    a 5.4 um pitch instead of 10.8 um.                 analysis on run 14's currents; sign-off
+                  ends and carry most of it.                                                                            ``ir`` on run 16: 2.39% on VDD
 DR-19   serious   Run 14's tree put gated registers two to four      Gate copies of at most 64 registers within 20 um   run 15b: 402.9 ps at the tree but setup
                   buffer levels below their gate, so the balancing   can drive their registers directly (settings, off  -92.9 ps on a placement already at -79.8
                   target and the insertion (473.8 ps routed) exceed  by default).                                       ps; open
                   400 ps.
-DR-20   moderate  A balancing BUFx2 placed at its tree cell drove    Chains for the registers of a mixed net are placed run15.rst section 4; the clocks check on
-                  seven tile_align registers 47 um away, 72.1 ps of  at those registers' centroid.                      the next routed run
-                  clock slew at TT in run 14.
+DR-20   moderate  A balancing BUFx2 placed at its tree cell drove    Chains for the registers of a mixed net are placed run15.rst section 4; sign-off ``clocks``
+                  seven tile_align registers 47 um away, 72.1 ps of  at those registers' centroid.                      on run 16 passes, 46.5 ps of clock slew
+                  clock slew at TT in run 14.                                                                           at TT
 DR-21   serious   The rtl check cannot pair registers that synthesis Synthesis keeps every register of the RTL under    signoff rtl and equiv on an unplaced
                   removes (71 with a constant next state or no       its name (keep attribute and -keepdc), for 1,878   netlist of that synthesis: both pass (rtl
                   reader), and its random cycles never start a CTU,  more cells.                                        7 of 7)
@@ -105,6 +105,11 @@ DR-22   serious   Run 14's ECO stage repaired hold with 345 buffers, The ECO sta
                   it had not touched, and a route of every net takes Its setup swaps are the project's own, since       count of 50 nets left out the nets whose
                   about 3 h.                                         repair_timing's Vt swap takes up the wires of the  wires repair_timing took up
                                                                      nets on each swapped cell.
+DR-23   serious   The leakage ECO's first version swapped 1,130      Registers and clock cells keep their flavour, and  run16.rst sections 9 and 10: ame_leakage
+                  registers, whose clock pins' load moved sign-off's a swap that sets a pin over a 300 ps slew guard    sign-off OPEN (only mutants), +0.673 ps
+                  port budget reference 1.3 ps late, and two         goes back.                                         setup, 0 pins over, worst 313.8 ps
+                  result_ready paths missed by 0.7 ps; it checked
+                  no slew, and 57 pins went over 320 ps at SS.
 ======= ========= ================================================== ================================================== ==========================================
 
 2. Budgets Recomputed

@@ -17,24 +17,31 @@ place. The views below are written from the database that is handed off.
 Figures that rest on the fakeram macros' typical-only Liberty are estimates,
 and are marked so.
 
-No database has passed sign-off yet (section 12). The figures of this issue
-are those of run 16, the best routed database so far. Its final database
-was made from the ECO stage's database, which repaired setup and hold by Vt
-swaps alone. ``make signoff BUILD=build/r16`` at commit d76cc52 made the
-final database, ran the sign-off and the project's checks, and gave SIGNOFF
-OPEN, with only the ``mutants`` row open, and a failing clock skew check.
-The figures come from the sources below, all of them on that final
-database or on the leakage ECO's copy of it.
+This issue of the notes goes with release 1.0, which hands off run 16's
+leakage ECO database (``build/r16/leakage/6_leakage.odb``). Neither it nor
+the final database it was made from is signed off (section 12). At commit
+8680b55, ``make signoff BUILD=build/r16`` gave SIGNOFF OPEN on the final
+database, with only the ``mutants`` row open and a failing clock skew
+check, and ``make signoff-leakage BUILD=build/r16`` gave SIGNOFF OPEN on
+the ECO's database, with only the ``mutants`` row open and the Vt share
+check passed. The ECO swaps no register and no clock cell, and keeps every
+cell's place and every wire, so the pins, clock arrivals, supply pins and
+IR drop of the two databases agree. The figures come from the sources
+below.
 
 ===================================== ===================================================
 Source                                Figures
 ===================================== ===================================================
 ``scripts/integration_figures.tcl``   pin spans, feed pins, clock insertion and Vt mix,
-                                      measured on ``6_final.odb`` and ``5_eco.spef``
-Sign-off report                       IR drop and the clock arrival at the port registers
-                                      (``runs/run16/signoff.txt``)
+                                      measured on ``6_leakage.odb`` and its SPEF, and
+                                      earlier on ``6_final.odb`` with equal pins, feeds
+                                      and clock arrivals
+Sign-off reports                      IR drop, port budgets as met and the clock arrival
+                                      at the port registers (``runs/run16/signoff.txt``,
+                                      ``runs/run16/signoff_leakage.txt``)
 Project checks                        clock tree limits and Vt mix
-                                      (``runs/run16/checks.txt``)
+                                      (``runs/run16/checks.txt``,
+                                      ``runs/run16/signoff_leakage.txt``)
 Leakage ECO reports                   Vt mix and leakage before and after the ECO
 ===================================== ===================================================
 
@@ -47,7 +54,8 @@ once for each corner and can be repeated on a later database.
 ========
 
 The hand-off views are listed below. They are written into ``build/ame/views/``
-and none is committed.
+and none is committed. Release 1.0's views were written from run 16's
+leakage ECO database into ``build/r16/views/``.
 
 ================= ======================= ===============================================
 View              File                    Content
@@ -75,14 +83,22 @@ The commands below rebuild the views from a finished routing stage.
 Command                                        Result
 ============================================== ==========================================================
 ``make final``                                 ``6_final.odb``, ``.def``, ``.v`` and ``.gds``
+``make signoff``                               the final database, its sign-off and the project's checks
 ``make leakage``                               ECO database ``leakage/6_leakage.*``, its GDS and reports
 ``make leakage-vt-share``                      Vt shares of the ECO's database, against the exit limits
+``make signoff-leakage``                       the ECO, its sign-off against the final database, and its Vt shares
 ``make views VIEWS_SOURCE=leakage/6_leakage``  every view above, from the ECO's database
-``signoff run signoff/ame_leakage.toml``       sign-off of the ECO's database against the signed-off one
 ============================================== ==========================================================
 
 ``make views`` without ``VIEWS_SOURCE`` takes ``6_final``. A run in another
-build folder takes ``BUILD=FOLDER``, and sign-off ``-D build=FOLDER``.
+build folder takes ``BUILD=FOLDER``, and sign-off ``-D build=FOLDER``. The
+figures of these notes that come from ``scripts/integration_figures.tcl``
+are remade by one OpenROAD session a corner, with the flow's settings in
+the environment as ``make`` exports them::
+
+    INTEGRATION_DB=build/r16/leakage/6_leakage.odb \
+    INTEGRATION_SPEF=build/r16/leakage/6_leakage.spef INTEGRATION_CORNER=SS \
+    openroad -exit -no_init -threads 4 scripts/integration_figures.tcl
 
 3. Pins
 =======
@@ -124,8 +140,8 @@ buffer of the tree. ``clk`` is on M5 of the north edge at x = 161.388 um,
 crossing inside the block is a synchronizer or a word held behind one, and is
 bounded to one core period of 0.889 ns. The clocks are listed below. The
 insertion delay is the mean arrival at the clock pins of the registers and
-SRAMs in run 16's final database, and the top must balance its own tree to
-it.
+SRAMs in run 16's leakage ECO database, equal to that of its final database,
+and the top must balance its own tree to it.
 
 ========= ====== ========== ======= ======= =================== =================
 Clock     Mode   Period     Setup   Hold    Insertion at SS     Insertion at FF
@@ -178,6 +194,15 @@ AHB-Lite (``h*``)           hclk    1,000 ps       1,000 ps        func
 ``scan_*`` of chain 15      hclk    445 ps         400 ps          func
 every port                  both    5,000 ps       5,000 ps        shift
 =========================== ======= ============== =============== =============
+
+The handed-off database meets every budget at every corner in both modes
+(``make signoff-leakage``, run 16). The tightest are the ``result_ready``
+input, whose path to ``u_result_stream.g_queue[2].data[74]`` meets setup at
+SS by 0.7 ps, and the ``result_valid`` output, which meets setup at SS by
+19.6 ps. The worst output hold is 46.0 ps at FF, on ``scan_out[5]``; input
+hold is within the block's worst hold slack of 5.0 ps at FF, which covers
+every endpoint. The input budgets hold with no margin to spare, so the top
+should deliver ``result_ready`` within its budget and not later.
 
 ``rst_n`` is asynchronous. In func its skew to the first synchronizer stage
 is bounded to 889 ps and it has no hold check. In shift the reset bypass
@@ -275,7 +300,8 @@ VDD and 228 for VSS.
 ------------
 
 The block's own static drop, from the feed pins to the cells and as a share
-of the supply voltage, is given below. It is run 16's sign-off figure, with
+of the supply voltage, is given below. It is run 16's sign-off figure on
+the final database, and the ECO's database gave the same to the digits shown, with
 ideal supplies on the M9 pin shapes at both ends of the straps on the north
 and south edges. The straps are 1.6 um wide, and each net's straps are at a
 5.4 um pitch. The SRAMs'
@@ -299,38 +325,36 @@ the west edge, and that of VSS on the SRAM clock buffer
 -----------------------
 
 The product's Vt mix holds at hand-off, with no setup or hold violation in
-any mode. The leakage ECO swaps LVT and SLVT cells to RVT where the slack at
-SS (setup) and FF (hold) keeps its margin, and leaves the SRAM read paths and
-the subblock vector accumulator loop fast unless they have the larger margin.
-Clock tree cells are never swapped. The figures below come from the leakage
-ECO on run 16's final database (``make leakage BUILD=build/r16``), all from
-the ECO's own reports in one session a mode and corner set.
+any mode at any corner. The leakage ECO swaps LVT and SLVT cells to RVT
+where the slack at SS (setup) and FF (hold) keeps its margin, and leaves the
+SRAM read paths and the subblock vector accumulator loop fast unless they
+have the larger margin. Registers and clock tree cells are never swapped,
+and a swap that sets a pin's slew over 300 ps at SS goes back. The figures
+below come from the leakage ECO on run 16's final database in ``make
+signoff-leakage BUILD=build/r16`` at commit 8680b55: shares from ``make
+leakage-vt-share``, slacks from the sign-off runs of both databases, and
+leakage from the ECO's own reports in one session a mode and corner set.
 
 ==================== ============= ============ ============
 Figure               Limit         Before       After
 ==================== ============= ============ ============
-RVT share of cells   at least 30%  58.9%        72.7%
+RVT share of cells   at least 30%  58.9%        72.0%
 SLVT share of cells  at most 32%   16.5%        8.7%
-Setup WNS at SS      met           +0.1 ps      +0.1 ps
-Hold WNS at FF       met           +5.0 ps      +5.0 ps
-Leakage at SS        reported      4.71 mW      4.01 mW
+LVT share of cells                 24.6%        19.4%
+Setup WNS at SS      met           +0.67 ps     +0.67 ps
+Hold WNS at FF       met           +4.97 ps     +4.97 ps
+Leakage at SS        reported      4.71 mW      4.03 mW
 Leakage at TT        reported      1.54 mW      1.43 mW
+Workload power, TT   reported      58.98 mW     58.65 mW
 ==================== ============= ============ ============
 
 The shares count the 146,667 standard cells, without taps, fillers and
-macros (``make leakage-vt-share``). The leakage is that of func mode, and
-the 1.03 mW of the eight SRAMs and 1.71 mW at SS of the clock tree are in
-both columns, since neither is swapped. The ECO swapped 20,292 of 29,807
-candidates (8,764 from LVT and 11,528 from SLVT) and took back 7,415. Its
-first pass made two new violators and its first reversal one, and it took
-back the swaps on and beside their paths in two rounds, so neither mode has
-a violator that it did not have before by its own timing. Its sign-off run
-(``signoff run signoff/ame_leakage.toml -D build=build/r16``) failed
-``electrical``, with 57 pins over the 320 ps slew limit at SS (worst
-398.6 ps), since the ECO checks slack but not slew, and ``slack``, with
--0.7 ps of setup on 2 endpoints of the ``result_ready`` paths, where the
-ECO's own timing gave +0.1 ps. The figures above are therefore not yet
-those of a database that can be handed off.
+macros. By area, the ECO's database is 46.6% RVT, 8.7% SLVT and 44.7% LVT.
+The leakage is that of func mode, and the 1.03 mW of the eight SRAMs and
+1.71 mW at SS of the clock tree are in both columns, since neither is
+swapped. The ECO swapped 19,184 of 27,813 candidates (7,660 from LVT and
+11,524 from SLVT) and took back 7,168. The workload power is the sign-off
+``power`` figure of each database (the ``test=workload`` run at TT).
 
 The ECO's margins are given below.
 
@@ -341,6 +365,7 @@ Setup slack at SS after a swap           20 ps
 Hold slack at FF after a swap            10 ps
 Setup slack on the fast paths            45 ps
 Shift-mode setup slack before a swap     1,000 ps
+Slew at SS after a swap (guard)          300 ps
 ======================================== ==========
 
 Leakage at SS is several times that at TT. The SRAMs' leakage comes from
@@ -369,19 +394,16 @@ output, so the chains invert.
 12. Open Items
 ==============
 
-The items below are open at this issue of the notes.
+The items below are open at release 1.0.
 
-* The block is not signed off. Run 16's sign-off run (commit d76cc52) gave
-  SIGNOFF OPEN, with every check passed but ``mutants``, whose row is a
-  ``tool:`` row, and the project's clock skew check failed.
+* The block is not signed off. Both sign-off runs at commit 8680b55 gave
+  SIGNOFF OPEN, with every check passed but ``mutants`` (25 of 30 caught,
+  against 26), whose row is a ``tool:`` row, and ``signoff run --release``
+  gave SIGNOFF FAIL on that check alone.
 * Run 16's ``clk`` tree misses the project's limits at SS, with 44.5 ps of
   skew against under 35 ps and insertion up to 435.7 ps against under
-  400 ps.
-* The leakage ECO's database fails its own sign-off on slew (57 pins at SS)
-  and on setup (-0.7 ps on 2 endpoints), so the Vt mix and leakage at
-  hand-off are not final.
+  400 ps. The top sees this as the spread of section 4.
 * The timing models, the leakage totals and the IR drop rest on the fakeram
   macros' typical-only views and are estimates.
-* The views of section 2 were written from the leakage ECO's database of
-  run 16 to test the view targets. They are not the hand-off views, since
-  that database does not pass its sign-off.
+* Setup at SS is met by 0.7 ps on the ``result_ready`` input path, so the
+  margin is thin.

@@ -317,7 +317,131 @@ Its sign-off run (``signoff run signoff/ame_leakage.toml -D build=build/r16
          u_result_stream.g_queue[2].data[74]$_DFFE_PP_/D; 2 of 55778
          endpoints miss, by 0.00071 ns in all
 
-The ECO checks slack and not slew, so swaps to RVT left 57 pins over the
-limit. The setup miss of 0.7 ps on the ``result_ready`` paths, where the
-ECO's own timing gave +0.1 ps, has not been explained. The run had not
-ended when this record was written.
+The ECO checked slack and not slew, so swaps to RVT left 57 pins over the
+limit. The run ended with SIGNOFF FAIL after 4,624 s: besides the two
+checks above, ``mutants`` (25 of 30, which had no pending row for this
+configuration) and ``record`` (no row for ``ame_leakage`` in
+``runs/signoff.csv``). The other 26 checks passed.
+
+The setup miss came from the port budgets' reference register. Sign-off
+loads one corner a session and takes the register whose clock arrival at
+SS lies nearest the mean. On E it took ``u_ctu_sequencer.list_build_cu[1]``
+at 413.0 ps; on the ECO's database it took
+``u_merge_list.g_line_high[0].high[21]`` at 414.3 ps, since 1,130 registers
+had been swapped to RVT and their clock pins' load (0.448 fF at SS against
+0.462 fF in LVT) had moved the arrivals at the leaves. The input delay of
+``result_ready`` moved 1.3 ps later with it, and the path, whose cells no
+swap had touched (1,197.1 ps of arrival in both runs), went from +0.7 ps
+on E, the worst slack of that run, to -0.7 ps. The
+ECO's own session loads both corners, where the reference is the register
+nearest the mean at every corner, and gave +0.07 ps on both databases
+(a probe that read each database, its parasitics and the constraints).
+
+10. Leakage ECO, Second Version
+===============================
+
+Commit "Leakage ECO: registers keep their flavour" changed the ECO in two
+ways, each from a cause found in section 9.
+
+* Registers keep their flavour, so the clock pins' load, the clock arrivals
+  and with them sign-off's reference register stay as on E. 26,660
+  registers (with the cells on tight shift paths that are registers too)
+  are left alone, and 1,130 fewer cells are swapped than in section 9.
+* A swapped cell goes back when it drives a pin over a slew guard of
+  300 ps at SS, 20 ps under the limit, or drives an input of that pin's
+  driver. The guard is set in the ECO's session alone
+  (``set_max_transition``), and the ECO stops with an error if a swapped
+  cell still sets a pin over it.
+
+``make signoff-leakage BUILD=build/r16 THREADS=8 SIGNOFF_JOBS=4`` at commit
+8680b55 ran the ECO on E's final database (the same database as in section
+9: ``make signoff`` at that commit made it again from the ECO stage, and it
+came out equal byte for byte). Figures from its reports
+(``build/r16/leakage/reports/6_leakage_before_after.txt``):
+
+=========================== ========= =========
+Figure                      Before    After
+=========================== ========= =========
+Cells swapped to RVT                  19,184 (7,660 from LVT, 11,524 from SLVT)
+Swaps taken back                      7,168
+Pins over the 300 ps guard  31        31
+Setup WNS at SS, func       +0.1 ps   +0.1 ps
+Hold WNS at FF, func        +5.0 ps   +5.0 ps
+Setup WNS at SS, shift      +729.4 ps +729.4 ps
+Hold WNS at FF, shift       +5.0 ps   +5.0 ps
+Leakage at SS               4.71 mW   4.03 mW
+Leakage at TT               1.54 mW   1.43 mW
+=========================== ========= =========
+
+Of the leakage at SS, the SRAMs' 1.03 mW (a typical view only, the same at
+every corner) and the clock tree's 1.71 mW are not touched by the ECO; the
+combinational cells fell from 1.21 to 0.53 mW. The leakage figures are
+OpenROAD's ``report_power`` in the ECO's sessions, at SS and FF with the
+slow and fast views, and at TT in a session of its own.
+
+Its sign-off, in the same ``make signoff-leakage`` run (``signoff run
+signoff/ame_leakage.toml -D build=build/r16 -j 4 --record``, excerpt in
+``run16/signoff_leakage.txt``), gave SIGNOFF OPEN: 28 checks passed and
+only ``mutants`` was open, under its ``tool:`` row. ``frozen`` found no
+change of logic, pins, outline or placement against E's final database.
+The figures below come from that run.
+
+=================================== =============== ===============
+Figure                              E (``ame``)     ECO (``ame_leakage``)
+=================================== =============== ===============
+Setup WNS at SS, func               +0.672 ps       +0.673 ps
+Hold WNS at FF, func and shift      +4.97 ps        +4.97 ps
+Setup WNS at SS, shift              +690.3 ps       +690.0 ps
+Worst slew at SS (limit 320 ps)     313.8 ps        313.8 ps
+IR drop on VDD                      2.39%           2.39%
+Clock slew at TT (limit 60 ps)      46.5 ps         46.5 ps
+Power on the workload at TT         58.98 mW        58.65 mW
+=================================== =============== ===============
+
+The worst setup path is again ``result_ready`` to
+``u_result_stream.g_queue[2].data[74]``, now against the same reference
+register as on E. ``make leakage-vt-share`` in the same run measured the
+shares on the ECO's database: RVT 72.0% of cells (46.6% of area), SLVT
+8.7% (8.7% of area), LVT 19.4%, and passed.
+
+11. Release Runs
+================
+
+Three runs were made at commit 8680b55, each from a worktree of that commit
+on the same build folder, with the tool versions of the stamps unchanged.
+
+* ``make signoff BUILD=build/r16 THREADS=8 SIGNOFF_JOBS=6
+  SIGNOFF_OUT=build/r16/signoff_rel``. Since commit d76cc52 the flow had
+  changed only in ``flow/vt_swap.tcl`` (one proc for the faster swaps), so
+  the ECO and final stages ran again. The ECO stage made the same swaps as
+  E (143 and 28 setup, 85 endpoint, 626 hold, 6 slew and 3 clock swaps) and
+  routed no net, and ``6_final.odb`` came out equal byte for byte to E's.
+  The sign-off gave SIGNOFF OPEN with the same figures as E's run (27
+  passed, only ``mutants`` open; excerpt in ``run16/signoff.txt``), and
+  ``--record`` wrote figures equal to those already in
+  ``runs/signoff.csv``. The project's checks printed the same lines as at
+  d76cc52, and the clock skew check failed again (44.5 ps, 435.7 ps), so
+  the target ended with ``make signoff: failed: clock-skew``.
+* ``make signoff-leakage BUILD=build/r16 THREADS=8 SIGNOFF_JOBS=4``
+  (section 10). The leakage stage ran again since the SPEF that the ECO
+  stage wrote again differs in its date line, and made the same 19,184
+  swaps.
+* ``signoff run signoff/ame.toml --release -D build=build/r16 -j 3``
+  (excerpt in ``run16/release.txt``). It gave SIGNOFF FAIL: 28 checks
+  passed, ``record`` among them, and ``mutants`` failed, since a release
+  allows no open row. The check's notes say that the survivors were not
+  tried for differences that no output uses, because the design is too
+  large.
+
+``make views BUILD=build/r16 THREADS=4 VIEWS_SOURCE=leakage/6_leakage``
+then wrote every view from the ECO's database: ``ame.gds``, ``ame.lef``,
+``ame_ss.lib`` and ``ame_ff.lib`` (each in a session with its own corner
+alone), ``ame.v``, ``ame.spef``, ``ame_func.sdc`` and ``ame_shift.sdc``.
+``scripts/integration_figures.tcl`` ran on the same database at SS and at
+FF, one session each; its clock arrivals equal those of E's final
+database, since the ECO swaps no register or clock cell.
+
+Before these runs, the mutants row was tried again: a copy of
+``signoff/ame.toml`` with a patience of 10 in place of 3 ran ``signoff run
+--only mutants``, and its proofs kept a CPU limit of 20 s each, so the
+patience does not reach the proof. That run was stopped once this was seen.

@@ -66,6 +66,7 @@ Run   Stage       WNS (ps)  TNS (ns)    Hold (ps) Overflow   DRC    Area (um2)  
 16    5_2_eco_grt -9.1      -0.101      10.0      -          -      22,110      146,680
 16    5_2_eco     1.2       0.0         5.0       -          0      22,108      146,667
 16    5_2_eco_vt  0.1       0.0         5.0       -          -      22,108      146,667
+16    6_leakage   0.1       0.0         5.0       -          -      22,108      146,667
 ===== =========== ========= =========== ========= ========== ====== =========== =========
 
 Run 2 changed two flow settings against run 1 at once and was slower, so both
@@ -171,8 +172,11 @@ since the stage chose the port budgets' reference register before it read
 the parasitics. Row ``5_2_eco_vt`` is the ECO stage with the parasitics
 read first (commit "Routed sessions read the parasitics before the
 constraints"), on which ``make signoff`` gave SIGNOFF OPEN with only the
-``mutants`` row open and the clock skew check failing. It is recorded in
-``run16.rst``.
+``mutants`` row open and the clock skew check failing. Row ``6_leakage``
+is the leakage ECO's second version on that final database (commit
+8680b55), timed by the ECO with both corners loaded, whose sign-off gave
+SIGNOFF OPEN with only the ``mutants`` row open; release 1.0 hands it off.
+It is recorded in ``run16.rst``.
 
 Synthesized cell counts against CAND_SLOTS are given in the next table
 (``make synth``, figures from ``build/ame/reports/1_synth_summary.txt``).

@@ -9,34 +9,103 @@ SRAMs. The specification is `doc/specification.rst`, the ports and registers
 are in `doc/interface.rst`, and the review findings with their tests are in
 `doc/design_review.rst`.
 
-The block is not signed off. Its best database is run 16 (`build/r16`),
-which rebuilt every stage on the flow that carries the 5.4 um M8 and M9
-grid, the balancing chains placed among their registers and the synthesis
-that keeps every register, and was detail-routed with no violation after
-seven passes. Its ECO stage then met setup and hold by Vt swaps alone,
-without routing any net again (`runs/run16.rst`, section 6). `make signoff
-BUILD=build/r16 THREADS=8` on that database, at commit "Pending: the slack
-row goes" (d76cc52), gave SIGNOFF OPEN: 27 checks passed, among them
-`slack` (+0.7 ps of setup at SS, +5.0 ps of hold at FF), `routing`, `ir`,
-`clocks`, `electrical`, `rtl`, DRC and LVS, and only `mutants` stayed open
-under its `tool:` row. Of the project's checks on the final database, the
-floorplan, scan shift, four-state simulation and Vt share checks passed, and
-the clock skew check failed (44.5 ps of clk skew and 435.7 ps of insertion
-against under 35 and 400 ps). The block is therefore not signed off. Every
-figure in the table below that names run 16 comes from that run
-(`runs/run16/signoff.txt`, `runs/run16/checks.txt` and `runs/signoff.csv`).
+## Release 1.0
 
-![Final layout of run 16, cells by unit](doc/figures/ame_final.png)
+Release 1.0 is tagged `v1.0`. Its flow, constraints and sign-off
+configuration are those of commit 8680b55 ("make signoff-leakage runs the
+leakage ECO"), where both sign-off runs below were made; the commits after
+it up to the tag change only this README, `runs/`, `doc/` and the review
+table. It hands off run 16's leakage ECO database
+(`build/r16/leakage/6_leakage.odb`) and the views written from it.
+
+**Release 1.0 is not signed off.** Both sign-off runs end in SIGNOFF OPEN,
+not SIGNOFF PASS, and `signoff run --release`, which allows nothing open,
+gives SIGNOFF FAIL:
+
+- `make signoff BUILD=build/r16 THREADS=8` on the final database: SIGNOFF
+  OPEN, 27 checks passed, only `mutants` open under its `tool:` row. Of the
+  project's checks, the clock skew check fails.
+- `make signoff-leakage BUILD=build/r16 THREADS=8` on the leakage ECO's
+  database: SIGNOFF OPEN, 28 checks passed, `frozen` among
+  them, only `mutants` open under its `tool:` row. The Vt share check
+  passes.
+- `signoff run signoff/ame.toml --release -D build=build/r16`: SIGNOFF
+  FAIL, 28 checks passed and `mutants` failed, since a release allows no
+  open row.
+
+Two targets are missed, and stay in `signoff/pending` with their best
+figure and cause:
+
+- Mutants: 25 of 30 caught, against 26. The five survivors change no port
+  trace in any of the twelve runs; two are proved equivalent on their own
+  modules by `make mutant-proofs`, one is equivalent at the ports by its
+  logic, and two are RAM-pin mutants of the kind the sign-off command sets
+  aside. Its proof stops after 20 s of CPU a mutant on this design, and
+  decides none of them, so the row is a `tool:` row.
+- Clock tree: 44.5 ps of clk skew and 391.2 to 435.7 ps of insertion at
+  SS, against under 35 and 400 ps, after three attempts (larger sink
+  clusters, gates moved up the tree, gates without trees). The gated
+  registers lie two to four buffer levels below their gates
+  (`runs/run14.rst`, section 8).
+
+<img src="doc/figures/ame_final.png" width="560" alt="Final layout of run 16, cells by unit">
 
 The picture shows run 16's final database on the die of 311.04 x 207.36 um,
 without wires or fill: standard cells coloured by top-level unit, tree,
 repair and tap cells in grey, the eight SRAMs and the keep-out square
 outlined. The bank row lies on the south edge and the keep-out a third of
-the width in from the east edge. The placement of the same run is
-`doc/figures/ame_place.png`. Both were drawn by `make pictures BUILD=build/r16`
-(`scripts/dump_layout.tcl`, `scripts/layout_picture.py`). Cells that
-synthesis named without a unit are given the unit of their neighbours, so
-the unit borders are close but not exact.
+the width in from the east edge. The leakage ECO changes no placement, so
+the picture stands for the handed-off database too. The placement of the
+same run is `doc/figures/ame_place.png`. Both were drawn by `make pictures
+BUILD=build/r16` (`scripts/dump_layout.tcl`, `scripts/layout_picture.py`).
+Cells that synthesis named without a unit are given the unit of their
+neighbours, so the unit borders are close but not exact.
+
+Integration notes, as a datasheet of the handed-off block, are in
+`doc/integration.rst`.
+
+## Targets and Measured Results
+
+Every figure comes from run 16 at commit 8680b55, from one of three runs
+(`runs/run16.rst`, sections 10 and 11): `make signoff BUILD=build/r16
+THREADS=8` on the final database (`final`), `make signoff-leakage
+BUILD=build/r16 THREADS=8` on the leakage ECO's database, which is handed
+off (`ECO`), or the project check named. Sign-off's figures of both are in
+`runs/signoff.csv`, written by each run's `--record`, and the excerpts are
+`runs/run16/signoff.txt`, `runs/run16/signoff_leakage.txt`,
+`runs/run16/checks.txt` and `runs/run16/release.txt`. Run 16's netlist was
+synthesized from the RTL of commit "merge_list: duplicate compare split at
+the control points".
+
+| Target | Required | Measured | Source |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN on both (only `mutants` open); `--release` SIGNOFF FAIL | sign-off, final and ECO |
+| CTU interval | at most 5,514 cycles | 3,847 cycles | sign-off `goals`, final and ECO |
+| Bench, coverage, gate-level simulation | pass | 12 runs pass, 99.3% of lines and 98.8% of branches, 24 of 24 runs on the final netlist | sign-off, final and ECO |
+| Mutants | 26 of 30, 14 of 20 in control | **25 of 30 (miss)**, 20 of 20 (0 and 14 proved equivalent by `make mutant-proofs`) | sign-off `mutants`, final and ECO |
+| Cells | about 50,000 | 124,111 at synthesis, 146,667 routed | sign-off `size`, final |
+| Equivalence, RTL against the final netlist | pass | pass, pass (7 of 7 items) | sign-off `equiv` and `rtl`, final and ECO |
+| Setup WNS at SS | met | +0.67 ps in func, +690.0 ps in shift | sign-off `slack`, ECO (final: +0.67, +690.3) |
+| Hold WNS at FF | met | +4.97 ps in both modes | sign-off `slack`, final and ECO |
+| Clock skew, insertion on clk at SS | under 35 ps, under 400 ps | **44.5 ps, 391.2 to 435.7 ps (miss)** | `make clock-skew` in `make signoff`, final; equal arrivals on ECO |
+| Clock checks | pass | port register skew 18.7 ps; clock slew 46.5 ps at TT (limit 60) | sign-off `clocks`, final and ECO |
+| Slew and capacitance | pass | no pin over; worst slew 313.8 ps at SS (limit 320) | sign-off `electrical`, final and ECO |
+| Global and detailed route | no overflow, no violation | 0 overflow; 0 violations after seven passes; no net routed again by the ECO stage or the leakage ECO | flow and sign-off `routing`, final and ECO |
+| Frozen against the final database | logic, pins, outline, placement kept | 0 changes in each | sign-off `frozen`, ECO |
+| DRC, LVS | pass | pass | sign-off, final and ECO |
+| Static IR drop | under 3% per rail | 2.39% on VDD, 2.28% on VSS | sign-off `ir`, final and ECO |
+| Power | reported | 58.98 mW on the workload at TT, 58.65 mW after the leakage ECO | sign-off `power`, final and ECO |
+| Leakage | reported | 4.71 to 4.03 mW at SS, 1.54 to 1.43 mW at TT | leakage ECO reports, ECO |
+| RVT share at exit | at least 30% | 72.0% of cells (46.6% of area); 58.9% before the leakage ECO | `make leakage-vt-share`, ECO; `make vt-share-exit`, final |
+| SLVT share | at most 32% | 8.7% of cells (8.7% of area); 16.5% before the leakage ECO | `make leakage-vt-share`, ECO; `make vt-share-exit`, final |
+| Utilization | 54% routed | 52.5% with taps and macros | `make check-floorplan` in `make signoff`, final |
+| Floorplan on the routed database | keep-out, pin sides, macro orientation, layers | pass | `make check-floorplan FLOORPLAN_STAGE=6_final`, final |
+| Four-state simulation | no unknown control output | pass | `make xcheck` in `make signoff`, final |
+| Scan shift | all 16 chains | pass on the routed database | `make scan-shift` in `make signoff`, final |
+
+The SRAMs' power is only what their Liberty states, so the power, leakage
+and IR drop figures are estimates, as are the slacks of paths through the
+SRAMs, which are timed on typical-only models.
 
 ## RTL Freeze and Outline
 
@@ -76,44 +145,6 @@ of taps and the macros. The keep-out square follows the die and is about
 72 um on a side. `DIE_AREA` in `flow/config.mk` holds this outline (64,400
 before snapping to the row and track grid). The specification's limits hold
 the outline as a goal on `die_area_um2` (64,496 to 64,498).
-
-## Targets and Measured Results
-
-Figures come from run 16. Its netlist was synthesized from the RTL of
-commit "merge_list: duplicate compare split at the control points", and it
-was placed, given its tree, routed and taken through the ECO stage by the
-flow of main. `make signoff BUILD=build/r16 THREADS=8` at commit d76cc52
-made its final database and judged it. Sign-off's figures are in
-`runs/signoff.csv`, written by that run's `--record`, and its excerpt is
-`runs/run16/signoff.txt`.
-
-| Target | Required | Measured | Source |
-|---|---|---|---|
-| CTU interval | at most 5,514 cycles | 3,847 cycles | sign-off `goals`, run 16 |
-| Bench, coverage, gate-level simulation | pass | 12 runs pass, 99.3% of lines and 98.8% of branches, 24 of 24 runs on the final netlist | sign-off, run 16 |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 20 of 20 (0 and 14 proved equivalent by `make mutant-proofs`) | sign-off `mutants`, run 16 |
-| Cells | about 50,000 | 124,111 at synthesis, 146,667 routed | sign-off `size`, run 16 |
-| Equivalence with the synthesized netlist | pass | pass | sign-off `equiv`, run 16 |
-| RTL against the final netlist | pass | pass (7 of 7 items) | sign-off `rtl`, run 16 |
-| Setup WNS at SS | met | +0.7 ps in func, +690.3 ps in shift | sign-off `slack`, run 16 |
-| Hold WNS at FF | met | +5.0 ps in both modes | sign-off `slack`, run 16 |
-| Clock skew, insertion on clk at SS | under 35 ps, under 400 ps | 44.5 ps, 391.2 to 435.7 ps | `make clock-skew` in `make signoff`, run 16 |
-| Clock checks | pass | port register skew 18.7 ps; clock slew 46.5 ps at TT (limit 60) | sign-off `clocks`, run 16 |
-| Slew and capacitance | pass | no pin over; worst slew 313.8 ps at SS (limit 320) | sign-off `electrical`, run 16 |
-| Global and detailed route | no overflow, no violation | 0 overflow; 0 violations after seven passes (3 h 50 min, 8 threads, 46.0 GB); no net routed again by the ECO stage | flow and sign-off `routing`, run 16 |
-| DRC, LVS | pass | pass | sign-off, run 16 |
-| Static IR drop | under 3% per rail | 2.39% on VDD, 2.28% on VSS | sign-off `ir`, run 16 |
-| Power | reported | 59.0 mW on the workload at TT | sign-off `power`, run 16 |
-| SLVT share | at most 32% | 16.5% of cells (14.7% of area); 8.7% after the leakage ECO | `make vt-share-exit` in `make signoff`, run 16; `make leakage-vt-share` |
-| RVT share at exit | at least 30% | 58.9% of cells (37.3% of area); 72.7% after the leakage ECO | `make vt-share-exit` in `make signoff`, run 16; `make leakage-vt-share` |
-| Utilization | 54% routed | 52.5% with taps and macros | sign-off `placement`, run 16 |
-| Floorplan on the routed database | keep-out, pin sides, macro orientation, layers | pass | `make check-floorplan FLOORPLAN_STAGE=6_final`, run 16 |
-| Four-state simulation | no unknown control output | pass | `make xcheck` in `make signoff`, run 16 |
-| Scan shift | all 16 chains | pass on the routed database | `make scan-shift` in `make signoff`, run 16 |
-
-The SRAMs' power is only what their Liberty states, so the power and IR drop
-figures are estimates, as are the slacks of paths through the SRAMs, which
-are timed on typical-only models.
 
 ## Closed and Open
 
@@ -184,9 +215,36 @@ seen to fail on a bad input. Since run 10:
   at TT) and `electrical` (no pin over its slew or capacitance limit), so
   their pending rows are gone (`runs/run16.rst`, section 7).
 
+- The leakage ECO keeps registers and clock cells in their flavour, so the
+  clock arrivals and sign-off's port budget reference stay as on the final
+  database, and takes back a swap that sets a pin's slew over a 300 ps
+  guard (review row DR-23). Its first version had swapped 1,130 registers,
+  which moved the reference 1.3 ps late at SS, and two `result_ready`
+  paths missed by 0.7 ps; and it had left 57 pins over 320 ps. The second
+  version's sign-off passed `slack`, `electrical` and `frozen`
+  (`runs/run16.rst`, sections 9 and 10).
+- `make signoff-leakage` runs the ECO, its sign-off with `--record` and its
+  Vt share check, and both sign-off targets print the command's verdict.
+- The hand-off views are written from the leakage ECO's database (`make
+  views BUILD=build/r16 VIEWS_SOURCE=leakage/6_leakage`), and the
+  integration notes carry the release's figures.
+- Release 1.0 is tagged `v1.0`, from run 16's leakage ECO database, with
+  the misses below.
+
 Open, each listed in `signoff/pending` with its figure where it fails a
 check:
 
+- Sign-off. Neither database is signed off: both runs give SIGNOFF OPEN,
+  and `signoff run --release` gives SIGNOFF FAIL, on `mutants` alone.
+- Mutants: 25 of 30 against 26 (`tool:` rows for `ame` and `ame_leakage`).
+  All five survivors give port traces equal to the design's in all twelve
+  runs. Two are proved equivalent by the project's own proof, one is
+  equivalent at the ports by its logic, and two are RAM-pin mutants of the
+  set-aside kind (`tb/README.rst`, section 4). The sign-off command notes
+  that it did not try the survivors for differences that no output uses,
+  since the design is too large, and its proofs stop after 20 s of CPU
+  each; a patience of 10 did not lengthen them. Tried again with signoff
+  1.6d, the draw gave the same five survivors.
 - Clock tree. Run 16's final database has 44.5 ps of clk skew and
   insertion from 391.2 to 435.7 ps at SS (`make clock-skew` in `make
   signoff`), against under 35 and 400 ps. Run 14
@@ -197,32 +255,23 @@ check:
   missed by -79.8 ps, so run 15 was not routed (`runs/run15.rst`, section
   6). The gate copies stay as settings that are off by default. Three
   attempts have not met both limits.
-- Mutants: 25 of 30 against 26 (tool row). All five survivors give port
-  traces equal to the design's in all twelve runs. Two are proved
-  equivalent by the project's own proof, one is equivalent at the ports by
-  its logic, and two are RAM-pin mutants of the set-aside kind
-  (`tb/README.rst`, section 4). A new run of the check on the current RTL
-  gave the same five survivors.
 - The bench cannot notice a slot-3 duplicate compare stuck off, since
   with four slots it never decides a write. The miss is listed in
   `tb/README.rst`.
-- The leakage recovery ECO ran on run 16's final database (`make leakage
-  BUILD=build/r16`). It swapped 20,292 cells to RVT with no new violator:
-  RVT 72.7% and SLVT 8.7% of cells, leakage at SS 4.71 to 4.01 mW and at TT
-  1.54 to 1.43 mW (`doc/integration.rst`, section 10.3). Its own sign-off
-  run (`signoff run signoff/ame_leakage.toml -D build=build/r16`) passed
-  `frozen`, `rtl`, `power` and 17 other checks, but failed `electrical`
-  (57 pins over the 320 ps slew limit at SS, worst 398.6 ps, since the ECO
-  checks slack but not slew) and `slack` (-0.7 ps of setup on 2 endpoints
-  of the `result_ready` paths, where the ECO's own timing gave +0.1 ps).
-  The run had not ended when this README was written. The ECO needs a slew
-  guard and the slack difference needs its cause found.
-- The hand-off views are written from the leakage ECO's database (`make
-  views BUILD=build/r16 VIEWS_SOURCE=leakage/6_leakage`), but that database
-  does not pass its sign-off, so they are not hand-off views yet. The
-  release waits for it, and `signoff run --release` has not run; with the
-  `mutants` row open it cannot pass.
 - Routed utilization is 52.5% against the outline's 54% (run 16).
+
+Weaknesses noticed and left:
+
+- Setup at SS is met by 0.7 ps on the `result_ready` input path, in both
+  databases.
+- The flow's own sessions load both corners, where the port budgets'
+  reference register is the one nearest the mean arrival at every corner,
+  while sign-off loads one corner a session. On run 16's final database
+  the two choices lie 0.6 ps apart at SS.
+- `route.tcl` and `eco_route.tcl` read the constraints before they
+  extract, so their stage figures keep the early reference.
+- The leakage ECO leaves the clock tree (1.71 mW of leakage at SS) and the
+  registers in their flavour.
 
 ## Test
 
@@ -240,10 +289,11 @@ KLayout.
 | `make cts`, `make route`, `make eco`, `make final` | clock trees, routing, repair on the routed database, and the final database, GDS and picture |
 | `make checks` | four-state simulation, Vt shares, clock skew, scan shift, the DRT-1231 log reader, the ECO route driver and the mutant proofs |
 | `make checks-bad` | each of those checks on its bad input, which must fail |
-| `make signoff` | every stage to GDS, `signoff run --record` on it and the project's checks on the final database; fails on any failure |
+| `make signoff` | every stage to GDS, `signoff run --record` on it and the project's checks on the final database; prints the command's verdict, and fails on any failure |
 | `make pictures` | the placement and final pictures coloured by unit |
 | `make views` | GDS, LEF, SS and FF Liberty (one session each), netlist, SPEF and SDC into `$(BUILD)/views` |
 | `make leakage` | the leakage recovery ECO on a copy of the final database, into `$(BUILD)/leakage` |
+| `make signoff-leakage` | the leakage ECO, `signoff run signoff/ame_leakage.toml --record` on its database and its Vt share check; fails on any failure |
 | `make band-cells`, `make hold-slack-counts` | cell area under the keep-out (`BAND_DB`), hold endpoints by slack on the guides (`HOLD_DB`) |
 
 Runs outside `build/ame` take `BUILD=FOLDER`, and sign-off
