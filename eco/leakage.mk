@@ -32,7 +32,7 @@ leakage_report = REPORT_DB=$(1) REPORT_MODE=$(2) REPORT_LIBS=$(3) REPORT_NAME=$(
   REPORT_SPEF=$(LEAKAGE)/6_leakage.spef $(run_openroad) eco/leakage_report.tcl 2>&1 \
   | tee $(LEAKAGE)/logs/$(4).log > /dev/null
 
-.PHONY: leakage leakage-gds leakage-vt-share signoff-leakage views
+.PHONY: leakage leakage-gds leakage-vt-share leakage-slew-guard leakage-slew-guard-bad signoff-leakage views
 
 leakage: $(LEAKAGE)/6_leakage.gds
 
@@ -73,8 +73,35 @@ leakage-gds: $(LEAKAGE)/6_leakage.gds
 leakage-vt-share:
 	$(MAKE) --no-print-directory vt-share-exit CELLS_DB=$(LEAKAGE)/6_leakage.odb
 
-# The ECO, its own sign-off configuration and the Vt share check on its
-# database. Every part runs, and any failure fails the target. The block's
+# The slew guard on the ECO's database at SS, by the ECO's own check in a
+# session of its own; the bad input is a guard of 250 ps, which the swapped
+# cells do not meet, and the check must fail on it
+LEAKAGE_SLEW_BAD_PS = 250
+
+leakage_slew_check = REPORT_DB=$(LEAKAGE)/6_leakage.odb REPORT_MODE=func REPORT_LIBS=slow \
+  REPORT_NAME=slew_guard REPORT_OUT=$(LEAKAGE)/slew_check REPORT_SPEF=$(LEAKAGE)/6_leakage.spef \
+  REPORT_SWAPS=$(LEAKAGE)/reports/6_leakage_swaps.txt REPORT_SLEW_GUARD=$(1) \
+  $(run_openroad) eco/leakage_report.tcl > $(LEAKAGE)/slew_check/$(2).log 2>&1
+
+leakage-slew-guard:
+	@mkdir -p $(LEAKAGE)/slew_check
+	@$(call leakage_slew_check,$(LEAKAGE_SLEW_GUARD_PS),guard) || \
+	  { grep -h '^leakage\|^Error' $(LEAKAGE)/slew_check/guard.log; echo "LEAKAGE SLEW FAIL"; exit 1; }
+	@grep -h '^leakage' $(LEAKAGE)/slew_check/guard.log
+	@echo "LEAKAGE SLEW PASS"
+
+leakage-slew-guard-bad:
+	@mkdir -p $(LEAKAGE)/slew_check
+	@if $(call leakage_slew_check,$(LEAKAGE_SLEW_BAD_PS),bad); then \
+	  echo "leakage-slew-guard-bad: the check passed a guard of $(LEAKAGE_SLEW_BAD_PS) ps"; exit 1; \
+	fi
+	@grep -h '^leakage\|^Error' $(LEAKAGE)/slew_check/bad.log
+	@grep -q 'swapped cells set the slew at pins over the guard' $(LEAKAGE)/slew_check/bad.log || \
+	  { echo "leakage-slew-guard-bad: failed for another reason"; exit 1; }
+	@echo "leakage-slew-guard-bad: the check failed, as it must"
+
+# The ECO, its own sign-off configuration, and the Vt share and slew guard
+# checks on its database. Every part runs, and any failure fails the target. The block's
 # final database is given: run make signoff first.
 LEAKAGE_SIGNOFF_OUT ?= $(BUILD)/signoff_leakage
 
@@ -85,9 +112,10 @@ signoff-leakage:
 	signoff run signoff/ame_leakage.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --record \
 	  --out $(LEAKAGE_SIGNOFF_OUT) || failed="$$failed signoff"; \
 	$(MAKE) leakage-vt-share || failed="$$failed leakage-vt-share"; \
+	$(MAKE) leakage-slew-guard || failed="$$failed leakage-slew-guard"; \
 	if [ -n "$$failed" ]; then echo "make signoff-leakage: failed:$$failed"; exit 1; fi; \
 	verdict=$$($(PYTHON) -c "import json, sys; print(json.load(open(sys.argv[1]))['verdict'])" $(LEAKAGE_SIGNOFF_OUT)/report.json); \
-	echo "make signoff-leakage: SIGNOFF $$verdict from the sign-off command, and the Vt share check passed"
+	echo "make signoff-leakage: SIGNOFF $$verdict from the sign-off command, and the Vt share and slew guard checks passed"
 
 # ----------------------------------------------------------------------------
 # Hand-off views

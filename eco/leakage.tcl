@@ -179,33 +179,6 @@ proc swap {name master} {
   $inst swapMaster [[ord::get_db] findMaster $master]
 }
 
-# Cells that set the slew at each pin over the guard: the net's driver and
-# the drivers of its inputs, since input slew reaches the output
-proc slew_suspects {} {
-  set names [dict create]
-  foreach name [slew_violators] {
-    set pin [get_pins -quiet $name]
-    if {![llength $pin]} continue
-    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] \
-                      -filter "direction == output"] {
-      set cell [get_cells -of_objects $driver]
-      set inst [sta::sta_to_db_inst $cell]
-      if {$inst eq "NULL"} continue
-      dict set names [$inst getName] 1
-      foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
-        foreach upstream [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] \
-                            -filter "direction == output"] {
-          set inst [sta::sta_to_db_inst [get_cells -of_objects $upstream]]
-          if {$inst ne "NULL"} {
-            dict set names [$inst getName] 1
-          }
-        }
-      }
-    }
-  }
-  return $names
-}
-
 # Cells swapped in this batch whose slack fell under the margin, or that set
 # the slew at a pin over the guard, go back, until none does
 proc revert_batch {names} {
@@ -377,11 +350,8 @@ dict for {name record} $swapped {
 
 # No swapped cell sets the slew at a pin over the guard
 set slew_after [llength [slew_violators]]
-set slew_swapped [lmap name [dict keys [slew_suspects]] {expr {[dict exists $swapped $name] ? $name : [continue]}}]
 puts "leakage: pins over the slew guard of $slew_guard ps, $slew_before before and $slew_after after"
-if {[llength $slew_swapped]} {
-  error "leakage: swapped cells set the slew at pins over the guard: $slew_swapped"
-}
+check_slew_guard [dict keys $swapped] $slew_guard
 
 # Every swapped cell keeps its place, box and the net on each pin
 set moved 0

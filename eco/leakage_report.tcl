@@ -61,6 +61,48 @@ proc write_figures {name corners} {
 }
 
 # ----------------------------------------------------------------------------
+# Slew guard
+# ----------------------------------------------------------------------------
+
+# Cells that set the slew at each pin over the session's limit: the net's
+# driver and the drivers of its inputs, since input slew reaches the output
+proc slew_suspects {} {
+  set names [dict create]
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] \
+                      -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      set inst [sta::sta_to_db_inst $cell]
+      if {$inst eq "NULL"} continue
+      dict set names [$inst getName] 1
+      foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+        foreach upstream [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] \
+                            -filter "direction == output"] {
+          set inst [sta::sta_to_db_inst [get_cells -of_objects $upstream]]
+          if {$inst ne "NULL"} {
+            dict set names [$inst getName] 1
+          }
+        }
+      }
+    }
+  }
+  return $names
+}
+
+# Fails when a swapped cell sets the slew at a pin over the guard, which the
+# session has set as its limit
+proc check_slew_guard {swapped guard} {
+  set suspects [slew_suspects]
+  set over [lmap name $swapped {expr {[dict exists $suspects $name] ? $name : [continue]}}]
+  puts "leakage: [llength $over] of [llength $swapped] swapped cells set the slew at a pin over the guard of $guard ps"
+  if {[llength $over]} {
+    error "leakage: swapped cells set the slew at pins over the guard: [lrange $over 0 9]"
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Session
 # ----------------------------------------------------------------------------
 
@@ -104,6 +146,26 @@ switch $::env(REPORT_LIBS) {
   default {
     error "leakage_report: REPORT_LIBS is slow or typical, not $::env(REPORT_LIBS)"
   }
+}
+
+# With a guard, the slew check on the cells that the ECO swapped, alone
+if {[info exists ::env(REPORT_SLEW_GUARD)]} {
+  source [file join [file dirname [info script]] .. flow vt_swap.tcl]
+  set_max_transition $::env(REPORT_SLEW_GUARD) [current_design]
+  set swapped {}
+  set file [open $::env(REPORT_SWAPS)]
+  while {[gets $file line] >= 0} {
+    if {![regexp {^(\S+)\s+\S+_ASAP7_75t_(?:L|SL)\s+\S+_ASAP7_75t_R$} $line -> name]} {
+      error "leakage_report: unparsed line in $::env(REPORT_SWAPS): $line"
+    }
+    lappend swapped $name
+  }
+  close $file
+  if {![llength $swapped]} {
+    error "leakage_report: no swap in $::env(REPORT_SWAPS)"
+  }
+  check_slew_guard $swapped $::env(REPORT_SLEW_GUARD)
+  exit 0
 }
 
 write_figures $name $corners

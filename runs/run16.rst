@@ -445,3 +445,29 @@ Before these runs, the mutants row was tried again: a copy of
 ``signoff/ame.toml`` with a patience of 10 in place of 3 ran ``signoff run
 --only mutants``, and its proofs kept a CPU limit of 20 s each, so the
 patience does not reach the proof. That run was stopped once this was seen.
+
+12. After the Release
+=====================
+
+The leakage ECO's final slew check moved into a proc of
+``eco/leakage_report.tcl``, which a session of its own can run on the ECO's
+database against the list of swaps: ``make leakage-slew-guard`` at the
+ECO's guard of 300 ps, and ``make leakage-slew-guard-bad`` at 250 ps, which
+must fail. ``make signoff-leakage`` now runs the first after the Vt share
+check. On run 16's ECO database:
+
+.. code-block:: text
+
+   make leakage-slew-guard BUILD=build/r16 THREADS=4
+   leakage: 0 of 19184 swapped cells set the slew at a pin over the guard of 300 ps
+   LEAKAGE SLEW PASS
+
+   make leakage-slew-guard-bad BUILD=build/r16 THREADS=4
+   leakage: 206 of 19184 swapped cells set the slew at a pin over the guard of 250 ps
+   leakage-slew-guard-bad: the check failed, as it must
+
+``make leakage BUILD=build/r16 THREADS=8`` with the moved check ran the ECO
+again (its stamp follows both Tcl files) and wrote a ``6_leakage.odb`` equal
+byte for byte to the one that release 1.0's sign-off judged (MD5
+e29b5775...), so that sign-off stands for it. The sign-off run was not
+repeated.

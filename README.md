@@ -15,7 +15,8 @@ Release 1.0 is tagged `v1.0`. Its flow, constraints and sign-off
 configuration are those of commit 8680b55 ("make signoff-leakage runs the
 leakage ECO"), where both sign-off runs below were made; the commits after
 it up to the tag change only this README, `runs/`, `doc/` and the review
-table. It hands off run 16's leakage ECO database
+table. Main has since moved the leakage ECO's slew check into a target of
+its own, which remade the same database (see Closed and Open). It hands off run 16's leakage ECO database
 (`build/r16/leakage/6_leakage.odb`) and the views written from it.
 
 **Release 1.0 is not signed off.** Both sign-off runs end in SIGNOFF OPEN,
@@ -230,6 +231,12 @@ seen to fail on a bad input. Since run 10:
   integration notes carry the release's figures.
 - Release 1.0 is tagged `v1.0`, from run 16's leakage ECO database, with
   the misses below.
+- After the release, the leakage ECO's slew guard check became a target of
+  its own (`make leakage-slew-guard`), run by `make signoff-leakage`, with
+  a bad input (`make leakage-slew-guard-bad`, a guard of 250 ps) on which
+  it fails: 0 of 19,184 swapped cells set a pin over 300 ps, and 206 over
+  250 ps. `make leakage` with the check moved into a proc made a database
+  equal byte for byte to the released one (`runs/run16.rst`, section 12).
 
 Open, each listed in `signoff/pending` with its figure where it fails a
 check:
@@ -293,7 +300,8 @@ KLayout.
 | `make pictures` | the placement and final pictures coloured by unit |
 | `make views` | GDS, LEF, SS and FF Liberty (one session each), netlist, SPEF and SDC into `$(BUILD)/views` |
 | `make leakage` | the leakage recovery ECO on a copy of the final database, into `$(BUILD)/leakage` |
-| `make signoff-leakage` | the leakage ECO, `signoff run signoff/ame_leakage.toml --record` on its database and its Vt share check; fails on any failure |
+| `make signoff-leakage` | the leakage ECO, `signoff run signoff/ame_leakage.toml --record` on its database, and its Vt share and slew guard checks; fails on any failure |
+| `make leakage-slew-guard`, `make leakage-slew-guard-bad` | the ECO's slew guard check on its database at 300 ps, and at 250 ps, where it must fail |
 | `make band-cells`, `make hold-slack-counts` | cell area under the keep-out (`BAND_DB`), hold endpoints by slack on the guides (`HOLD_DB`) |
 
 Runs outside `build/ame` take `BUILD=FOLDER`, and sign-off
