@@ -325,7 +325,9 @@ on the placed database. On a clean
 clone of commit "Shift mode holds rst_n high by case analysis", with an empty
 HOME and other runs on the machine, it passed in 33 minutes, and in 35
 minutes at commit "ECO trial on run 10's route recorded", against 37 to 40
-minutes plus about 9 for the mutants when each step ran in turn. The last
-rehearsal, on a clean clone of commit "vt_swap: the faster swap under a
-hold guard is one proc", with an empty HOME, passed in 27 minutes beside
-the leakage ECO's sign-off run.
+minutes plus about 9 for the mutants when each step ran in turn. Rehearsals
+on clean clones with an empty HOME passed in 27 minutes at commit "vt_swap:
+the faster swap under a hold guard is one proc", in 27 minutes at the
+release's commit "Release 1.0 records" (76bfcee, tag `v1.0`), and in 26
+minutes at commit "Leakage ECO: the slew guard check is a proc" (d02a7c8);
+after that only this README changed.
