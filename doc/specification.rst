@@ -48,7 +48,8 @@ z(x/4, y/4) + w^2/16 - 1, and has n = w/4 units on a side.
 Vectors are 18-bit 1/16 pel. HEVC vectors are 16-bit quarter pel and are
 widened by a left shift of 2. Two helper functions are used throughout:
 
-* round7(v) = (v + 64) >> 7 for v >= 0, and -((-v + 64) >> 7) for v < 0.
+* round7(v) = (v + 64 - (v >= 0)) >> 7, the rounding of H.266 clause 8.5.2.14,
+  which takes an exact half toward zero.
 * clip18(v) = min(max(v, -131,072), 131,071).
 
 Motion of a position has a direction dir (0 none, 1 list 0, 2 list 1,
@@ -259,9 +260,21 @@ or -dVerX and dHorX for a four-parameter candidate. Subblock (i, j) has
 
 Every sum fits 27 bits signed. The hardware forms it with one accumulator per
 component, which adds 4 dHorX along a row and restarts each row from its
-first value. The bandwidth fallback of VVC, which makes the decoder use one
-vector for a whole CU of extreme spread, is not applied; it changes only the
-cost estimate, never the coded decision.
+first value. The scored vectors leave out the bandwidth fallback of H.266
+clause 8.5.5.9, which makes a decoder use one vector for a whole CU of extreme
+spread. That changes only the cost estimate, because the left state stores the
+fallback motion (section 11).
+
+For list X of a CU whose direction is dir, with the gradients above and
+P = 2048 + dHorX and Q = 2048 + dVerY, the fallback is taken when
+
+* dir is 3 and (((|P| + |dHorY|) >> 9) + 9) (((|dVerX| + |Q|) >> 9) + 9) > 225, or
+* dir is 1 or 2 and (((|P| >> 9) + 9) ((|dVerX| >> 9) + 9) > 165 or
+  ((|dHorY| >> 9) + 9) ((|Q| >> 9) + 9) > 165).
+
+Every subblock of the CU then has the centre vector, mv.x =
+clip18(round7(mvScale.x + (dHorX + dHorY) w / 2)) and mv.y =
+clip18(round7(mvScale.y + (dVerX + dVerY) w / 2)).
 
 Slot 0 uses the HEVC vector of unit (x/4 + i, y/4 + j), widened.
 
@@ -317,8 +330,10 @@ state of the next CTU: for each 8-row band, the record (affine for modes 2 and
 3, model, size, top y8, dir, window reference indices of the used lists and
 control points), and for each unit row j the edge unit motion. That is nothing
 for mode 0, the HEVC motion of unit (15, y/4 + j) widened for mode 1, and for
-modes 2 and 3 the subblock vectors of column n - 1, row j, with the window's
-reference indices.
+modes 2 and 3 the motion a VVC decoder stores for subblock (n - 1, j) of each
+used list, with the window's reference indices. That is the centre vector
+when the list takes the bandwidth fallback (section 10.1), and the subblock
+vector otherwise.
 
 When the CTU completes, this state becomes the left state. The next CTU finds
 it lost when its header says the left CTU is available but the completed CTU
@@ -540,7 +555,8 @@ loop and the SRAM read paths keep fast cells.
 17. Known Limits
 ================
 
-* The bandwidth fallback of VVC subblock vectors is not applied (section 10.1).
+* The scored subblock vectors leave out the bandwidth fallback of VVC, which
+  changes only the cost estimate (section 10.1).
 * Conformance of the list derivation has been checked against this text and the
   project's model only, not against a reference decoder.
 * The active configuration is undefined from power-up until the first commit.

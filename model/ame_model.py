@@ -30,9 +30,7 @@ RESET_LIST_SIZE = 5
 # ----------------------------------------------------------------------------
 
 def round7(value):
-    if value >= 0:
-        return (value + 64) >> 7
-    return -((-value + 64) >> 7)
+    return (value + 64 - (value >= 0)) >> 7
 
 
 def clip18(value):
@@ -756,6 +754,32 @@ def subblock_vectors(candidate, lst, size):
             for j in range(n)]
 
 
+def spread_over_limit(horizontal, vertical, direction):
+    """fallbackModeTriggered of H.266 clause 8.5.5.9 for one list."""
+    hor_x, hor_y = horizontal
+    ver_x, ver_y = vertical
+
+    def box(*corners):
+        return ((max(0, *corners) - min(0, *corners)) >> 11) + 9
+
+    if direction == 3:
+        width = box(4 * (2048 + hor_x), 4 * hor_y, 4 * (2048 + hor_x) + 4 * hor_y)
+        height = box(4 * ver_x, 4 * (2048 + ver_y), 4 * ver_x + 4 * (2048 + ver_y))
+        return width * height > 225
+    across = box(4 * (2048 + hor_x)) * box(4 * ver_x)
+    down = box(4 * hor_y) * box(4 * (2048 + ver_y))
+    return across > 165 or down > 165
+
+
+def stored_vector(candidate, lst, size, i, j):
+    """Motion a VVC decoder stores for subblock (i, j): the centre vector on a fallback."""
+    cp0, cp1, cp2 = candidate.cp[lst]
+    scale, horizontal, vertical = model_gradients(cp0, cp1, cp2, candidate.six_param, log2(size))
+    if spread_over_limit(horizontal, vertical, candidate.dir):
+        return affine_point(scale, horizontal, vertical, size // 2, size // 2)
+    return affine_point(scale, horizontal, vertical, 4 * i + 2, 4 * j + 2)
+
+
 def weight(direction, pass_index):
     if direction == 3:
         return 1
@@ -943,10 +967,9 @@ def update_left_state(ctx, decision, state):
             state.units[(cu.y >> 2) + j] = ctx.unit_motion(15, (cu.y >> 2) + j)
     elif affine:
         candidate = decision.chosen.candidate
-        vectors = [subblock_vectors(candidate, lst, cu.size) if candidate.uses(lst) else None
-                   for lst in range(2)]
         for j in range(n):
-            mv = tuple(vectors[lst][j][n - 1] if vectors[lst] else (0, 0) for lst in range(2))
+            mv = tuple(stored_vector(candidate, lst, cu.size, n - 1, j) if candidate.uses(lst)
+                       else (0, 0) for lst in range(2))
             state.units[(cu.y >> 2) + j] = Motion(candidate.dir, mv, ref)
 
 

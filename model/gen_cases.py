@@ -829,7 +829,11 @@ def case_review(root):
 
     # 10 to 12: duplicates of the entry just before, and of the entry in slot 3
     entries.extend(duplicate_ctus())
-    write_case(root, "review", entries, [config, merge_first_config()] + duplicate_configs())
+    # 13 to 15: H.266 rounding and the stored motion of a fallback CU
+    vvc_entries, vvc_configs = vvc_motion_ctus(4)
+    entries.extend(vvc_entries)
+    write_case(root, "review", entries,
+               [config, merge_first_config()] + duplicate_configs() + vvc_configs)
     results = [entry.result for entry in entries]
 
     big = results[0].decisions[0]
@@ -840,7 +844,9 @@ def case_review(root):
     assert origins[:2] == ["A1", "B2"], origins
     assert model.same_entry(duplicate.entries[0], duplicate.entries[1])
     assert 1 not in model.scored_entries(results[1].context, duplicate.entries)
-    assert duplicate.mode == model.MODE_MERGE and duplicate.merge_index == 0, duplicate.mode
+    # c02 wins, and its index counts the duplicate that was not scored
+    assert duplicate.mode == model.MODE_MERGE and duplicate.merge_index == 2, duplicate.mode
+    assert duplicate.entries[2].origin == "c02"
 
     mixed_cu = find_cu(results[2], 0, 0)
     assert mixed_cu.cu.size == 16 and mixed_cu.fit.dir == 1
@@ -905,6 +911,18 @@ def case_review(root):
                 sums = model.pass_sums(ctx, cu, model.slot_motion(ctx, cu, repeat))
                 assert model.slot_cost(ctx.config, cu, 3, sums) < decision.cost
 
+    # An exact half rounded toward zero, and the centre vector at A2
+    tie = results[13].decisions[0]
+    assert (tie.mode, tie.merge_index) == (model.MODE_MERGE, 0)
+    assert tie.cp[0][:2] == [(0, 0), (0, 0)], tie.cp
+    spread = find_cu(results[14], 32, 0)
+    assert (spread.mode, spread.merge_index) == (model.MODE_MERGE, 0)
+    assert spread.cp[0][:2] == [(0, -384), (0, 128)], spread.cp
+    corner = find_cu(results[15], 0, 0)
+    assert (corner.mode, corner.merge_index) == (model.MODE_MERGE, 1)
+    assert corner.entries[1].origin == "c012"
+    assert corner.cp[0][0] == (-256, -128), corner.cp
+
     # The zero candidate repeats the entry in slot 3, two loads after it
     still = [d for d in results[12].decisions if d.cu.size == 16]
     assert len(still) == 4
@@ -959,6 +977,50 @@ def duplicate_ctus():
     header = still.header(2, 0, 0x0412, left_avail=0)
     entries.append(CaseCtu(still.ctu(header, tree, style, at_a1), 3))
     return entries
+
+
+def flat_ctu(header, records, tree, unit_for):
+    """CTU of flat samples, with given line records and unit motion by z-index."""
+    units = [unit_for(z) for z in range(256)]
+    source = [bytearray([100] * 64) for _ in range(64)]
+    windows = [[bytearray([100] * 128) for _ in range(128)] for _ in range(2)]
+    return model.CtuInput(header, records, tree, units, source, windows)
+
+
+def vvc_motion_ctus(first_config):
+    """Exact halves in inherited points, and a left CU over the bandwidth limit."""
+    still = model.Motion(1, ((0, 0), (0, 0)), (0, 0))
+    merge_index = [[0xFFFF] * 7 for _ in range(4)]
+    for row in merge_index:
+        row[2] = 0
+    second_index = [[0xFFFF] * 7 for _ in range(4)]
+    for row in second_index:
+        row[3] = 0
+    configs = [model.Config(0xFFFF, 5, merge_index), model.Config(0xFFFF, 5, second_index)]
+
+    # An above CU at x = 8 with BL (0, 0) and BR (1, 0) gives cp0.x = -64 / 128
+    records = [model.LineRecord() for _ in range(model.LINE_RECORDS)]
+    for index in range(4, 8):
+        mv = (1, 0) if index == 7 else (0, 0)
+        records[index] = model.LineRecord(1, (mv, (0, 0)), (0, 0), 1, 0, 2, 4)
+    header = model.Header(1, 1, 0x0420, 1920, 1080, slice_b=0, left_avail=0)
+    entries = [CaseCtu(flat_ctu(header, records, 0x1FFFFF, lambda z: still), first_config)]
+
+    # The CU at (32, 0) inherits cp0 (0, -384) and cp1 (0, 128) from above.
+    # Its spread is over the limit, so the next CTU reads the centre vector
+    # (-256, -128) at A2 for corner 0.
+    records = [model.LineRecord() for _ in range(model.LINE_RECORDS)]
+    records[16] = model.LineRecord(1, ((0, 0), (0, 0)), (0, 0), 1, 0, 14, 3)
+    records[17] = model.LineRecord(1, ((0, 128), (0, 0)), (0, 0), 1, 0, 14, 3)
+    header = model.Header(0, 1, 0x0421, 1920, 1080, slice_b=0, left_avail=0)
+    entries.append(CaseCtu(flat_ctu(header, records, 0x1,
+                                    lambda z: model.Motion() if z < 64 else still), first_config))
+    records = [model.LineRecord() for _ in range(model.LINE_RECORDS)]
+    for index in (9, 10):
+        records[index] = model.LineRecord(1, ((64, 32), (0, 0)), (0, 0))
+    header = model.Header(1, 1, 0x0422, 1920, 1080, slice_b=0, left_avail=1)
+    entries.append(CaseCtu(flat_ctu(header, records, 0x1, lambda z: still), first_config + 1))
+    return entries, configs
 
 
 def spread_above(above, scene, row, rng):

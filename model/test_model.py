@@ -60,11 +60,14 @@ class HelperTest(unittest.TestCase):
 
     def test_round7(self):
         self.assertEqual(model.round7(63), 0)
-        self.assertEqual(model.round7(64), 1)
+        self.assertEqual(model.round7(64), 0)
+        self.assertEqual(model.round7(65), 1)
+        self.assertEqual(model.round7(192), 1)
         self.assertEqual(model.round7(-63), 0)
-        self.assertEqual(model.round7(-64), -1)
-        self.assertEqual(model.round7(-192), -2)
-        self.assertEqual(model.round7(-191), -1)
+        self.assertEqual(model.round7(-64), 0)
+        self.assertEqual(model.round7(-65), -1)
+        self.assertEqual(model.round7(-192), -1)
+        self.assertEqual(model.round7(-193), -2)
         self.assertEqual(model.round7(-(5 << 7)), -5)
 
     def test_clip18(self):
@@ -312,7 +315,8 @@ class MergeListTest(unittest.TestCase):
         self.assertEqual(entries[0].origin, "B2")
         # Base (-64, 0) at x = -32; the unit at x = -4 counts as the right corner
         self.assertEqual(entries[0].cp[0][0], (-36, 7))
-        self.assertEqual(entries[0].cp[0][1], (-22, 11))
+        # cp1.y is 1,344 / 128, an exact half, which H.266 rounds toward zero
+        self.assertEqual(entries[0].cp[0][1], (-22, 10))
 
     def test_constructed_zero_two_conversion(self):
         c0 = model.Motion(1, ((10, -20), (0, 0)))

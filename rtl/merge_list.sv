@@ -162,9 +162,9 @@ module merge_list
     return {{2{value[17]}}, value};
   endfunction
 
-  // v[31:7] and the carry of round7, which rounds ties away from zero
+  // v[31:7] and the carry of round7, which rounds ties toward zero
   function automatic logic [25:0] round_prepare(input logic [31:0] value);
-    return {value[31:7], value[6] & (!value[31] | (value[5:0] != 6'd0))};
+    return {value[31:7], value[6] & (value[31] | (value[5:0] != 6'd0))};
   endfunction
 
   function automatic logic [17:0] round_clip(input logic [25:0] prepared);

@@ -430,9 +430,12 @@ module mode_decision
 
   // Subblock vectors of column n - 1 start at cp1 << 7 + (d2 - d1) << (8 - L)
   // and step by d2 << (9 - L) per row, with d1 = cp1 - cp0 and d2 = cp2 - cp0
-  // (or the rotated d1 of a four-parameter model). Mode 0 runs the same path
-  // on zero control points. Mode 1 rows are written from the edge taps as
-  // they pass, so a tap write stalls the rows for one cycle.
+  // (or the rotated d1 of a four-parameter model). A list whose subblock
+  // vectors spread over the bandwidth limit stores the CU's centre vector,
+  // cp0 << 7 + (d1 + d2) << 6, in every row instead, as a VVC decoder does.
+  // Mode 0 runs the same path on zero control points. Mode 1 rows are written
+  // from the edge taps as they pass, so a tap write stalls the rows for one
+  // cycle.
   localparam logic [1:0] PHASE_START    = 2'd0;
   localparam logic [1:0] PHASE_SUBTRACT = 2'd1;
   localparam logic [1:0] PHASE_ADD      = 2'd2;
@@ -458,17 +461,22 @@ module mode_decision
   motion_t                row_motion;
   logic                   edge_unit_enable;
   logic                   edge_unit_clk;
+  logic [2:0]             spread_shift;
+  logic [1:0][3:0][4:0]   spread_term;
+  logic [1:0][3:0][4:0]   next_spread_term;
+  logic [1:0]             fallback;
+  logic [1:0]             next_fallback;
 
   function automatic logic signed [17:0] point(input mv_t [1:0][2:0] cp, input int list,
                                                input int index, input logic y_component);
     return y_component ? cp[list][index].y : cp[list][index].x;
   endfunction
 
-  // round7 carries out of bit 6, except for an exact negative half
+  // round7 carries out of bit 6, except for an exact positive half
   function automatic logic [17:0] round_clip(input logic [26:0] value);
     logic        round_up;
     logic [19:0] rounded;
-    round_up = value[6] & (!value[26] | (value[5:0] != 6'd0));
+    round_up = value[6] & (value[26] | (value[5:0] != 6'd0));
     rounded  = value[26:7] + 20'(round_up);
     if (!rounded[19] & (rounded[18:17] != 2'b00)) begin
       return 18'h1ffff;
@@ -476,6 +484,17 @@ module mode_decision
       return 18'h20000;
     end
     return rounded[17:0];
+  endfunction
+
+  // |v| >> 9, saturated where every product of the test is over its limit
+  function automatic logic [4:0] box_term(input logic [24:0] magnitude);
+    return magnitude[24:9] > 16'd31 ? 5'd31 : magnitude[13:9];
+  endfunction
+
+  function automatic logic [24:0] magnitude(input logic [23:0] value);
+    logic [23:0] negated;
+    negated = -value;
+    return {1'b0, value[23] ? negated : value};
   endfunction
 
   assign row_step    = unit_busy & (unit_phase == PHASE_ROWS) & !edge_tap_valid;
@@ -543,7 +562,69 @@ module mode_decision
         next_accumulator[c] = accumulator[c] + (addend[c] ^ {27{subtract}}) + 27'(subtract);
       end
 
+      if (unit_phase == PHASE_ADD && fallback[c / 2]) begin
+        next_addend[c]      = '0;
+        next_accumulator[c] = 27'($signed(20'(point(decision_write_data.cp, c / 2, 0, c[0]))
+                                        + 20'(point(decision_write_data.cp, c / 2, 1, c[0]))
+                                        + 20'($signed(difference[c])))) << 6;
+      end
+
       row_vector[c] = round_clip(accumulator[c]);
+    end
+  end
+
+  // Spread test of the VVC subblock vectors, with the four sides of the
+  // one-list boxes and the two of the bi-predicted box as terms in the start
+  // phase and the products in the subtract phase
+  assign spread_shift = 3'd4 - 3'(unit_size);
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      logic [18:0] slope_x;
+      logic [18:0] slope_y;
+      logic [18:0] side_x;
+      logic [18:0] side_y;
+      logic [24:0] across_width;
+      logic [24:0] across_height;
+      logic [24:0] down_width;
+      logic [24:0] down_height;
+      logic [10:0] across_product;
+      logic [10:0] down_product;
+
+      slope_x = 19'(point(decision_write_data.cp, l, 1, 1'b0)) - 19'(point(decision_write_data.cp, l, 0, 1'b0));
+      slope_y = 19'(point(decision_write_data.cp, l, 1, 1'b1)) - 19'(point(decision_write_data.cp, l, 0, 1'b1));
+      if (decision_write_data.six_param) begin
+        side_x = 19'(point(decision_write_data.cp, l, 2, 1'b0)) - 19'(point(decision_write_data.cp, l, 0, 1'b0));
+        side_y = 19'(point(decision_write_data.cp, l, 2, 1'b1)) - 19'(point(decision_write_data.cp, l, 0, 1'b1));
+      end else begin
+        side_x = -slope_y;
+        side_y = slope_x;
+      end
+
+      across_width  = magnitude((24'($signed(slope_x)) << spread_shift) + 24'd2048);
+      across_height = magnitude(24'($signed(slope_y)) << spread_shift);
+      down_width    = magnitude(24'($signed(side_x)) << spread_shift);
+      down_height   = magnitude((24'($signed(side_y)) << spread_shift) + 24'd2048);
+
+      if (decision_write_data.dir == DIR_BI) begin
+        next_spread_term[l][0] = box_term(across_width + down_width);
+        next_spread_term[l][1] = box_term(across_height + down_height);
+        next_spread_term[l][2] = '0;
+        next_spread_term[l][3] = '0;
+      end else begin
+        next_spread_term[l][0] = box_term(across_width);
+        next_spread_term[l][1] = box_term(across_height);
+        next_spread_term[l][2] = box_term(down_width);
+        next_spread_term[l][3] = box_term(down_height);
+      end
+
+      across_product = (11'(spread_term[l][0]) + 11'd9) * (11'(spread_term[l][1]) + 11'd9);
+      down_product   = (11'(spread_term[l][2]) + 11'd9) * (11'(spread_term[l][3]) + 11'd9);
+      if (decision_write_data.dir == DIR_BI) begin
+        next_fallback[l] = across_product > 11'd225;
+      end else begin
+        next_fallback[l] = (across_product > 11'd165) | (down_product > 11'd165);
+      end
     end
   end
 
@@ -561,6 +642,12 @@ module mode_decision
     accumulator <= next_accumulator;
     if (unit_phase != PHASE_ROWS) begin
       addend <= next_addend;
+    end
+    if (unit_phase == PHASE_START) begin
+      spread_term <= next_spread_term;
+    end
+    if (unit_phase == PHASE_SUBTRACT) begin
+      fallback <= next_fallback;
     end
   end
 

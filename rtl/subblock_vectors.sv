@@ -279,11 +279,11 @@ module subblock_vectors
   // Stage V: rounding, slot-0 motion and weights
   // --------------------------------------------------------------------------
 
-  // round7 of a signed value is (v + 63 + (v >= 0)) >> 7
+  // round7 of a signed value is (v + 63 + (v < 0)) >> 7
   function automatic logic signed [17:0] round_clip(input logic signed [26:0] value);
     logic signed [26:0] rounded;
     logic signed [19:0] shifted;
-    rounded = value + 27'sd63 + 27'(!value[26]);
+    rounded = value + 27'sd63 + 27'(value[26]);
     shifted = 20'(rounded >>> 7);
     if (shifted > 20'sd131071) begin
       return 18'sd131071;
