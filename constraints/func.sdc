@@ -63,8 +63,8 @@ set_output_delay {*}$clk_outside -max 400 $scan_outputs_clk
 set_output_delay {*}$clk_outside -min 0   $scan_outputs_clk
 
 # rst_n is asynchronous and enters the two-flop reset synchronizer, so only its
-# skew to the first stage is bounded. The bound stays in this mode, because in
-# test mode the reset bypass carries rst_n on, timed by the shift clock.
+# skew to the first stage is bounded. rst_n is held high whenever scan_mode is
+# 1, so the path through the reset bypass is timed in neither mode.
 set_input_delay  {*}$clk_outside 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency 889 -from [get_ports rst_n]
 # The synchronizer resolves the arrival of rst_n, so it has no hold check

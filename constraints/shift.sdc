@@ -20,9 +20,9 @@ set_clock_uncertainty -hold  8  [get_clocks hclk]
 # Mode
 # ----------------------------------------------------------------------------
 
-# Every flop shifts through its scan input
+# Every flop shifts through its scan input, with the clock gates held open
 set_case_analysis 1 [get_ports scan_en]
-# Test mode holds the clock gates open
+# Test mode bypasses the reset synchronizer
 set_case_analysis 1 [get_ports scan_mode]
 
 source [file join [file dirname [info script]] common.sdc]
@@ -47,9 +47,8 @@ set_input_delay  {*}$clk_outside -min 0    $clk_inputs
 set_output_delay {*}$clk_outside -max 5000 $clk_outputs
 set_output_delay {*}$clk_outside -min 0    $clk_outputs
 
-# The tester holds rst_n high through a shift, as the scan flops take their
-# scan inputs whatever the reset. Its path through the reset bypass to the
-# reset-gated outputs is timed in func only.
+# rst_n is held high whenever scan_mode is 1, so its path through the reset
+# bypass to the reset-gated outputs is timed in neither mode.
 set_case_analysis 1 [get_ports rst_n]
 set_input_delay  {*}$clk_outside -max 5000 [get_ports rst_n]
 set_input_delay  {*}$clk_outside -min 0    [get_ports rst_n]

@@ -205,8 +205,9 @@ every endpoint. The input budgets hold with no margin to spare, so the top
 should deliver ``result_ready`` within its budget and not later.
 
 ``rst_n`` is asynchronous. In func its skew to the first synchronizer stage
-is bounded to 889 ps and it has no hold check. In shift the reset bypass
-carries it on, and the tester must hold it steady through a shift.
+is bounded to 889 ps and it has no hold check. ``rst_n`` must be held high
+whenever ``scan_mode`` is 1, and the path through the reset bypass is not
+timed in either mode.
 
 6. Resets
 =========
@@ -218,12 +219,13 @@ asynchronous reset.
 ============ ================================= ==================================================
 Reset        Alone                             First access after the release
 ============ ================================= ==================================================
-``rst_n``    The CTU in flight and its unsent  After two ``clk`` edges each input takes beats and
-             decisions are dropped. The        discards them up to its first-beat marker. The
-             active configuration is kept,     first CTU sees the left CTU as lost (result header
-             and a staged one becomes active.  bit 39) if its motion header says it is available.
-             The AHB side keeps running.       STATUS[31:16] and LAST_CTU read 0 within a few
-                                               ``hclk`` cycles.
+``rst_n``    The CTU in flight and its unsent  Each input can take a beat from the third ``clk``
+             decisions are dropped. The        edge after the first edge that samples ``rst_n``
+             active configuration is kept,     high, and discards beats up to its first-beat
+             and a staged one becomes active.  marker. The first CTU sees the left CTU as lost
+             The AHB side keeps running.       (result header bit 39) if its motion header says
+                                               it is available. STATUS[31:16] and LAST_CTU read
+                                               0 within a few ``hclk`` cycles.
 ``hresetn``  The RW registers return to their  The first AHB transfer in the next ``hclk`` cycle
              reset values, and STATUS and      is taken. ``hresetn`` must be released
              LAST_CTU read 0. The core and its synchronously to ``hclk``, as AMBA requires,
@@ -231,10 +233,12 @@ Reset        Alone                             First access after the release
 ============ ================================= ==================================================
 
 ``rst_n`` passes a two-flop synchronizer on ``clk``, which ``scan_mode``
-bypasses so that the tester controls reset. A commit whose handshake is open
-at an ``hresetn`` is either taken whole by the core or dropped. A commit
-written while the core is in reset ends with the two-cycle ERROR response and
-stays pending until the core leaves reset. Software must commit a
+bypasses. ``rst_n`` must be held high whenever ``scan_mode`` is 1, and the
+bypass is not timed. A commit whose handshake is open at an ``hresetn`` is
+either taken whole by the core or dropped. A commit written while the core is
+in reset gets OKAY and stays pending until the core leaves reset. Only a
+commit written while an earlier one is still open gets the two-cycle ERROR
+response when the core is in reset (interface document, section 6.3). Software must commit a
 configuration before the first CTU after power-up, since the active
 configuration has no reset.
 
@@ -243,7 +247,9 @@ configuration has no reset.
 
 The motion and pixel sources must give both streams of a CTU the same sequence
 number. After a core reset they may restart at any CTU, and the engine
-realigns them. The result sink may stall at will. A long stall holds the next
+realigns them. CTUs of two pictures must not interleave within a CTU row,
+since the left state is matched by position alone. The result sink may stall
+at will. A long stall holds the next
 CTU's motion stream once the engine's 64 decision entries are full.
 
 8. Encoder Settings
@@ -387,8 +393,8 @@ Chains     Clock   Flops a chain  Ports
 ========== ======= ============== ====================================
 
 ``scan_en`` and ``scan_mode`` are 1 in shift and 0 in func. Every flop shifts
-through its scan input, and ``scan_mode`` holds the clock gates open and
-bypasses the reset synchronizer. ASAP7's scan flop has only an inverted
+through its scan input, ``scan_en`` holds the clock gates open, and
+``scan_mode`` bypasses the reset synchronizer. ASAP7's scan flop has only an inverted
 output, so the chains invert.
 
 12. Open Items

@@ -12,7 +12,9 @@ ame Interface
 The engine has three streams on the core clock ``clk``, an AHB-Lite slave on
 the fabric clock ``hclk`` and the scan ports. Every stream is valid/ready: a
 beat is transferred on a rising ``clk`` edge where valid and ready are both
-high. Bit 0 is the least significant bit of every field. Signed fields are two's
+high. Once valid is high, the source holds valid, data and markers until the
+beat is taken. The engine holds its result beats in the same way, except that
+a core reset drops ``result_valid`` (section 7). Bit 0 is the least significant bit of every field. Signed fields are two's
 complement. All positions are luma samples.
 
 2. Ports
@@ -195,7 +197,8 @@ Bits      Field            Meaning
 [15:8]    ctu_y
 [31:16]   seq
 [38:32]   cu_count         number of decision pairs that follow
-[39]      left_lost        the left CTU was available but its state was lost by a reset
+[39]      left_lost        the motion header says the left CTU is available, but its
+                           state is lost (specification, section 11)
 ========= ================ ============================================================
 
 Other bits are 0. A decision is a 256-bit word, sent as bits [127:0] and then
@@ -243,14 +246,17 @@ Offset         Name      Access Bits                                            
 0x000          ID        RO     0x414D_0001                                         
 0x004          CONTROL   WO     [0] COMMIT, write 1 to commit                       
 0x008          STATUS    RO     [0] commit open, [1] core in reset,                  0
-                                [31:16] CTUs completed since the last core reset
-0x00C          LAST_CTU  RO     [7:0] ctu_x, [15:8] ctu_y of the last completed CTU  0
+                                [31:16] CTUs decided since the last core reset
+0x00C          LAST_CTU  RO     [7:0] ctu_x, [15:8] ctu_y of the last CTU counted    0
 0x010          LAMBDA    RW     [15:0] lambda, unsigned Q8.8                         0x0400
 0x014          LIST_SIZE RW     [2:0] merge list size, 1 to 5                        5
 0x100 + 4 i    BITS_i    RW     [15:0] estimated bits                                see below
 ============== ========= ====== =================================================== ==========
 
-A written LIST_SIZE of 0 is stored as 1, and a value above 5 as 5. BITS_i, with
+Bits outside the listed fields read 0 and ignore writes, and CONTROL reads 0.
+A CTU counts in STATUS[31:16] once its last decision is written, before its
+results may have left. A written LIST_SIZE[2:0] of 0 is stored as 1, and one
+above 5 as 5. BITS_i, with
 i = 8 s + k, holds the bits of kind k for size code s (CU 8, 16, 32 and 64).
 Kind 0 is HEVC motion, kind 1 the fit and kinds 2 to 6 merge indices 0 to 4.
 Kind 7 is unmapped. The reset values are 8 for kind 0, 40 for kind 1 and
@@ -262,14 +268,15 @@ Kind 7 is unmapped. The reset values are 8 for kind 0, 40 for kind 1 and
 A write of 1 to COMMIT copies every RW register into a commit register and
 opens a four-phase handshake to the core. The core copies the commit register
 into a staging register at once and acknowledges. The staging register becomes
-the active configuration at the start of the next CTU, so one CTU always uses
-one configuration. A later commit replaces a staged one that is not yet active.
+active when the next CTU's load ends, so one CTU always uses one
+configuration. A later commit replaces a staged one that is not yet active.
 
 A commit write that arrives while the handshake is open waits, with
 ``hreadyout`` low, until the handshake closes. The wait is a few ``hclk``
 cycles and never depends on CTU progress. The slave decides on the wait in
 the address phase, before the write data is seen, so every write to byte 0 of
-CONTROL waits in the same way, whether it writes 1 or 0. If the core is in reset while the
+CONTROL waits in the same way, whether it writes 1 or 0. A write that leaves
+byte 0 of CONTROL untouched neither waits nor commits. If the core is in reset while the
 handshake is open, at the start of the transfer or during its wait, the
 transfer ends with the two-cycle ERROR response, and the commit already open
 stays pending until the core leaves reset.
@@ -292,8 +299,9 @@ Event                       Outcome
                             dropped. The active configuration is kept, and a staged
                             configuration becomes active during the reset. The CTU count and
                             the last CTU position are cleared in the core.
-``rst_n`` high              After two ``clk`` edges each input takes beats again and discards
-                            them until its first-beat marker. The first CTU sees the left CTU
+``rst_n`` high              Each input can take a beat from the third ``clk`` edge after the
+                            first edge that samples ``rst_n`` high, and discards beats until
+                            its first-beat marker. The first CTU sees the left CTU
                             as lost (result header bit 39) if the motion header says it is
                             available. The cleared count and position are then sent to the
                             fabric side, so STATUS[31:16] and LAST_CTU read 0 within a few
@@ -325,8 +333,8 @@ Resource or event                 Outcome
                                   backpressure never stalls scoring.
 Fit of the next CTU against an    the fit of CU k waits, with ``motion_ready`` low, until the
 unsent decision                   decision in entry k has been sent.
-Commit against a CTU start        the configuration staged before the start cycle is used by
-                                  that CTU; a later one by the next.
+Commit against a CTU's load       the configuration staged before the CTU's load ends is used
+                                  by that CTU; a later one by the next.
 Commit during an open handshake   waits; ERROR if the core is in reset.
 Sequence numbers differ           the stream that is behind discards its CTU, up to its next
                                   first-beat marker, until the numbers agree.

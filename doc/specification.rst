@@ -66,11 +66,14 @@ Phase                    Cycles          S = 4
 ======================== =============== ==========
 Load: header, source,    641             641
 list-0 window, motion
-Pass 0                   256 S + fill    1,044
+Pass 0                   256 S + fill    1,044, up to 1,490
+                                         over 8x8 CUs
 List-1 window            512             512
-Pass 1                   256 S + fill    1,044
+Pass 1                   256 S + fill    1,044, up to 1,490
+                                         over 8x8 CUs
 Decision drain           about 20        20
-Total                                    about 3,261
+Total                                    about 3,261, up to
+                                         4,150 over 8x8 CUs
 ======================== =============== ==========
 
 The motion stream (292 beats) loads in parallel with pixel part 0. The next
@@ -80,7 +83,13 @@ overwrites the motion field, the line records and the CU table.
 Within a pass, CUs go in z-order, slots in order within a CU, and subblocks in
 raster order within the CU, one subblock a cycle. A CU of n x n units takes
 n^2 S cycles in every pass, whether it is inside the picture, intra or inter. A
-subblock that is not scored keeps its cycle idle.
+subblock that is not scored keeps its cycle idle. With four slots the list of
+an 8x8 CU can take longer to build than the 64 cycles of the CU before it, so
+a pass over 8x8 CUs waits for the list builder (section 13.2). A pass over
+sixty-four intra 8x8 CUs then takes 1,435 to 1,485 cycles, and one over
+sixty-four inter 8x8 CUs 1,302 to 1,354, against 1,025 to 1,150 for the other
+trees measured in the run 17 record (section 1). The CTU interval reaches
+4,141 and 3,879 cycles, within the 5,514 of section 1.
 
 After a core reset, each input discards beats until its first-beat marker. When
 both headers are held, their sequence numbers are compared: with
@@ -268,9 +277,10 @@ fallback motion (section 11).
 For list X of a CU whose direction is dir, with the gradients above and
 P = 2048 + dHorX and Q = 2048 + dVerY, the fallback is taken when
 
-* dir is 3 and (((|P| + |dHorY|) >> 9) + 9) (((|dVerX| + |Q|) >> 9) + 9) > 225, or
-* dir is 1 or 2 and (((|P| >> 9) + 9) ((|dVerX| >> 9) + 9) > 165 or
-  ((|dHorY| >> 9) + 9) ((|Q| >> 9) + 9) > 165).
+* dir is 3 and the product of ((abs(P) + abs(dHorY)) >> 9) + 9 and
+  ((abs(dVerX) + abs(Q)) >> 9) + 9 exceeds 225, or
+* dir is 1 or 2 and the product of (abs(P) >> 9) + 9 and (abs(dVerX) >> 9) + 9,
+  or that of (abs(dHorY) >> 9) + 9 and (abs(Q) >> 9) + 9, exceeds 165.
 
 Every subblock of the CU then has the centre vector, mv.x =
 clip18(round7(mvScale.x + (dHorX + dHorY) w / 2)) and mv.y =
@@ -365,8 +375,9 @@ and ``scan_mode`` are 0. Every crossing between the clocks is bounded to one cor
 -----------
 
 All logic resets synchronously, because no ASAP7 scan flop has an asynchronous
-reset. ``rst_n`` passes a two-flop synchronizer, which ``scan_mode`` bypasses so
-that the tester controls reset. ``hresetn`` is released synchronously to
+reset. ``rst_n`` passes a two-flop synchronizer, which ``scan_mode`` bypasses.
+``rst_n`` is held high whenever ``scan_mode`` is 1, and the bypass is not
+timed. ``hresetn`` is released synchronously to
 ``hclk`` and is used directly, so an AHB transfer in the first cycle after it is
 taken. A register with a reset sits behind a clock gate that opens during its
 domain's reset. The commit, staging and active configuration registers have no

@@ -81,7 +81,7 @@ the control points".
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN on both (only `mutants` open); `--release` SIGNOFF FAIL | sign-off, final and ECO |
-| CTU interval | at most 5,514 cycles | 3,847 cycles | sign-off `goals`, final and ECO |
+| CTU interval | at most 5,514 cycles | 3,847 cycles in the workload case; up to 4,141 for a CTU of sixty-four intra 8x8 CUs | sign-off `goals`, final and ECO; the worst case from a bench copy with a pass monitor (run 17 record, section 1) |
 | Bench, coverage, gate-level simulation | pass | 12 runs pass, 99.3% of lines and 98.8% of branches, 24 of 24 runs on the final netlist | sign-off, final and ECO |
 | Mutants | 26 of 30, 14 of 20 in control | **25 of 30 (miss)**, 20 of 20 (0 and 14 proved equivalent by `make mutant-proofs`) | sign-off `mutants`, final and ECO |
 | Cells | about 50,000 | 124,111 at synthesis, 146,667 routed | sign-off `size`, final |
