@@ -829,7 +829,7 @@ def case_review(root):
 
     # 10 to 12: duplicates of the entry just before, and of the entry in slot 3
     entries.extend(duplicate_ctus())
-    # 13 to 15: H.266 rounding and the stored motion of a fallback CU
+    # 13 to 17: H.266 rounding and the stored motion of fallback CUs
     vvc_entries, vvc_configs = vvc_motion_ctus(4)
     entries.extend(vvc_entries)
     write_case(root, "review", entries,
@@ -922,6 +922,12 @@ def case_review(root):
     assert (corner.mode, corner.merge_index) == (model.MODE_MERGE, 1)
     assert corner.entries[1].origin == "c012"
     assert corner.cp[0][0] == (-256, -128), corner.cp
+    spread = find_cu(results[16], 32, 0)
+    assert (spread.mode, spread.merge_index, spread.dir) == (model.MODE_MERGE, 0, 3)
+    corner = find_cu(results[17], 0, 0)
+    assert (corner.mode, corner.merge_index) == (model.MODE_MERGE, 1)
+    assert corner.entries[1].origin == "c012"
+    assert corner.cp[0][0] == (-256, -128) and corner.cp[1][0] == (-16, 48), corner.cp
 
     # The zero candidate repeats the entry in slot 3, two loads after it
     still = [d for d in results[12].decisions if d.cu.size == 16]
@@ -1019,6 +1025,20 @@ def vvc_motion_ctus(first_config):
     for index in (9, 10):
         records[index] = model.LineRecord(1, ((64, 32), (0, 0)), (0, 0))
     header = model.Header(1, 1, 0x0422, 1920, 1080, slice_b=0, left_avail=1)
+    entries.append(CaseCtu(flat_ctu(header, records, 0x1, lambda z: still), first_config + 1))
+
+    # The same with a bi-predicted CU, whose list-0 box (17 x 17) is over 225
+    # and whose list-1 box (15 x 15) is on it
+    records = [model.LineRecord() for _ in range(model.LINE_RECORDS)]
+    records[16] = model.LineRecord(3, ((0, 0), (0, 0)), (0, 0), 1, 0, 14, 3)
+    records[17] = model.LineRecord(3, ((0, 128), (0, 64)), (0, 0), 1, 0, 14, 3)
+    header = model.Header(0, 2, 0x0423, 1920, 1080, slice_b=1, left_avail=0)
+    entries.append(CaseCtu(flat_ctu(header, records, 0x1,
+                                    lambda z: model.Motion() if z < 64 else still), first_config))
+    records = [model.LineRecord() for _ in range(model.LINE_RECORDS)]
+    for index in (9, 10):
+        records[index] = model.LineRecord(3, ((64, 32), (64, 32)), (0, 0))
+    header = model.Header(1, 2, 0x0424, 1920, 1080, slice_b=1, left_avail=1)
     entries.append(CaseCtu(flat_ctu(header, records, 0x1, lambda z: still), first_config + 1))
     return entries, configs
 

@@ -70,6 +70,23 @@ class HelperTest(unittest.TestCase):
         self.assertEqual(model.round7(-193), -2)
         self.assertEqual(model.round7(-(5 << 7)), -5)
 
+    def test_spread_over_limit(self):
+        # one list: (P >> 9) + 9 = 13 and (dVerX >> 9) + 9 = 13 give 169
+        self.assertTrue(model.spread_over_limit((0, -2048), (2048, 0), 1))
+        self.assertFalse(model.spread_over_limit((0, -1536), (1536, 0), 1))
+        # both lists: 15 x 15 is on the limit, 17 x 17 over it
+        self.assertFalse(model.spread_over_limit((0, -1024), (1024, 0), 3))
+        self.assertTrue(model.spread_over_limit((0, -2048), (2048, 0), 3))
+
+    def test_stored_vector_fallback(self):
+        candidate = model.Candidate(1, (0, 0), [[(0, -384), (0, 128), (0, 0)],
+                                                [(0, 0), (0, 0), (0, 0)]], 0, "B1")
+        for j in (0, 7):
+            self.assertEqual(model.stored_vector(candidate, 0, 32, 7, j), (-256, -128))
+        # dVerX 1,536 gives 13 x 12 = 156, so subblock (7, 0) keeps its own vector
+        candidate.cp[0][1] = (0, 0)
+        self.assertEqual(model.stored_vector(candidate, 0, 32, 7, 0), (-24, -24))
+
     def test_clip18(self):
         self.assertEqual(model.clip18(131072), 131071)
         self.assertEqual(model.clip18(-131073), -131072)

@@ -491,6 +491,41 @@ module mode_decision
     return magnitude[24:9] > 16'd31 ? 5'd31 : magnitude[13:9];
   endfunction
 
+  // A second term below the count keeps (first + 9) (second + 9) within
+  // 165 for one list and 225 for both
+  function automatic logic [4:0] one_list_allowed(input logic [4:0] first);
+    case (first)
+      5'd0:       return 5'd10;
+      5'd1:       return 5'd8;
+      5'd2:       return 5'd7;
+      5'd3:       return 5'd5;
+      5'd4:       return 5'd4;
+      5'd5, 5'd6: return 5'd3;
+      5'd7:       return 5'd2;
+      5'd8, 5'd9: return 5'd1;
+      default:    return 5'd0;
+    endcase
+  endfunction
+
+  function automatic logic [4:0] bi_allowed(input logic [4:0] first);
+    case (first)
+      5'd0:                 return 5'd17;
+      5'd1:                 return 5'd14;
+      5'd2:                 return 5'd12;
+      5'd3:                 return 5'd10;
+      5'd4:                 return 5'd9;
+      5'd5:                 return 5'd8;
+      5'd6:                 return 5'd7;
+      5'd7:                 return 5'd6;
+      5'd8:                 return 5'd5;
+      5'd9:                 return 5'd4;
+      5'd10, 5'd11:         return 5'd3;
+      5'd12, 5'd13:         return 5'd2;
+      5'd14, 5'd15, 5'd16:  return 5'd1;
+      default:              return 5'd0;
+    endcase
+  endfunction
+
   function automatic logic [24:0] magnitude(input logic [23:0] value);
     logic [23:0] negated;
     negated = -value;
@@ -588,8 +623,6 @@ module mode_decision
       logic [24:0] across_height;
       logic [24:0] down_width;
       logic [24:0] down_height;
-      logic [10:0] across_product;
-      logic [10:0] down_product;
 
       slope_x = 19'(point(decision_write_data.cp, l, 1, 1'b0)) - 19'(point(decision_write_data.cp, l, 0, 1'b0));
       slope_y = 19'(point(decision_write_data.cp, l, 1, 1'b1)) - 19'(point(decision_write_data.cp, l, 0, 1'b1));
@@ -618,12 +651,11 @@ module mode_decision
         next_spread_term[l][3] = box_term(down_height);
       end
 
-      across_product = (11'(spread_term[l][0]) + 11'd9) * (11'(spread_term[l][1]) + 11'd9);
-      down_product   = (11'(spread_term[l][2]) + 11'd9) * (11'(spread_term[l][3]) + 11'd9);
       if (decision_write_data.dir == DIR_BI) begin
-        next_fallback[l] = across_product > 11'd225;
+        next_fallback[l] = spread_term[l][1] >= bi_allowed(spread_term[l][0]);
       end else begin
-        next_fallback[l] = (across_product > 11'd165) | (down_product > 11'd165);
+        next_fallback[l] = (spread_term[l][1] >= one_list_allowed(spread_term[l][0]))
+                         | (spread_term[l][3] >= one_list_allowed(spread_term[l][2]));
       end
     end
   end
