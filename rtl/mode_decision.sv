@@ -436,13 +436,14 @@ module mode_decision
   // Mode 0 runs the same path on zero control points. Mode 1 rows are written
   // from the edge taps as they pass, so a tap write stalls the rows for one
   // cycle.
-  localparam logic [1:0] PHASE_START    = 2'd0;
-  localparam logic [1:0] PHASE_SUBTRACT = 2'd1;
-  localparam logic [1:0] PHASE_ADD      = 2'd2;
-  localparam logic [1:0] PHASE_ROWS     = 2'd3;
+  localparam logic [2:0] PHASE_START    = 3'd0;
+  localparam logic [2:0] PHASE_SUBTRACT = 3'd1;
+  localparam logic [2:0] PHASE_ADD      = 3'd2;
+  localparam logic [2:0] PHASE_CENTRE   = 3'd3;
+  localparam logic [2:0] PHASE_ROWS     = 3'd4;
 
   logic                   unit_busy;
-  logic [1:0]             unit_phase;
+  logic [2:0]             unit_phase;
   logic [3:0]             unit_row;
   logic [3:0]             unit_last_row;
   logic [1:0]             unit_size;
@@ -461,9 +462,10 @@ module mode_decision
   motion_t                row_motion;
   logic                   edge_unit_enable;
   logic                   edge_unit_clk;
-  logic [2:0]             spread_shift;
-  logic [1:0][3:0][4:0]   spread_term;
-  logic [1:0][3:0][4:0]   next_spread_term;
+  logic [1:0][1:0][4:0]   across_high;
+  logic [1:0][1:0][8:0]   across_low;
+  logic [1:0][1:0][4:0]   next_across_high;
+  logic [1:0][1:0][8:0]   next_across_low;
   logic [1:0]             fallback;
   logic [1:0]             next_fallback;
 
@@ -554,7 +556,7 @@ module mode_decision
       unit_dir      <= word.dir;
     end else if (engine_step) begin
       if (unit_phase != PHASE_ROWS) begin
-        unit_phase <= unit_phase + 2'd1;
+        unit_phase <= unit_phase + 3'd1;
       end else begin
         unit_row <= unit_row + 4'd1;
       end
@@ -587,75 +589,62 @@ module mode_decision
 
       if (unit_phase == PHASE_ADD) begin
         next_addend[c] = addend[c] << 1;
+      end else if (unit_phase == PHASE_CENTRE) begin
+        next_addend[c] = fallback[c / 2] ? '0 : addend[c];
       end else begin
         next_addend[c] = 27'($signed(difference[c])) << slope_shift;
       end
 
       if (unit_phase == PHASE_START) begin
         next_accumulator[c] = 27'(point(decision_write_data.cp, c / 2, 1, c[0])) << 7;
+      end else if (unit_phase == PHASE_CENTRE) begin
+        next_accumulator[c] = !fallback[c / 2] ? accumulator[c]
+                            : 27'($signed(20'(point(decision_write_data.cp, c / 2, 0, c[0]))
+                                          + 20'(point(decision_write_data.cp, c / 2, 1, c[0]))
+                                          + 20'($signed(difference[c])))) << 6;
       end else begin
         next_accumulator[c] = accumulator[c] + (addend[c] ^ {27{subtract}}) + 27'(subtract);
-      end
-
-      if (unit_phase == PHASE_ADD && fallback[c / 2]) begin
-        next_addend[c]      = '0;
-        next_accumulator[c] = 27'($signed(20'(point(decision_write_data.cp, c / 2, 0, c[0]))
-                                        + 20'(point(decision_write_data.cp, c / 2, 1, c[0]))
-                                        + 20'($signed(difference[c])))) << 6;
       end
 
       row_vector[c] = round_clip(accumulator[c]);
     end
   end
 
-  // Spread test of the VVC subblock vectors, with the four sides of the
-  // one-list boxes and the two of the bi-predicted box as terms in the start
-  // phase and the products in the subtract phase
-  assign spread_shift = 3'd4 - 3'(unit_size);
-
+  // Spread test of the VVC subblock vectors on the registered slopes, which
+  // the addend holds as d << (8 - L), twice the test's d << (7 - L). The
+  // subtract phase keeps the sides of the across box, (2048 + dHorX, dVerX),
+  // as |v| >> 9 and the nine bits below it, and the add phase completes the
+  // test with the down box, (dHorY, 2048 + dVerY), or with the sums of the
+  // bi-predicted box.
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      logic [18:0] slope_x;
-      logic [18:0] slope_y;
-      logic [18:0] side_x;
-      logic [18:0] side_y;
       logic [24:0] across_width;
       logic [24:0] across_height;
       logic [24:0] down_width;
       logic [24:0] down_height;
+      logic [5:0]  box_width;
+      logic [5:0]  box_height;
 
-      slope_x = 19'(point(decision_write_data.cp, l, 1, 1'b0)) - 19'(point(decision_write_data.cp, l, 0, 1'b0));
-      slope_y = 19'(point(decision_write_data.cp, l, 1, 1'b1)) - 19'(point(decision_write_data.cp, l, 0, 1'b1));
-      if (decision_write_data.six_param) begin
-        side_x = 19'(point(decision_write_data.cp, l, 2, 1'b0)) - 19'(point(decision_write_data.cp, l, 0, 1'b0));
-        side_y = 19'(point(decision_write_data.cp, l, 2, 1'b1)) - 19'(point(decision_write_data.cp, l, 0, 1'b1));
-      end else begin
-        side_x = -slope_y;
-        side_y = slope_x;
-      end
+      across_width           = magnitude(24'(addend[2 * l][24:1]) + 24'd2048);
+      across_height          = magnitude(24'(addend[2 * l + 1][24:1]));
+      next_across_high[l][0] = box_term(across_width);
+      next_across_high[l][1] = box_term(across_height);
+      next_across_low[l][0]  = across_width[8:0];
+      next_across_low[l][1]  = across_height[8:0];
 
-      across_width  = magnitude((24'($signed(slope_x)) << spread_shift) + 24'd2048);
-      across_height = magnitude(24'($signed(slope_y)) << spread_shift);
-      down_width    = magnitude(24'($signed(side_x)) << spread_shift);
-      down_height   = magnitude((24'($signed(side_y)) << spread_shift) + 24'd2048);
-
-      if (decision_write_data.dir == DIR_BI) begin
-        next_spread_term[l][0] = box_term(across_width + down_width);
-        next_spread_term[l][1] = box_term(across_height + down_height);
-        next_spread_term[l][2] = '0;
-        next_spread_term[l][3] = '0;
-      end else begin
-        next_spread_term[l][0] = box_term(across_width);
-        next_spread_term[l][1] = box_term(across_height);
-        next_spread_term[l][2] = box_term(down_width);
-        next_spread_term[l][3] = box_term(down_height);
-      end
+      down_width  = magnitude(24'(addend[2 * l][24:1]));
+      down_height = magnitude(24'(addend[2 * l + 1][24:1]) + 24'd2048);
+      box_width   = 6'(across_high[l][0]) + 6'(box_term(down_width))
+                  + 6'((10'(across_low[l][0]) + 10'(down_width[8:0])) >> 9);
+      box_height  = 6'(across_high[l][1]) + 6'(box_term(down_height))
+                  + 6'((10'(across_low[l][1]) + 10'(down_height[8:0])) >> 9);
 
       if (decision_write_data.dir == DIR_BI) begin
-        next_fallback[l] = spread_term[l][1] >= bi_allowed(spread_term[l][0]);
+        next_fallback[l] = 5'(box_height[5] ? 6'd31 : box_height)
+                         >= bi_allowed(box_width[5] ? 5'd31 : box_width[4:0]);
       end else begin
-        next_fallback[l] = (spread_term[l][1] >= one_list_allowed(spread_term[l][0]))
-                         | (spread_term[l][3] >= one_list_allowed(spread_term[l][2]));
+        next_fallback[l] = (across_high[l][1] >= one_list_allowed(across_high[l][0]))
+                         | (box_term(down_height) >= one_list_allowed(box_term(down_width)));
       end
     end
   end
@@ -675,10 +664,11 @@ module mode_decision
     if (unit_phase != PHASE_ROWS) begin
       addend <= next_addend;
     end
-    if (unit_phase == PHASE_START) begin
-      spread_term <= next_spread_term;
-    end
     if (unit_phase == PHASE_SUBTRACT) begin
+      across_high <= next_across_high;
+      across_low  <= next_across_low;
+    end
+    if (unit_phase == PHASE_ADD) begin
       fallback <= next_fallback;
     end
   end
