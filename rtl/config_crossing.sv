@@ -26,9 +26,11 @@ module config_crossing (
 
   ame_pkg::config_t commit_config;
   logic             commit_clk;
+  logic             commit_pending;
   logic             commit_request;
   logic             acknowledge;
   logic             acknowledge_sync;
+  logic             fabric_flush;
 
   clock_gate #(
     .OPEN_IN_RESET (1'b0)
@@ -44,13 +46,22 @@ module config_crossing (
     commit_config <= shadow_config;
   end
 
+  // a commit written during the fabric reset flush waits for its end
   always_ff @(posedge hclk) begin
     if (fabric_reset) begin
+      commit_pending <= 1'b0;
       commit_request <= 1'b0;
-    end else if (commit_write) begin
-      commit_request <= 1'b1;
-    end else if (acknowledge_sync) begin
-      commit_request <= 1'b0;
+    end else begin
+      if (commit_write && fabric_flush) begin
+        commit_pending <= 1'b1;
+      end else if (!fabric_flush) begin
+        commit_pending <= 1'b0;
+      end
+      if ((commit_write || commit_pending) && !fabric_flush) begin
+        commit_request <= 1'b1;
+      end else if (acknowledge_sync) begin
+        commit_request <= 1'b0;
+      end
     end
   end
 
@@ -63,7 +74,7 @@ module config_crossing (
     .data_out (acknowledge_sync)
   );
 
-  assign handshake_open = commit_request | acknowledge_sync;
+  assign handshake_open = commit_pending | commit_request | acknowledge_sync;
 
   // --------------------------------------------------------------------------
   // Commit, clk side
@@ -71,6 +82,8 @@ module config_crossing (
 
   ame_pkg::config_t staging_config;
   logic             request_sync;
+  logic             request_seen;
+  logic             core_flush;
   logic             staging_load;
   logic             staging_clk;
   logic             staging_pending;
@@ -86,8 +99,10 @@ module config_crossing (
     .data_out (request_sync)
   );
 
+  assign request_seen = request_sync & !core_flush;
+
   // commit_config is stable while the request is high
-  assign staging_load = request_sync & !acknowledge & !core_reset;
+  assign staging_load = request_seen & !acknowledge & !core_reset;
 
   clock_gate #(
     .OPEN_IN_RESET (1'b0)
@@ -110,7 +125,7 @@ module config_crossing (
     end else begin
       if (staging_load) begin
         acknowledge <= 1'b1;
-      end else if (!request_sync) begin
+      end else if (!request_seen) begin
         acknowledge <= 1'b0;
       end
       if (staging_load) begin
@@ -179,7 +194,7 @@ module config_crossing (
   end
 
   // Reset leaves the status dirty, so the cleared count is sent after a core reset.
-  assign hold_load = status_dirty & !status_request & !status_acknowledge_sync;
+  assign hold_load = status_dirty & !status_request & !status_acknowledge_sync & !core_flush;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -215,8 +230,6 @@ module config_crossing (
     status_hold.last_ctu_y <= last_ctu_y;
   end
 
-  // Reset to 1 so that after a core reset no new status starts before the
-  // acknowledge of an earlier one has been seen low.
   bit_synchronizer #(
     .RESET_VALUE (1'b1)
   ) u_status_acknowledge_sync (
@@ -244,13 +257,13 @@ module config_crossing (
   );
 
   // status_hold is stable while the request is high
-  assign status_load = status_request_sync & !status_acknowledge;
+  assign status_load = status_request_sync & !status_acknowledge & !fabric_flush;
 
   always_ff @(posedge hclk) begin
     if (fabric_reset) begin
       status_acknowledge <= 1'b0;
     end else begin
-      status_acknowledge <= status_request_sync;
+      status_acknowledge <= status_request_sync & !fabric_flush;
     end
   end
 
@@ -273,11 +286,99 @@ module config_crossing (
   end
 
   // --------------------------------------------------------------------------
+  // Core reset flush
+  // --------------------------------------------------------------------------
+
+  // A reset aborts a handshake whose request or acknowledge may still be in
+  // the other domain's synchronizer, where it can load a register or give an
+  // acknowledge a few edges later. So after its reset a side sends a flag to
+  // the other side and back, and starts no transfer until the echo has fallen.
+
+  logic core_flush_flag;
+  logic core_flush_echo;
+  logic core_flush_echo_sync;
+
+  // a reset during the flush raises no new flag until the echo is low
+  always_ff @(posedge clk) begin
+    if (core_flush_echo_sync) begin
+      core_flush_flag <= 1'b0;
+    end else if (core_reset) begin
+      core_flush_flag <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      core_flush <= 1'b1;
+    end else if (!core_flush_flag && !core_flush_echo_sync && !status_acknowledge_sync) begin
+      core_flush <= 1'b0;
+    end
+  end
+
+  bit_synchronizer #(
+    .RESET_VALUE (1'b0)
+  ) u_core_flush_sync (
+    .clk      (hclk),
+    .reset    (fabric_reset),
+    .data_in  (core_flush_flag),
+    .data_out (core_flush_echo)
+  );
+
+  bit_synchronizer #(
+    .RESET_VALUE (1'b0)
+  ) u_core_flush_echo_sync (
+    .clk      (clk),
+    .reset    (1'b0),
+    .data_in  (core_flush_echo),
+    .data_out (core_flush_echo_sync)
+  );
+
+  // --------------------------------------------------------------------------
+  // Fabric reset flush
+  // --------------------------------------------------------------------------
+
+  logic fabric_flush_flag;
+  logic fabric_flush_echo;
+  logic fabric_flush_echo_sync;
+
+  always_ff @(posedge hclk) begin
+    if (fabric_reset) begin
+      fabric_flush_flag <= 1'b1;
+      fabric_flush      <= 1'b1;
+    end else begin
+      if (fabric_flush_echo_sync) begin
+        fabric_flush_flag <= 1'b0;
+      end
+      if (!fabric_flush_flag && !fabric_flush_echo_sync && !acknowledge_sync) begin
+        fabric_flush <= 1'b0;
+      end
+    end
+  end
+
+  bit_synchronizer #(
+    .RESET_VALUE (1'b0)
+  ) u_fabric_flush_sync (
+    .clk      (clk),
+    .reset    (1'b0),
+    .data_in  (fabric_flush_flag),
+    .data_out (fabric_flush_echo)
+  );
+
+  bit_synchronizer #(
+    .RESET_VALUE (1'b0)
+  ) u_fabric_flush_echo_sync (
+    .clk      (hclk),
+    .reset    (1'b0),
+    .data_in  (fabric_flush_echo),
+    .data_out (fabric_flush_echo_sync)
+  );
+
+  // --------------------------------------------------------------------------
   // Core reset state
   // --------------------------------------------------------------------------
 
   bit_synchronizer #(
-    .RESET_VALUE (1'b1)
+    .RESET_VALUE (1'b0)
   ) u_core_reset_sync (
     .clk      (hclk),
     .reset    (fabric_reset),

@@ -21,11 +21,13 @@ export SKEW_SPEF
 
 .PHONY: checks checks-bad xcheck xcheck-bad vt-share vt-share-exit utilization vt-share-bad \
         clock-skew clock-skew-bad scan-shift scan-shift-bad route-retry route-retry-bad \
-        eco-route-watch eco-route-watch-all eco-route-watch-bad mutant-proofs mutant-proofs-bad
+        eco-route-watch eco-route-watch-all eco-route-watch-bad mutant-proofs mutant-proofs-bad \
+        crossing-sweep crossing-sweep-bad
 
-checks: xcheck vt-share clock-skew scan-shift route-retry eco-route-watch eco-route-watch-all mutant-proofs
+checks: xcheck vt-share clock-skew scan-shift route-retry eco-route-watch eco-route-watch-all mutant-proofs \
+        crossing-sweep
 checks-bad: xcheck-bad vt-share-bad clock-skew-bad scan-shift-bad route-retry-bad eco-route-watch-bad \
-            mutant-proofs-bad
+            mutant-proofs-bad crossing-sweep-bad
 
 $(CELL_MODELS): scripts/cell_models.py
 	@mkdir -p $(dir $@)
@@ -100,7 +102,8 @@ vt-share-exit:
 	$(dump_cells)
 	$(PYTHON) scripts/check_cells.py --exit $(CHECKS)/cells.json
 
-utilization: vt-share
+# Utilization is judged by the floorplan check, on FLOORPLAN_STAGE
+utilization: check-floorplan
 
 VT_SHARE_BAD = tests/cases/vt_share_bad
 
@@ -241,6 +244,37 @@ mutant-proofs:
 mutant-proofs-bad:
 	@mkdir -p $(CHECKS)
 	$(call expect_failure,$(sequencer_proof) --patch $(MUTANTS)/bad_ctu_sequencer.patch --work $(CHECKS)/mutants/bad,$(CHECKS)/mutant_proofs_bad.txt,mutant_proof.py,$(MUTANTS)/expected_bad.txt)
+
+# ----------------------------------------------------------------------------
+# Status crossing sweep
+# ----------------------------------------------------------------------------
+
+# config_crossing alone, with hclk moved against clk in 1 ps steps around a
+# core reset after each CTU completion. As above, the PASS line decides, and
+# a run that hangs is stopped and fails. The bad input is the crossing before
+# its reset flush, which must leave a stale status.
+CROSSING_SWEEP = $(CHECKS)/crossing_sweep
+CROSSING_BAD   = tests/cases/crossing_bad
+
+define crossing_run
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	$(VERILATOR) --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module config_crossing_tb \
+	  -Mdir $(1)/obj rtl/ame_pkg.sv rtl/clock_gate.sv rtl/bit_synchronizer.sv $(2) tb/config_crossing_tb.sv \
+	  $(CELL_MODELS) > $(1)/verilator.log 2>&1 || { grep -m 20 "%Error" $(1)/verilator.log; exit 1; }
+	timeout 600 $(1)/obj/Vconfig_crossing_tb > $(1)/sweep.log 2>&1 || true
+	@grep -v "^- " $(1)/sweep.log
+endef
+
+crossing-sweep: $(CELL_MODELS)
+	$(call crossing_run,$(CROSSING_SWEEP),rtl/config_crossing.sv)
+	@grep -qx "CROSSING PASS" $(CROSSING_SWEEP)/sweep.log
+
+crossing-sweep-bad: $(CELL_MODELS)
+	$(call crossing_run,$(CROSSING_SWEEP)_bad,$(CROSSING_BAD)/config_crossing.sv)
+	@grep -q "^CROSSING FAIL" $(CROSSING_SWEEP)_bad/sweep.log \
+	  || { echo "crossing sweep passed the crossing without its flush"; exit 1; }
+	@echo "crossing sweep failed the crossing without its flush as expected"
 
 # ----------------------------------------------------------------------------
 # Measurements

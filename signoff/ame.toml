@@ -64,20 +64,22 @@ reason = "the core reset state reaches STATUS[1] through a two-flop synchronizer
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_config_crossing.acknowledge", "u_config_crossing.commit_request",
-          "u_config_crossing.status_acknowledge", "u_config_crossing.status_request"]
-reason = "four-phase handshakes of the commit and status transfers, two flops each way"
+          "u_config_crossing.status_acknowledge", "u_config_crossing.status_request",
+          "u_config_crossing.core_flush_flag", "u_config_crossing.u_core_flush_sync.second_stage",
+          "u_config_crossing.fabric_flush_flag", "u_config_crossing.u_fabric_flush_sync.second_stage"]
+reason = "four-phase handshakes of the commit and status transfers, and the flag and echo of each reset flush, two flops each way"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_config_crossing.commit_config"]
 to     = ["u_config_crossing.staging_config"]
-reason = "the commit register is held while the request is high, and the staging load follows the synchronized request"
+reason = "the commit register is held while the request is high, and the staging load follows the synchronized request once the core reset flush has ended; after hresetn a commit write loads it no sooner than 4 ns after the reset edge, and the clk side takes its last load for an aborted request within 2.7 ns of that edge (two clk edges and the 0.889 ns crossing bound)"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_config_crossing.status_hold"]
 to     = ["u_config_crossing.status_sync"]
-reason = "the status register is held while the request is high, and the hclk load follows the synchronized request"
+reason = "the status register is held while the request is high and during the core reset flush, and the hclk load follows the synchronized request once the fabric reset flush has ended"
 
 # ----------------------------------------------------------------------------
 # Scan

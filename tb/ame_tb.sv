@@ -47,6 +47,10 @@ module ame_tb;
   localparam int AhbWaitLimit      = 2000;
   localparam int CommitPollLimit   = 400;
   localparam int StatusPollLimit   = 1000;
+  localparam int StatusClearLimit  = 20;
+  localparam int SweepClasses      = 9;
+  localparam int SweepWidths       = 2;
+  localparam real SweepLastNs      = 7.2;
   localparam int IdleLimit         = 30000;
   localparam int HoldCycles        = 6000;
   localparam int MotionWaitMinimum = 1000;
@@ -169,17 +173,31 @@ module ame_tb;
     end
   end
 
-  // hclk starts on an odd offset so that its edges drift against clk
+  real    hclk_fall_ns = 0.0;
+  real    hclk_slip_ns = 0.0;
+  longint hclk_count   = 0;
+
+  // hclk starts on an odd offset so that its edges drift against clk. A
+  // low phase is stretched once by hclk_slip_ns, which moves every later
+  // edge against clk and never shortens a cycle.
   initial begin
     hclk = 1'b0;
     #(HclkOffsetNs);
     forever begin
       hclk = 1'b1;
       #(HclkHalfNs);
+      hclk_fall_ns = $realtime;
       hclk = 1'b0;
       #(HclkHalfNs);
+      if (hclk_slip_ns > 0.0) begin
+        #(hclk_slip_ns);
+        hclk_slip_ns = 0.0;
+      end
     end
   end
+
+  always @(posedge hclk)
+    hclk_count <= hclk_count + 1;
 
   // ===========================================================================
   // Case data
@@ -448,7 +466,8 @@ module ame_tb;
 
         result_index <= result_index + 1;
         if (result_last) begin
-          completion_cycle[completions] <= cycle;
+          if (completions <= 2 * MaxCtus)
+            completion_cycle[completions] <= cycle;
           completions <= completions + 1;
         end
 
@@ -1083,6 +1102,33 @@ module ame_tb;
     $display("CHECK fabric reset with a commit open");
   endtask
 
+  // hresetn low for 1 to 5 hclk edges with a CTU in flight and no status in
+  // the crossing, each release followed at once by a read of STATUS
+  task automatic fabric_reset_status_read();
+    logic [31:0] status;
+    bit          error;
+    int          waits;
+
+    for (int edges = 1; edges <= 5; edges++) begin
+      @(negedge hclk);
+      hresetn = 1'b0;
+      hsel    = 1'b0;
+      htrans  = TransIdle;
+      repeat (edges - 1)
+        @(negedge hclk);
+      ahb_transfer(1'b0, RegStatus, SizeWord, 32'h0, 1'b1, status, error, waits);
+      if (error)
+        fail("read of STATUS in the first cycle after hresetn gave ERROR");
+      expect_word($sformatf("STATUS in the first hclk cycle after hresetn low for %0d edges", edges),
+                  status, 32'h0);
+      check_register(RegLastCtu, 32'h0, "LAST_CTU after hresetn");
+      fabric_resets++;
+    end
+    if (completions > 0)
+      status_count_valid = 1'b0;
+    $display("CHECK STATUS read 0 in the first hclk cycle after hresetn low for 1 to 5 edges");
+  endtask
+
   // Fabric reset then core reset with no commit between: the active set
   // must stay the one staged before.
   function automatic int fabric_boundary();
@@ -1141,6 +1187,119 @@ module ame_tb;
     expect_word($sformatf("LAST_CTU after core reset before CTU %0d", ctu), last_ctu, 32'h0);
     $display("CHECK STATUS and LAST_CTU cleared by a core reset %0d clk edges after the status request, before CTU %0d",
              edges, ctu);
+  endtask
+
+  // ===========================================================================
+  // Status crossing sweep
+  // ===========================================================================
+
+  int sweep_resets  = 0;
+  int sweep_longest = 0;
+
+  function automatic longint to_ps(input real time_ns);
+    return longint'(time_ns * 1000.0);
+  endfunction
+
+  // The last CTU without a left CTU is sent again after every core reset,
+  // so its results stay those of the case.
+  function automatic int sweep_ctu();
+    for (int ctu = ctu_count - 1; ctu >= 0; ctu--)
+      if (ctu_flags[ctu] == 0 && !motion_lines[motion_start[ctu]][65] && ctu_lines[ctu][95:64] != NoResult)
+        return ctu;
+    return -1;
+  endfunction
+
+  // One replay of the CTU with hclk at phase_ps after its first clk edge, and
+  // rst_n sampled low at width edges from edges after its last result beat.
+  // Only clk paces the CTU, so the phase against its status request is
+  // phase_ps plus a constant.
+  task automatic sweep_trial(input int ctu, input int edges, input int width, input longint phase_ps);
+    longint      start_ps;
+    longint      fall_ps;
+    longint      period_ps;
+    longint      release_count;
+    logic [31:0] status;
+    logic [31:0] last_ctu;
+    bit          cleared;
+
+    period_ps = to_ps(period_ns);
+
+    @(negedge hclk);
+    fall_ps  = to_ps(hclk_fall_ns);
+    start_ps = fall_ps + 3 * to_ps(2.0 * HclkHalfNs);
+    start_ps = start_ps + (period_ps - (start_ps - to_ps(clk_low_ns)) % period_ps) % period_ps;
+    hclk_slip_ns = real'((start_ps + phase_ps - fall_ps - to_ps(HclkHalfNs)) % to_ps(2.0 * HclkHalfNs)) / 1000.0;
+    while (to_ps(clk_rise_ns) + period_ps != start_ps)
+      @(negedge clk);
+
+    // replay from the first beat
+    motion_restart       = 1'b1;
+    motion_restart_index = motion_start[ctu];
+    motion_limit         = motion_start[ctu + 1];
+    pixel_restart        = 1'b1;
+    pixel_restart_index  = pixel_start[ctu];
+    pixel_limit          = pixel_start[ctu + 1];
+    result_index         = result_start[ctu];
+    result_stop          = results_before[ctu + 1];
+    @(negedge clk);
+    motion_restart = 1'b0;
+    pixel_restart  = 1'b0;
+    wait_results(results_before[ctu + 1]);
+
+    repeat (edges - 1)
+      @(negedge clk);
+    rst_n = 1'b0;
+    repeat (width)
+      @(negedge clk);
+    rst_n = 1'b1;
+    release_count = hclk_count;
+    core_resets++;
+    sweep_resets++;
+
+    do begin
+      read_register(RegStatus, status);
+      read_register(RegLastCtu, last_ctu);
+      cleared = status === 32'h0 && last_ctu === 32'h0;
+    end while (!cleared && hclk_count - release_count <= StatusClearLimit);
+    if (!cleared)
+      fail($sformatf("STATUS %h LAST_CTU %h %0d hclk cycles after rst_n low at %0d edges from %0d edges after the last result of CTU %0d, hclk phase %0d ps",
+                     status, last_ctu, hclk_count - release_count, width, edges, ctu, phase_ps));
+    if (int'(hclk_count - release_count) > sweep_longest)
+      sweep_longest = int'(hclk_count - release_count);
+  endtask
+
+  // Every pair of reset delay and width meets hclk in each of the classes
+  // that its edges fall into against clk, a ninth of hclk apart, and the place
+  // within a class moves on from one pair to the next.
+  task automatic status_sweep();
+    int ctu;
+    int first_edge;
+    int last_edge;
+    int pair;
+    int pairs;
+    int hclk_ps;
+
+    ctu        = sweep_ctu();
+    first_edge = 1;
+    last_edge  = int'($floor(SweepLastNs / period_ns));
+    pairs      = (last_edge - first_edge + 1) * SweepWidths;
+    hclk_ps    = int'(to_ps(2.0 * HclkHalfNs));
+    if (ctu < 0)
+      fail($sformatf("case %s has no CTU without a left CTU for the status sweep", case_name));
+    if (config_index[ctu] != current_config)
+      commit_config(config_index[ctu], 1'b0);
+    watchdog_limit = watchdog_limit + longint'(pairs * SweepClasses) * 12000;
+
+    pair = 0;
+    for (int edges = first_edge; edges <= last_edge; edges++)
+      for (int width = 1; width <= SweepWidths; width++) begin
+        for (int class_index = 0; class_index < SweepClasses; class_index++)
+          sweep_trial(ctu, edges, width,
+                      longint'(hclk_ps * class_index / SweepClasses + hclk_ps * pair / (SweepClasses * pairs)));
+        pair++;
+      end
+    $display("CHECK status sweep on CTU %0d: %0d core resets at %0d to %0d edges after its last result, STATUS and LAST_CTU cleared within %0d hclk cycles",
+             ctu, sweep_resets, first_edge, last_edge, sweep_longest);
   endtask
 
   // ===========================================================================
@@ -1398,6 +1557,8 @@ module ame_tb;
         // DR-9 hresetn in each phase, write in the first cycle after it
         if (ctu >= 1 && ctu <= 5)
           fabric_reset_mid_traffic(ctu, ctu - 1);
+        if (ctu == 1)
+          fabric_reset_status_read();
         if (ctu + 1 < ctu_count && ctu_flags[ctu + 1] == 0) begin
           wait_started(ctu);
           commit_config(config_index[ctu + 1], 1'b1);
@@ -1411,6 +1572,8 @@ module ame_tb;
 
     // ----- end of run ------------------------------------------------------
     wait_results(result_count);
+    if (test_name == "fabric_then_core")
+      status_sweep();
     repeat (400) begin
       @(negedge clk);
       if (result_valid)
