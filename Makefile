@@ -87,6 +87,8 @@ $(BUILD)/3_place.odb: $(BUILD)/3_place.stamp
 FLOORPLAN_STAGE ?= 3_place
 FLOORPLAN_DB    = $(BUILD)/$(FLOORPLAN_STAGE).odb
 FLOORPLAN_JSON  = $(BUILD)/$(FLOORPLAN_STAGE).floorplan.json
+FLOORPLAN_BAD   = tests/cases/floorplan_bad
+check_floorplan = $(PYTHON) scripts/check_floorplan.py
 
 check-floorplan:
 	@test -f $(FLOORPLAN_DB) || { echo "check-floorplan: no database $(FLOORPLAN_DB)"; exit 1; }
@@ -94,20 +96,18 @@ check-floorplan:
 	@rm -f $(FLOORPLAN_JSON)
 	DUMP_DB=$(FLOORPLAN_DB) DUMP_JSON=$(FLOORPLAN_JSON) $(run_openroad) flow/dump_floorplan.tcl 2>&1 \
 	  | tee $(BUILD)/logs/$(FLOORPLAN_STAGE).dump.log > /dev/null
-	$(PYTHON) scripts/check_floorplan.py $(FLOORPLAN_JSON)
+	$(check_floorplan) --stage $(FLOORPLAN_STAGE) $(FLOORPLAN_JSON)
 
-# The bad dump holds a cell in the keep-out, a pin on the wrong edge and more:
-# the check must fail, and print every expected line
+# The bad dump holds a cell in the keep-out, a pin on the wrong edge and more,
+# and 52.5% utilization, over the placed band and under the routed one. It is
+# judged as a placement, as a routed database and without its utilization.
 check-floorplan-bad:
 	@mkdir -p $(BUILD)
-	@if $(PYTHON) scripts/check_floorplan.py tests/cases/floorplan_bad/dump.json \
-	    > $(BUILD)/check_floorplan_bad.txt; then \
-	  cat $(BUILD)/check_floorplan_bad.txt; echo "check_floorplan.py passed a bad floorplan"; exit 1; \
-	fi
-	@while read -r line; do \
-	  grep -qxF "$$line" $(BUILD)/check_floorplan_bad.txt || { echo "missing: $$line"; exit 1; }; \
-	done < tests/cases/floorplan_bad/expected.txt
-	@echo "check_floorplan.py failed the bad floorplan as expected"
+	$(call expect_failure,$(check_floorplan) --stage 3_place $(FLOORPLAN_BAD)/dump.json,$(BUILD)/check_floorplan_bad.txt,check_floorplan.py,$(FLOORPLAN_BAD)/expected.txt)
+	$(call expect_failure,$(check_floorplan) --stage 6_final $(FLOORPLAN_BAD)/dump.json,$(BUILD)/check_floorplan_bad_routed.txt,check_floorplan.py,$(FLOORPLAN_BAD)/expected_routed.txt)
+	$(PYTHON) -c 'import json, sys; dump = json.load(open(sys.argv[1])); del dump["utilization_pct"]; json.dump(dump, open(sys.argv[2], "w"))' \
+	  $(FLOORPLAN_BAD)/dump.json $(BUILD)/floorplan_bad_no_utilization.json
+	$(call expect_failure,$(check_floorplan) --stage 3_place $(BUILD)/floorplan_bad_no_utilization.json,$(BUILD)/check_floorplan_bad_missing.txt,check_floorplan.py,$(FLOORPLAN_BAD)/expected_missing.txt)
 
 ci-place: place check-floorplan check-floorplan-bad
 

@@ -502,7 +502,18 @@ macros, (12,500 + 10,344) / 0.54 = 42,300 um2 gives a die of about 252 x 168 um.
 The outline is fixed at RTL freeze from the first full pass. That pass built
 its tree with 21,257 um2 of cells, and with 8% growth for the closure still
 to come the die is 311.04 x 207.36 um (64,497 um2), which puts the routed
-design at 53.8%.
+design at 53.8%. The routed figure must lie within one point of 54% (53.0 to
+55.0%). A point is 623 um2 of cells on the core of 62,276 um2. That is about
+60% of the 5% of cell area that the 8% holds for repair on the routed database,
+the only part of the growth not measured before the outline was fixed.
+
+The placed database must lie between 45.8 and 50.7%. Passes routed on this
+outline grew by 4.3 to 4.7 points from placement to the routed database, and
+the outline assumes 7.2 points (18,473 um2 of cells at the first full pass's
+placement against 22,957 um2 routed). The placed band is therefore the routed
+range less 7.2 points at its low end and less 4.3 points at its high end. A
+placement inside it can still miss the routed target, which is judged only on
+the routed database.
 
 The keep-out square for the chip's process and thermal monitor has a side of
 sqrt(0.08 x die area), about 72 um, its centre a third of the die width in

@@ -104,6 +104,7 @@ def main():
     print(f"{'macros':<16} {count['macro']:>9} {area['macro']:>11.1f}")
     if count["filler"]:
         print(f"{'fillers':<16} {count['filler']:>9} {area['filler']:>11.1f}  (not counted)")
+    # Reported only, since check_floorplan.py judges utilization by stage
     utilization = 100.0 * (area["cell"] + area["tap"] + area["macro"]) / core_area
     print(f"{'core':<16} {'':>9} {core_area:>11.1f}")
     print(f"utilization      {utilization:.1f}%")

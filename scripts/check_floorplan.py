@@ -7,11 +7,13 @@
 Prints a FAIL line for every miss and exits 1 if there is any.
 """
 
+import argparse
 import bisect
 import collections
 import fnmatch
 import json
 import math
+import os
 import sys
 
 # ----------------------------------------------------------------------------
@@ -45,6 +47,18 @@ CLOCK_PIN_TOLERANCE = 0.024
 CHAIN_CLOCKS = ["clk"] * 15 + ["hclk"]
 CHAIN_SPREAD = 4
 
+# Utilization in percent of the core, by stage
+PLACED_UTILIZATION = (45.8, 50.7)
+ROUTED_UTILIZATION = (53.0, 55.0)
+UTILIZATION_BANDS = {
+    "3_place":   PLACED_UTILIZATION,
+    "5_route":   ROUTED_UTILIZATION,
+    "5_eco":     ROUTED_UTILIZATION,
+    "6_final":   ROUTED_UTILIZATION,
+    "6_leakage": ROUTED_UTILIZATION,
+}
+UNJUDGED_STAGES = ("2_floorplan", "4_cts", "5_1_global_route")
+
 failures = []
 
 
@@ -75,8 +89,25 @@ def check_outline(dump):
     width, height = x2 - x1, y2 - y1
     if abs(width / height - ASPECT) > 0.01:
         fail(f"die: aspect ratio {width / height:.3f}, target {ASPECT}")
-    print(f"utilization {dump['utilization_pct']:.1f}% of the core "
-          f"(cells {dump['cell_area_um2']:.0f} um2, die {width:.2f} x {height:.2f} um)")
+    print(f"die {width:.2f} x {height:.2f} um, cells {dump['cell_area_um2']:.0f} um2")
+
+
+def check_utilization(dump, stage):
+    figure = dump.get("utilization_pct")
+    if isinstance(figure, bool) or not isinstance(figure, (int, float)) or not math.isfinite(figure):
+        fail(f"utilization: the dump has no figure for {stage}")
+        return
+    if stage in UNJUDGED_STAGES:
+        print(f"utilization {figure:.2f}% at {stage}, which has no utilization target")
+        return
+    if stage not in UTILIZATION_BANDS:
+        fail(f"utilization: {figure:.2f}% at {stage}, a stage with no utilization rule")
+        return
+    low, high = UTILIZATION_BANDS[stage]
+    if not low <= figure <= high:
+        fail(f"utilization: {figure:.2f}% at {stage}, expected {low:.1f} to {high:.1f}%")
+        return
+    print(f"utilization {figure:.2f}% at {stage}, within {low:.1f} to {high:.1f}%")
 
 
 def keepout_square(dump):
@@ -270,13 +301,19 @@ def check_layers(dump):
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: check_floorplan.py DUMP.json")
-    with open(sys.argv[1]) as file:
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("dump", help="JSON written by flow/dump_floorplan.tcl")
+    parser.add_argument("--stage", required=True,
+                        help="stage of the dumped database, such as 3_place or 6_final")
+    args = parser.parse_args()
+    stage = os.path.basename(args.stage)
+
+    with open(args.dump) as file:
         dump = json.load(file)
     for check in (check_outline, check_keepout, check_pins, check_macros,
                   check_taps, check_scan, check_layers):
         check(dump)
+    check_utilization(dump, stage)
     if failures:
         print(f"check_floorplan: {len(failures)} failures")
         return 1

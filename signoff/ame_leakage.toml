@@ -101,21 +101,6 @@ stage  = "layout"
 reason = "chains are stitched by location after placement; the RTL ties scan_out low"
 
 # ----------------------------------------------------------------------------
-# Registers removed by synthesis
-# ----------------------------------------------------------------------------
-
-# These bits have no reset and a constant next state, so synthesis ties their
-# readers to the constant and the register is gone from the netlist
-[[retimed]]
-registers = ["u_merge_list.g_line_high[3].high[19]", "u_merge_list.pos_u[6]", "u_merge_list.pos_u[12]",
-             "u_merge_list.pos_v[6]", "u_merge_list.pos_v[30]", "u_merge_list.pos_z[1]",
-             "u_merge_list.pos_z[8]", "u_merge_list.pos_z[9]", "u_merge_list.pos_z[16]",
-             "u_merge_list.pos_z[17]", "u_merge_list.pos_z[25]", "u_merge_list.pos_z[32]",
-             "u_merge_list.pos_z[40]", "u_merge_list.pos_z[41]", "u_merge_list.pos_z[48]",
-             "u_mode_decision.unit_last_row[0]"]
-reason    = "bits with a constant next state and no reset, which synthesis replaces by that constant"
-
-# ----------------------------------------------------------------------------
 # Unread inputs
 # ----------------------------------------------------------------------------
 

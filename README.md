@@ -99,7 +99,7 @@ the control points".
 | Leakage | reported | 4.71 to 4.03 mW at SS, 1.54 to 1.43 mW at TT | leakage ECO reports, ECO |
 | RVT share at exit | at least 30% | 72.0% of cells (46.6% of area); 58.9% before the leakage ECO | `make leakage-vt-share`, ECO; `make vt-share-exit`, final |
 | SLVT share | at most 32% | 8.7% of cells (8.7% of area); 16.5% before the leakage ECO | `make leakage-vt-share`, ECO; `make vt-share-exit`, final |
-| Utilization | 54% routed | 52.5% with taps and macros | `make check-floorplan` in `make signoff`, final |
+| Utilization | 54% within one point routed (53.0 to 55.0%), 45.8 to 50.7% placed in CI | **52.5% with taps and macros (miss)** | `make check-floorplan FLOORPLAN_STAGE=6_final` in `make signoff`, final |
 | Floorplan on the routed database | keep-out, pin sides, macro orientation, layers | pass | `make check-floorplan FLOORPLAN_STAGE=6_final`, final |
 | Four-state simulation | no unknown control output | pass | `make xcheck` in `make signoff`, final |
 | Scan shift | all 16 chains | pass on the routed database | `make scan-shift` in `make signoff`, final |
@@ -154,8 +154,9 @@ unit tests, generated test cases, RTL of every unit at CAND_SLOTS = 4,
 self-checking testbench with twelve passing runs, crossing entries,
 constraints for the func and shift modes, the Tcl flow from synthesis to the
 final database and GDS, the outline, and the project's own checks
-(four-state simulation, Vt shares and utilization, clock skew and insertion,
-scan shift through all sixteen chains, floorplan on any stage, the DRT-1231
+(four-state simulation, Vt shares, clock skew and insertion, scan shift
+through all sixteen chains, floorplan on any stage with utilization on the
+placed and routed databases, the DRT-1231
 log reader, the ECO route driver and the module proofs of two mutants), each
 seen to fail on a bad input. Since run 10:
 
