@@ -85,7 +85,9 @@ export GRT_CONGESTION_ITERATIONS = 100
 # Repair rounds on the guides, each ended by legalization and an incremental
 # route
 export GRT_REPAIR_ROUNDS = 2
-export ROUTE_THREADS    = 8
+# The router's peak memory, about 44 GB, does not follow its thread count
+# (runs 9 and 10), so it takes 14 of the 15 cores, the longest stage by far
+export ROUTE_THREADS    = 14
 # At 4 threads run 9 took 73, 94 and about 65 minutes for its first three
 # passes, so the router stops after its sixth
 export ROUTE_END_ITERATION = 6
