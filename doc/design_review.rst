@@ -110,6 +110,30 @@ DR-23   serious   The leakage ECO's first version swapped 1,130      Registers a
                   port budget reference 1.3 ps late, and two         goes back.                                         setup, 0 pins over, worst 313.8 ps
                   result_ready paths missed by 0.7 ps; it checked
                   no slew, and 57 pins went over 320 ps at SS.
+DR-24   serious   An exact half in an inherited control point or a   round7 takes an exact half toward zero, (v + 64 -  bench ``review`` (CTU 13; the RTL before
+                  subblock vector (cp0.x = -64 / 128 below a 16x16   (v >= 0)) >> 7, in the specification, the model    fails there and at CTUs 4 to 9), every
+                  affine CU) was rounded away from zero, where H.266 and the three rounding places of the RTL.          case generated again; model test of
+                  clause 8.5.2.14 rounds toward zero, so decisions                                                      round7
+                  named candidates that a decoder derives otherwise.
+DR-25   serious   A right-edge affine CU whose subblock vectors      The edge engine runs the spread test of clause     bench ``review`` (CTUs 14 to 17; with the
+                  spread over the bandwidth limit of H.266 clause    8.5.5.9 per list and stores the CU's centre vector fallback forced off it fails at 15 and
+                  8.5.5.9 left them in the left state, where a       in every row of a list that takes the fallback.    17); model tests of the limits and the
+                  decoder stores the centre vector, so the next                                                         stored vector
+                  CTU's constructed candidates differed.
+DR-26   moderate  A core reset while the last CTU's status crossed   After each side's reset a flag makes a round trip  bench ``fabric_then_core`` (144 resets;
+                  to ``hclk`` left STATUS[31:16] and LAST_CTU stale  through both synchronizers before the next         the crossing before fails it),
+                  (1 to 4 resets of 100 in that window), because the transfer, so an aborted request can no longer      ``make crossing-sweep`` (48,000 trials,
+                  aborted request's acknowledge was taken for the    load or acknowledge.                               1,768 failed before)
+                  next one.
+DR-27   minor     STATUS read 0x00000002 in the first ``hclk`` cycle The core reset state's synchronizer on ``hclk``    bench ``fabric`` (STATUS after ``hresetn``
+                  after ``hresetn`` with the core running.           resets to 0.                                       low for 1 to 5 cycles)
+DR-28   moderate  The floorplan check printed utilization and judged The check holds a routed database to 54% within    ``make check-floorplan-bad`` in CI; run
+                  nothing, so 40% or 70% passed.                     one point and a placed one to 45.8 to 50.7%        17's placement; the routed figure waits
+                                                                     (specification section 15).                        for run 17's route
+DR-29   minor     The leakage sign-off kept a table of 16 registers  The table is removed.                              ``make signoff-leakage`` on run 17, not
+                  as removed by synthesis, which keeps them, so the                                                     yet run
+                  ``rtl`` check ran random cycles where it could
+                  prove.
 ======= ========= ================================================== ================================================== ==========================================
 
 2. Budgets Recomputed
