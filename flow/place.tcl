@@ -93,6 +93,8 @@ report_stage 3_2_repair
 # Detailed placement
 # ----------------------------------------------------------------------------
 
+# The repaired placement is kept, since the legalizer can fail on a few cells
+write_db $build/3_2_repair.odb
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -462,6 +462,7 @@ module mode_decision
   motion_t                row_motion;
   logic                   edge_unit_enable;
   logic                   edge_unit_clk;
+  logic [3:0][19:0]       centre_sum;
   logic [1:0][1:0][4:0]   across_high;
   logic [1:0][1:0][8:0]   across_low;
   logic [1:0][1:0][4:0]   next_across_high;
@@ -598,15 +599,34 @@ module mode_decision
       if (unit_phase == PHASE_START) begin
         next_accumulator[c] = 27'(point(decision_write_data.cp, c / 2, 1, c[0])) << 7;
       end else if (unit_phase == PHASE_CENTRE) begin
-        next_accumulator[c] = !fallback[c / 2] ? accumulator[c]
-                            : 27'($signed(20'(point(decision_write_data.cp, c / 2, 0, c[0]))
-                                          + 20'(point(decision_write_data.cp, c / 2, 1, c[0]))
-                                          + 20'($signed(difference[c])))) << 6;
+        next_accumulator[c] = fallback[c / 2] ? 27'($signed(centre_sum[c])) << 6 : accumulator[c];
       end else begin
         next_accumulator[c] = accumulator[c] + (addend[c] ^ {27{subtract}}) + 27'(subtract);
       end
 
       row_vector[c] = round_clip(accumulator[c]);
+    end
+  end
+
+  // 2 cp0 + d1 + d2 straight from the points, one sum each, so that it
+  // becomes one carry-save tree rather than a subtraction and an add in line
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      if (decision_write_data.six_param) begin
+        centre_sum[2 * l]     = 20'(point(decision_write_data.cp, l, 1, 1'b0))
+                              + 20'(point(decision_write_data.cp, l, 2, 1'b0));
+        centre_sum[2 * l + 1] = 20'(point(decision_write_data.cp, l, 1, 1'b1))
+                              + 20'(point(decision_write_data.cp, l, 2, 1'b1));
+      end else begin
+        centre_sum[2 * l]     = 20'(point(decision_write_data.cp, l, 0, 1'b0))
+                              + 20'(point(decision_write_data.cp, l, 1, 1'b0))
+                              + 20'(point(decision_write_data.cp, l, 0, 1'b1))
+                              - 20'(point(decision_write_data.cp, l, 1, 1'b1));
+        centre_sum[2 * l + 1] = 20'(point(decision_write_data.cp, l, 0, 1'b1))
+                              + 20'(point(decision_write_data.cp, l, 1, 1'b1))
+                              + 20'(point(decision_write_data.cp, l, 1, 1'b0))
+                              - 20'(point(decision_write_data.cp, l, 0, 1'b0));
+      end
     end
   end
 
