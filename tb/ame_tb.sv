@@ -1102,6 +1102,43 @@ module ame_tb;
     $display("CHECK fabric reset with a commit open");
   endtask
 
+  // COMMIT as the first transfer after hresetn. It commits the RW reset
+  // values, which no CTU of the case uses, and the caller must commit the
+  // next CTU's set again before that CTU starts.
+  task automatic commit_after_fabric_reset();
+    logic [31:0] status;
+    logic [31:0] unused;
+    bit          error;
+    int          waits;
+
+    // fabric reset
+    @(negedge hclk);
+    hresetn = 1'b0;
+    hsel    = 1'b0;
+    htrans  = TransIdle;
+    repeat (3)
+      @(negedge hclk);
+
+    // commit in the first cycle, with no handshake open to wait on
+    ahb_transfer(1'b1, RegControl, SizeWord, 32'h1, 1'b1, unused, error, waits);
+    if (error || waits != 0)
+      fail($sformatf("COMMIT in the first cycle after hresetn gave %s after %0d wait cycles",
+                     error ? "ERROR" : "OKAY", waits));
+
+    // commit open, then closed
+    read_register(RegStatus, status);
+    if (status[1:0] != 2'b01)
+      fail($sformatf("STATUS %h straight after a COMMIT in the first cycle after hresetn, expected a commit open",
+                     status));
+    wait_commit_closed();
+
+    fabric_resets++;
+    commit_count++;
+    if (completions > 0)
+      status_count_valid = 1'b0;
+    $display("CHECK COMMIT in the first cycle after hresetn taken and closed");
+  endtask
+
   // hresetn low for 1 to 5 hclk edges with a CTU in flight and no status in
   // the crossing, each release followed at once by a read of STATUS
   task automatic fabric_reset_status_read();
@@ -1561,6 +1598,8 @@ module ame_tb;
           fabric_reset_status_read();
         if (ctu + 1 < ctu_count && ctu_flags[ctu + 1] == 0) begin
           wait_started(ctu);
+          if (ctu == 3)
+            commit_after_fabric_reset();
           commit_config(config_index[ctu + 1], 1'b1);
           if (ctu == 2)
             fabric_reset_in_commit(config_index[ctu + 1]);
