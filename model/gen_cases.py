@@ -1014,32 +1014,24 @@ def vvc_motion_ctus(first_config):
 
     # The CU at (32, 0) inherits cp0 (0, -384) and cp1 (0, 128) from above.
     # Its spread is over the limit, so the next CTU reads the centre vector
-    # (-256, -128) at A2 for corner 0.
-    records = [model.LineRecord() for _ in range(model.LINE_RECORDS)]
-    records[16] = model.LineRecord(1, ((0, 0), (0, 0)), (0, 0), 1, 0, 14, 3)
-    records[17] = model.LineRecord(1, ((0, 128), (0, 0)), (0, 0), 1, 0, 14, 3)
-    header = model.Header(0, 1, 0x0421, 1920, 1080, slice_b=0, left_avail=0)
-    entries.append(CaseCtu(flat_ctu(header, records, 0x1,
-                                    lambda z: model.Motion() if z < 64 else still), first_config))
-    records = [model.LineRecord() for _ in range(model.LINE_RECORDS)]
-    for index in (9, 10):
-        records[index] = model.LineRecord(1, ((64, 32), (0, 0)), (0, 0))
-    header = model.Header(1, 1, 0x0422, 1920, 1080, slice_b=0, left_avail=1)
-    entries.append(CaseCtu(flat_ctu(header, records, 0x1, lambda z: still), first_config + 1))
-
-    # The same with a bi-predicted CU, whose list-0 box (17 x 17) is over 225
-    # and whose list-1 box (15 x 15) is on it
-    records = [model.LineRecord() for _ in range(model.LINE_RECORDS)]
-    records[16] = model.LineRecord(3, ((0, 0), (0, 0)), (0, 0), 1, 0, 14, 3)
-    records[17] = model.LineRecord(3, ((0, 128), (0, 64)), (0, 0), 1, 0, 14, 3)
-    header = model.Header(0, 2, 0x0423, 1920, 1080, slice_b=1, left_avail=0)
-    entries.append(CaseCtu(flat_ctu(header, records, 0x1,
-                                    lambda z: model.Motion() if z < 64 else still), first_config))
-    records = [model.LineRecord() for _ in range(model.LINE_RECORDS)]
-    for index in (9, 10):
-        records[index] = model.LineRecord(3, ((64, 32), (64, 32)), (0, 0))
-    header = model.Header(1, 2, 0x0424, 1920, 1080, slice_b=1, left_avail=1)
-    entries.append(CaseCtu(flat_ctu(header, records, 0x1, lambda z: still), first_config + 1))
+    # (-256, -128) at A2 for corner 0. The bi-predicted pair has a list-0 box
+    # (17 x 17) over 225 and a list-1 box (15 x 15) on it.
+    pairs = [(1, 0, (0, 0), 0x0421), (2, 1, (0, 64), 0x0423)]
+    for ctu_y, slice_b, list1_right, seq in pairs:
+        direction = 3 if slice_b else 1
+        records = [model.LineRecord() for _ in range(model.LINE_RECORDS)]
+        records[16] = model.LineRecord(direction, ((0, 0), (0, 0)), (0, 0), 1, 0, 14, 3)
+        records[17] = model.LineRecord(direction, ((0, 128), list1_right), (0, 0), 1, 0, 14, 3)
+        header = model.Header(0, ctu_y, seq, 1920, 1080, slice_b=slice_b, left_avail=0)
+        entries.append(CaseCtu(flat_ctu(header, records, 0x1,
+                                        lambda z: model.Motion() if z < 64 else still),
+                               first_config))
+        records = [model.LineRecord() for _ in range(model.LINE_RECORDS)]
+        for index in (9, 10):
+            records[index] = model.LineRecord(direction, ((64, 32), (64, 32) if slice_b else (0, 0)),
+                                              (0, 0))
+        header = model.Header(1, ctu_y, seq + 1, 1920, 1080, slice_b=slice_b, left_avail=1)
+        entries.append(CaseCtu(flat_ctu(header, records, 0x1, lambda z: still), first_config + 1))
     return entries, configs
 
 
