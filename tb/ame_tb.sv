@@ -560,6 +560,16 @@ module ame_tb;
   // samples. The address phase waits for hready, the data phase for
   // hreadyout, and an ERROR must take its two-cycle form. Unselected write
   // lanes carry the inverse data so that a lane decode error shows.
+  // hresetn low from the next falling hclk edge, sampled low at edges rising edges
+  task automatic fabric_reset_low(input int edges);
+    @(negedge hclk);
+    hresetn = 1'b0;
+    hsel    = 1'b0;
+    htrans  = TransIdle;
+    repeat (edges - 1)
+      @(negedge hclk);
+  endtask
+
   task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [2:0] size,
                              input logic [31:0] value, input bit release_fabric_reset,
                              output logic [31:0] read_data, output bit error, output int waits);
@@ -722,12 +732,7 @@ module ame_tb;
     logic [31:0] marker;
 
     marker = 32'h0000_5A00 | 32'(fabric_resets);
-    @(negedge hclk);
-    hresetn  = 1'b0;
-    hsel     = 1'b0;
-    htrans   = TransIdle;
-    repeat (3)
-      @(negedge hclk);
+    fabric_reset_low(4);
     // DR-9 write in the first cycle
     ahb_transfer(1'b1, RegLambda, SizeWord, marker, 1'b1, unused, error, waits);
     if (error)
@@ -1112,12 +1117,7 @@ module ame_tb;
     int          waits;
 
     // fabric reset
-    @(negedge hclk);
-    hresetn = 1'b0;
-    hsel    = 1'b0;
-    htrans  = TransIdle;
-    repeat (3)
-      @(negedge hclk);
+    fabric_reset_low(4);
 
     // commit in the first cycle, with no handshake open to wait on
     ahb_transfer(1'b1, RegControl, SizeWord, 32'h1, 1'b1, unused, error, waits);
@@ -1147,12 +1147,7 @@ module ame_tb;
     int          waits;
 
     for (int edges = 1; edges <= 5; edges++) begin
-      @(negedge hclk);
-      hresetn = 1'b0;
-      hsel    = 1'b0;
-      htrans  = TransIdle;
-      repeat (edges - 1)
-        @(negedge hclk);
+      fabric_reset_low(edges);
       ahb_transfer(1'b0, RegStatus, SizeWord, 32'h0, 1'b1, status, error, waits);
       if (error)
         fail("read of STATUS in the first cycle after hresetn gave ERROR");
