@@ -29,6 +29,13 @@ cell's place and every wire, so the pins, clock arrivals, supply pins and
 IR drop of the two databases agree. The figures come from the sources
 below.
 
+Main's RTL differs from release 1.0's by four mends that change what the
+block does at its ports (design review rows DR-24 to DR-27): control points
+and stored vectors at exact halves, the left state after a CU whose subblock
+vectors spread over the bandwidth limit, and STATUS after a core reset or an
+``hresetn``. Release 1.0's views lack them. No views of main's RTL have been
+written, and its layout (run 17) has not been signed off.
+
 ===================================== ===================================================
 Source                                Figures
 ===================================== ===================================================

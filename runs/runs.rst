@@ -67,6 +67,10 @@ Run   Stage       WNS (ps)  TNS (ns)    Hold (ps) Overflow   DRC    Area (um2)  
 16    5_2_eco     1.2       0.0         5.0       -          0      22,108      146,667
 16    5_2_eco_vt  0.1       0.0         5.0       -          -      22,108      146,667
 16    6_leakage   0.1       0.0         5.0       -          -      22,108      146,667
+17    3_place     -10.4     -0.016      8.7       not run    -      19,506      126,573
+17    4_cts       -12.0     -0.320      -17.6     not run    -      22,259      147,802
+17    5_0_grt     -58.0     -19.4       -26.0     0          -      22,259      147,802
+17    5_1_grt     -16.8     -0.198      10.0      0          -      22,361      148,745
 ===== =========== ========= =========== ========= ========== ====== =========== =========
 
 Run 2 changed two flow settings against run 1 at once and was slower, so both
@@ -177,6 +181,11 @@ is the leakage ECO's second version on that final database (commit
 8680b55), timed by the ECO with both corners loaded, whose sign-off gave
 SIGNOFF OPEN with only the ``mutants`` row open; release 1.0 hands it off.
 It is recorded in ``run16.rst``.
+
+Run 17 rebuilds every stage from an empty folder on the RTL with the mends
+of review rows DR-24 to DR-27 (commit 2ebe7d3), at 8 threads and at 14 for
+the detailed route. Global routing ended with no overflow, setup at -16.8 ps and hold at its margin, but with 66.7 ps of clk skew on the guides. It is recorded in ``run17.rst``, with the
+trials of its RTL at placement.
 
 Synthesized cell counts against CAND_SLOTS are given in the next table
 (``make synth``, figures from ``build/ame/reports/1_synth_summary.txt``).

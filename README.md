@@ -9,6 +9,39 @@ SRAMs. The specification is `doc/specification.rst`, the ports and registers
 are in `doc/interface.rst`, and the review findings with their tests are in
 `doc/design_review.rst`.
 
+## State of Main
+
+Main has moved on from release 1.0 by the mends below, each with a test in
+the project's own testbench that fails on the RTL before it (review rows
+DR-24 to DR-29, `doc/design_review.rst`):
+
+| Row | Mend | Test |
+|---|---|---|
+| DR-24 | Control points and subblock vectors round an exact half toward zero, as H.266 clause 8.5.2.14 does | bench `review`, CTU 13, and every generated case |
+| DR-25 | The left state holds the centre vector for a list whose subblock vectors spread over the bandwidth limit of clause 8.5.5.9 | bench `review`, CTUs 14 to 17 |
+| DR-26 | STATUS[31:16] and LAST_CTU clear after a core reset that meets the status crossing | bench `fabric_then_core`, `make crossing-sweep` |
+| DR-27 | STATUS reads 0 in the first `hclk` cycle after `hresetn` | bench `fabric` |
+| DR-28 | The floorplan check judges utilization | `make check-floorplan-bad` |
+| DR-29 | The leakage sign-off has no table of removed registers | `make signoff-leakage` (not yet run on the new RTL) |
+
+**Main's RTL is not laid out or signed off yet.** Release 1.0's databases,
+views and sign-off figures below come from run 16, whose netlist was made
+from the RTL before these mends, so they do not describe main. Run 17 lays
+out main's RTL from an empty folder (`runs/run17.rst`, commit 2ebe7d3).
+It has been placed (-10.4 ps of setup at SS on the flow's estimate, 48.3%
+utilization), has built its trees (clk insertion 437.7 ps and skew 29.1 ps
+on the tree stage's estimate, so the 400 ps limit is missed again) and is
+routed globally with no overflow, -16.8 ps of setup, hold at its +10.0 ps
+margin and 52.9% utilization; on the guides the clk skew is 66.7 ps
+(run 17 record, sections 3 and 4). Its detailed route was started at 14 threads and is recorded in section 4 of that record. The ECO stage, the final
+database, the leakage ECO, the views and both sign-off runs of main's RTL
+have not been made, so DR-24 to DR-29 are not yet signed off.
+
+On main's RTL, `make test` passes (12 bench runs, 99.4% of lines and 98.9%
+of branches covered, in a CI rehearsal at commit 0859abc) and the sign-off
+mutant draw catches 24 of 30 (survivor 19 is new, `tb/README.rst` section
+4).
+
 ## Release 1.0
 
 Release 1.0 is tagged `v1.0`. Its flow, constraints and sign-off
@@ -65,9 +98,11 @@ neighbours, so the unit borders are close but not exact.
 Integration notes, as a datasheet of the handed-off block, are in
 `doc/integration.rst`.
 
-## Targets and Measured Results
+## Targets and Measured Results of Release 1.0
 
-Every figure comes from run 16 at commit 8680b55, from one of three runs
+The table is release 1.0's, whose RTL is older than main's. Where main's RTL
+has been measured, its figure is given beside the release's and named. Every
+other figure comes from run 16 at commit 8680b55, from one of three runs
 (`runs/run16.rst`, sections 10 and 11): `make signoff BUILD=build/r16
 THREADS=8` on the final database (`final`), `make signoff-leakage
 BUILD=build/r16 THREADS=8` on the leakage ECO's database, which is handed
@@ -82,9 +117,9 @@ the control points".
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN on both (only `mutants` open); `--release` SIGNOFF FAIL | sign-off, final and ECO |
 | CTU interval | at most 5,514 cycles | 3,847 cycles in the workload case; up to 4,141 for a CTU of sixty-four intra 8x8 CUs | sign-off `goals`, final and ECO; the worst case from a bench copy with a pass monitor (run 17 record, section 1) |
-| Bench, coverage, gate-level simulation | pass | 12 runs pass, 99.3% of lines and 98.8% of branches, 24 of 24 runs on the final netlist | sign-off, final and ECO |
-| Mutants | 26 of 30, 14 of 20 in control | **25 of 30 (miss)**, 20 of 20 (0 and 14 proved equivalent by `make mutant-proofs`) | sign-off `mutants`, final and ECO |
-| Cells | about 50,000 | 124,111 at synthesis, 146,667 routed | sign-off `size`, final |
+| Bench, coverage, gate-level simulation | pass | 12 runs pass, 99.3% of lines and 98.8% of branches, 24 of 24 runs on the final netlist; main's RTL: 12 runs pass, 99.4% of lines and 98.9% of branches, no netlist simulated | sign-off, final and ECO; main: `make test` in CI at 0859abc |
+| Mutants | 26 of 30, 14 of 20 in control | **25 of 30 (miss)**, 20 of 20 (0 and 14 proved equivalent by `make mutant-proofs`); main's RTL: **24 of 30 (miss)**, 20 of 20 | sign-off `mutants`, final and ECO; main: `signoff run --only mutants` at c6f7798 and in CI at 0859abc |
+| Cells | about 50,000 | 124,111 at synthesis, 146,667 routed; main's RTL: 126,998 at synthesis, 148,745 at global route (run 17) | sign-off `size`, final; run 17's stage reports |
 | Equivalence, RTL against the final netlist | pass | pass, pass (7 of 7 items) | sign-off `equiv` and `rtl`, final and ECO |
 | Setup WNS at SS | met | +0.67 ps in func, +690.0 ps in shift | sign-off `slack`, ECO (final: +0.67, +690.3) |
 | Hold WNS at FF | met | +4.97 ps in both modes | sign-off `slack`, final and ECO |
@@ -99,7 +134,7 @@ the control points".
 | Leakage | reported | 4.71 to 4.03 mW at SS, 1.54 to 1.43 mW at TT | leakage ECO reports, ECO |
 | RVT share at exit | at least 30% | 72.0% of cells (46.6% of area); 58.9% before the leakage ECO | `make leakage-vt-share`, ECO; `make vt-share-exit`, final |
 | SLVT share | at most 32% | 8.7% of cells (8.7% of area); 16.5% before the leakage ECO | `make leakage-vt-share`, ECO; `make vt-share-exit`, final |
-| Utilization | 54% within one point routed (53.0 to 55.0%), 45.8 to 50.7% placed in CI | **52.5% with taps and macros (miss)** | `make check-floorplan FLOORPLAN_STAGE=6_final` in `make signoff`, final |
+| Utilization | 54% within one point routed (53.0 to 55.0%), 45.8 to 50.7% placed in CI | **52.5% with taps and macros (miss)**; main's RTL: 48.3% placed, 52.9% at global route (run 17) | `make check-floorplan FLOORPLAN_STAGE=6_final` in `make signoff`, final; main: `make check-floorplan` in CI |
 | Floorplan on the routed database | keep-out, pin sides, macro orientation, layers | pass | `make check-floorplan FLOORPLAN_STAGE=6_final`, final |
 | Four-state simulation | no unknown control output | pass | `make xcheck` in `make signoff`, final |
 | Scan shift | all 16 chains | pass on the routed database | `make scan-shift` in `make signoff`, final |
@@ -239,12 +274,29 @@ seen to fail on a bad input. Since run 10:
   250 ps. `make leakage` with the check moved into a proc made a database
   equal byte for byte to the released one (`runs/run16.rst`, section 12).
 
+Closed since release 1.0, on main (see State of Main above): the four
+mends of review rows DR-24 to DR-27 with their bench tests, the utilization
+judgement of the floorplan check (DR-28), the leakage sign-off without its
+table of removed registers (DR-29), `make crossing-sweep` with its bad input
+in CI, a bench check of a COMMIT during the fabric reset flush, and the
+documents' statements on the configuration switch point, the schedule over
+8x8 CUs, the reset bypass, the clock gates in scan and the register rules.
+
 Open, each listed in `signoff/pending` with its figure where it fails a
 check:
 
-- Sign-off. Neither database is signed off: both runs give SIGNOFF OPEN,
-  and `signoff run --release` gives SIGNOFF FAIL, on `mutants` alone.
-- Mutants: 25 of 30 against 26 (`tool:` rows for `ame` and `ame_leakage`).
+- Layout and sign-off of main's RTL. Run 17 has been routed globally, and its detailed route is recorded in its section 4; the ECO stage,
+  final database, leakage ECO, views and both sign-off runs are still to
+  be made, and the README's figures below are release 1.0's until then.
+  Run 17's tree misses the 400 ps insertion limit on the stage's estimate,
+  and its clk skew on the guides is 66.7 ps.
+- Sign-off of release 1.0. Neither database is signed off: both runs give
+  SIGNOFF OPEN, and `signoff run --release` gives SIGNOFF FAIL, on
+  `mutants` alone.
+- Mutants: 24 of 30 on main's RTL against 26 (`tool:` rows for `ame` and
+  `ame_leakage`), 25 of 30 on release 1.0's. Survivor 19, new with the
+  crossing's reset flush, can only end a flush up to two cycles sooner, and
+  its port traces were not compared.
   All five survivors give port traces equal to the design's in all twelve
   runs. Two are proved equivalent by the project's own proof, one is
   equivalent at the ports by its logic, and two are RAM-pin mutants of the
@@ -266,9 +318,21 @@ check:
 - The bench cannot notice a slot-3 duplicate compare stuck off, since
   with four slots it never decides a write. The miss is listed in
   `tb/README.rst`.
-- Routed utilization is 52.5% against the outline's 54% (run 16).
+- Routed utilization is 52.5% on run 16 against 53.0 to 55.0% (pending
+  key `utilization`). Run 17 placed main's RTL at 48.3%, inside the placed
+  band of 45.8 to 50.7%; its routed figure is not known yet.
 
 Weaknesses noticed and left:
+
+- After `hresetn`, a COMMIT can load the commit register during the fabric
+  reset flush, no sooner than 4 ns after the reset edge, and only the clock
+  ratio keeps that after the core side's last possible load for an aborted
+  request (2.7 ns). The crossing entry's reason says so.
+- The bench's bound for "a few `hclk` cycles" after a core reset is its own
+  reading, 20 cycles; the interface document gives no number. The COMMIT
+  during the fabric flush is checked for one reset length only.
+- The schedule figures over 8x8 CUs come from a copy of the bench that looks
+  inside the design and was not committed (`runs/run17.rst`, section 1).
 
 - Setup at SS is met by 0.7 ps on the `result_ready` input path, in both
   databases.
@@ -295,7 +359,8 @@ KLayout.
 | `make place` | synthesis, floorplan, scan stitching and placement into `build/ame/` |
 | `make ci-place` | the same, then the floorplan check and its failing bad input |
 | `make cts`, `make route`, `make eco`, `make final` | clock trees, routing, repair on the routed database, and the final database, GDS and picture |
-| `make checks` | four-state simulation, Vt shares, clock skew, scan shift, the DRT-1231 log reader, the ECO route driver and the mutant proofs |
+| `make checks` | four-state simulation, Vt shares, clock skew, scan shift, the DRT-1231 log reader, the ECO route driver, the mutant proofs and the status crossing sweep |
+| `make crossing-sweep`, `make crossing-sweep-bad` | `config_crossing` alone with `hclk` moved against `clk` in 1 ps steps around a core reset (48,000 trials), and the same on the crossing before its reset flush, where it must fail |
 | `make checks-bad` | each of those checks on its bad input, which must fail |
 | `make signoff` | every stage to GDS, `signoff run --record` on it and the project's checks on the final database; prints the command's verdict, and fails on any failure |
 | `make pictures` | the placement and final pictures coloured by unit |
@@ -307,10 +372,11 @@ KLayout.
 
 Runs outside `build/ame` take `BUILD=FOLDER`, and sign-off
 `-D build=FOLDER`; run 10 is in `build/next`, run 13 in `build/r13`, run
-13b in `build/t_band`, run 14 in `build/r14`, run 15 in `build/r15` and run
-16 in `build/r16`.
-Run 16's stages up to the route equal those that main's flow makes, so
-`make signoff BUILD=build/r16` on main redoes only what changed since. Run
+13b in `build/t_band`, run 14 in `build/r14`, run 15 in `build/r15`, run
+16 in `build/r16` and run 17 in `build/r17`. Main's RTL differs from run
+16's, so release 1.0's sign-off runs must be made from a worktree of commit
+8680b55, and `make signoff BUILD=build/r17 THREADS=8` on main continues run
+17 from its last finished stage. Run
 14's ECO stage ran from commit "ECO route retry reads the script's own
 DRT-1231 stop line", and `make signoff BUILD=build/r14` must run from such a
 worktree, or it would rebuild every stage. `make mutant-proofs` and
@@ -321,8 +387,9 @@ CI (`.ci/run`) starts `make ci-place` in the background and runs `make test`
 and the mutant check beside it, then the four-state simulation, the Vt share
 check, the bad inputs of those and of the clock check, the DRT-1231 log
 reader and the ECO route driver on their cases and bad inputs, the module
-proofs of mutants 0 and 14 with their bad patch, and `signoff run --early`
-on the placed database. On a clean
+proofs of mutants 0 and 14 with their bad patch, the status crossing sweep
+and its bad input, and `signoff run --early` on the placed database. On a
+clean
 clone of commit "Shift mode holds rst_n high by case analysis", with an empty
 HOME and other runs on the machine, it passed in 33 minutes, and in 35
 minutes at commit "ECO trial on run 10's route recorded", against 37 to 40
@@ -330,5 +397,7 @@ minutes plus about 9 for the mutants when each step ran in turn. Rehearsals
 on clean clones with an empty HOME passed in 27 minutes at commit "vt_swap:
 the faster swap under a hold guard is one proc", in 27 minutes at the
 release's commit "Release 1.0 records" (76bfcee, tag `v1.0`), and in 26
-minutes at commit "Leakage ECO: the slew guard check is a proc" (d02a7c8);
-after that only this README changed.
+minutes at commit "Leakage ECO: the slew guard check is a proc" (d02a7c8).
+On main's RTL the placement's repair takes longer, and a rehearsal at commit
+0859abc ("CI runs the status crossing sweep") passed in 44 minutes with run
+17's tree and global route beside it.
