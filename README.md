@@ -67,7 +67,7 @@ gives SIGNOFF FAIL:
   FAIL, 28 checks passed and `mutants` failed, since a release allows no
   open row.
 
-Two targets are missed, and stay in `signoff/pending` with their best
+Three targets are missed, and stay in `signoff/pending` with their best
 figure and cause:
 
 - Mutants: 25 of 30 caught, against 26. The five survivors change no port
@@ -81,6 +81,11 @@ figure and cause:
   clusters, gates moved up the tree, gates without trees). The gated
   registers lie two to four buffer levels below their gates
   (`runs/run14.rst`, section 8).
+- Utilization: 52.5% routed, against 54% within one point. The outline was
+  fixed from an estimate of the routed cells that the routed design came in
+  under, and the die area is locked. The floorplan check has judged
+  utilization only since review row DR-28, after the release, so its runs
+  at 8680b55 passed it.
 
 <img src="doc/figures/ame_final.png" width="560" alt="Final layout of run 16, cells by unit">
 
