@@ -282,7 +282,7 @@ P = 2048 + dHorX and Q = 2048 + dVerY, the fallback is taken when
 * dir is 1 or 2 and the product of (abs(P) >> 9) + 9 and (abs(dVerX) >> 9) + 9,
   or that of (abs(dHorY) >> 9) + 9 and (abs(Q) >> 9) + 9, exceeds 165.
 
-Every subblock of the CU then has the centre vector, mv.x =
+A decoder then gives every subblock of the CU the centre vector, mv.x =
 clip18(round7(mvScale.x + (dHorX + dHorY) w / 2)) and mv.y =
 clip18(round7(mvScale.y + (dVerX + dVerY) w / 2)).
 
