@@ -115,9 +115,17 @@ Stage               WNS (ps)  Run 16    TNS (ns)  Hold (ps) Cells
   repair rounds (stage 5_0), so it comes from the routes of the clock nets.
   The stage's detour report lists clock nets whose guides run 80 to 175 um
   past their bounding box, the worst ``clknet_4_1_0_clk_regs`` (92.9 um box,
-  267.9 um of guides) and tree nets of ``clk`` at the third level. Their
-  causes were not traced, and the routed skew was left to be measured on the
-  extracted route.
+  267.9 um of guides) and tree nets of ``clk`` at the third level. A probe
+  session on the stage's database (both corners, global route parasitics)
+  puts the earliest sinks at 432.2 ps, on ``u_mode_decision``'s decision
+  word, and the latest at 498.9 ps, on ``u_tile_align``'s tile and
+  transfer registers in the bank channels and ``u_result_stream``'s slot
+  registers. The spread is 45 ps between the 1% and 99% quantiles (440.3
+  and 484.7 ps) and 28 ps between 5% and 95%, so a few leaves make the
+  tails. The leaf nets into the bank channels are among the worst detours
+  (``u_tile_align.transfer_clk_copy2``, 43.0 um box, 183.5 um of guides).
+  Why the global route took them round was not traced, and the routed skew
+  is left to the extracted route.
 * Setup within 20 ps, hold met and no overflow is the bar for detailed
   routing that run 16 set, so the route was started (section 4).
 
