@@ -144,4 +144,21 @@ its stage summary is kept in ``reports``.
 
 Run 17's global route was given to the detailed router at 14 threads
 (``make build/r17/5_route.odb BUILD=build/r17 THREADS=8``, commit
-2ebe7d3). Its first pass was 60% done after 22 minutes, at up to 38.1 GB.
+2ebe7d3). The passes are given in the following table (router's log), with
+run 16's at 8 threads beside them.
+
+===== ============ ========== ============ ==========
+Pass  Violations   Time       Run 16       Peak (GB)
+===== ============ ========== ============ ==========
+0     44,998       47.3 min   44,158       46.0
+1     5,728        67.8 min   5,683        46.7
+===== ============ ========== ============ ==========
+
+A CI rehearsal ran beside the first pass and the first 34 minutes of the
+second. The passes follow run 16's, whose route ended with no violation
+after its seventh pass. The third pass was running when this record was
+written, and the route ends with the working period, so the stage has no
+routed database. The
+route, the ECO stage, the final database, the leakage ECO, the views and
+both sign-off runs are still to be made, from the global route database
+that is kept (``build/r17/5_1_global_route.odb``).

@@ -71,6 +71,8 @@ Run   Stage       WNS (ps)  TNS (ns)    Hold (ps) Overflow   DRC    Area (um2)  
 17    4_cts       -12.0     -0.320      -17.6     not run    -      22,259      147,802
 17    5_0_grt     -58.0     -19.4       -26.0     0          -      22,259      147,802
 17    5_1_grt     -16.8     -0.198      10.0      0          -      22,361      148,745
+17    5_route_1   -         -           -         -          44,998 22,361      148,745
+17    5_route_2   -         -           -         -          5,728  22,361      148,745
 ===== =========== ========= =========== ========= ========== ====== =========== =========
 
 Run 2 changed two flow settings against run 1 at once and was slower, so both
@@ -184,7 +186,10 @@ It is recorded in ``run16.rst``.
 
 Run 17 rebuilds every stage from an empty folder on the RTL with the mends
 of review rows DR-24 to DR-27 (commit 2ebe7d3), at 8 threads and at 14 for
-the detailed route. Global routing ended with no overflow, setup at -16.8 ps and hold at its margin, but with 66.7 ps of clk skew on the guides. It is recorded in ``run17.rst``, with the
+the detailed route. Global routing ended with no overflow, setup at -16.8 ps and hold at its margin, but with 66.7 ps of clk skew on the guides. Its detailed route left 44,998
+and 5,728 violations after its first two passes and did not finish in the
+working period.
+It is recorded in ``run17.rst``, with the
 trials of its RTL at placement.
 
 Synthesized cell counts against CAND_SLOTS are given in the next table

@@ -33,7 +33,9 @@ utilization), has built its trees (clk insertion 437.7 ps and skew 29.1 ps
 on the tree stage's estimate, so the 400 ps limit is missed again) and is
 routed globally with no overflow, -16.8 ps of setup, hold at its +10.0 ps
 margin and 52.9% utilization; on the guides the clk skew is 66.7 ps
-(run 17 record, sections 3 and 4). Its detailed route was started at 14 threads and is recorded in section 4 of that record. The ECO stage, the final
+(run 17 record, sections 3 and 4). Its detailed route, at 14 threads, left 44,998 violations after its first
+pass and 5,728 after its second (run 16: 44,158 and 5,683), and had not
+finished when this work landed, so it has no routed database yet. The ECO stage, the final
 database, the leakage ECO, the views and both sign-off runs of main's RTL
 have not been made, so DR-24 to DR-29 are not yet signed off.
 
@@ -290,11 +292,13 @@ documents' statements on the configuration switch point, the schedule over
 Open, each listed in `signoff/pending` with its figure where it fails a
 check:
 
-- Layout and sign-off of main's RTL. Run 17 has been routed globally, and its detailed route is recorded in its section 4; the ECO stage,
-  final database, leakage ECO, views and both sign-off runs are still to
-  be made, and the README's figures below are release 1.0's until then.
-  Run 17's tree misses the 400 ps insertion limit on the stage's estimate,
-  and its clk skew on the guides is 66.7 ps.
+- Layout and sign-off of main's RTL. Run 17 has been routed globally, and
+  its detailed route did not finish in the working period (its record,
+  section 4). The route, the ECO stage, the final database, the leakage
+  ECO, the views and both sign-off runs are still to be made, and the
+  README's figures below are release 1.0's until then. Run 17's tree
+  misses the 400 ps insertion limit on the stage's estimate, and its clk
+  skew on the guides is 66.7 ps.
 - Sign-off of release 1.0. Neither database is signed off: both runs give
   SIGNOFF OPEN, and `signoff run --release` gives SIGNOFF FAIL, on
   `mutants` alone.
@@ -405,4 +409,7 @@ release's commit "Release 1.0 records" (76bfcee, tag `v1.0`), and in 26
 minutes at commit "Leakage ECO: the slew guard check is a proc" (d02a7c8).
 On main's RTL the placement's repair takes longer, and a rehearsal at commit
 0859abc ("CI runs the status crossing sweep") passed in 44 minutes with run
-17's tree and global route beside it.
+17's tree and global route beside it, and one at 9df97f1 ("README,
+integration notes and run records: main's RTL against release 1.0") in 55
+minutes beside run 17's detailed route; the commits after it change only
+documents and run records.
