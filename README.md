@@ -41,8 +41,8 @@ have not been made, so DR-24 to DR-29 are not yet signed off.
 
 On main's RTL, `make test` passes (12 bench runs, 99.4% of lines and 98.9%
 of branches covered, in a CI rehearsal at commit 0859abc) and the sign-off
-mutant draw catches 24 of 30 (survivor 19 is new, `tb/README.rst` section
-4).
+mutant draw catches 24 of 30 (survivor 19 is new and changes no port
+trace, `tb/README.rst` section 4).
 
 ## Release 1.0
 
@@ -304,16 +304,16 @@ check:
   `mutants` alone.
 - Mutants: 24 of 30 on main's RTL against 26 (`tool:` rows for `ame` and
   `ame_leakage`), 25 of 30 on release 1.0's. Survivor 19, new with the
-  crossing's reset flush, can only end a flush up to two cycles sooner, and
-  its port traces were not compared.
-  All five survivors give port traces equal to the design's in all twelve
-  runs. Two are proved equivalent by the project's own proof, one is
+  crossing's reset flush, can only end a flush up to two cycles sooner.
+  All six survivors give port traces equal to the design's in all twelve
+  runs (survivor 19 on main's RTL, the others on the RTL before the
+  flush). Two are proved equivalent by the project's own proof, one is
   equivalent at the ports by its logic, and two are RAM-pin mutants of the
   set-aside kind (`tb/README.rst`, section 4). The sign-off command notes
   that it did not try the survivors for differences that no output uses,
   since the design is too large, and its proofs stop after 20 s of CPU
-  each; a patience of 10 did not lengthen them. Tried again with signoff
-  1.6d, the draw gave the same five survivors.
+  each; a patience of 10 did not lengthen them. Drawn again with signoff
+  1.6d at commit aa5924b, it gave the same six survivors.
 - Clock tree. Run 16's final database has 44.5 ps of clk skew and
   insertion from 391.2 to 435.7 ps at SS (`make clock-skew` in `make
   signoff`), against under 35 and 400 ps. Run 14
