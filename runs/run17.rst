@@ -122,10 +122,11 @@ Stage               WNS (ps)  Run 16    TNS (ns)  Hold (ps) Cells
   transfer registers in the bank channels and ``u_result_stream``'s slot
   registers. The spread is 45 ps between the 1% and 99% quantiles (440.3
   and 484.7 ps) and 28 ps between 5% and 95%, so a few leaves make the
-  tails. The leaf nets into the bank channels are among the worst detours
-  (``u_tile_align.transfer_clk_copy2``, 43.0 um box, 183.5 um of guides).
-  Why the global route took them round was not traced, and the routed skew
-  is left to the extracted route.
+  tails. The leaf nets into the bank channels are among the largest
+  excesses of the report (``u_tile_align.transfer_clk_copy2``, 43.0 um
+  box, 183.5 um of guides). Whether the global route took them round was
+  not traced (the report's excess bounds a detour, run 18 record, section
+  2), and the routed skew is left to the extracted route.
 * Setup within 20 ps, hold met and no overflow is the bar for detailed
   routing that run 16 set, so the route was started (section 4).
 
