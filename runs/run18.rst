@@ -51,3 +51,42 @@ Stage               WNS (ps)  Run 17    TNS (ns)  Hold (ps) Cells      Time
   layer adds a guide of its own. The excess (up to 175 um) is therefore a
   bound on a detour, not a measure of one, although run 17's record reads
   it as detours.
+
+3. Gate-Level Simulation of the Netlist
+=======================================
+
+The bench's ``fabric_then_core`` run grew to 144 core resets with the
+crossing's reset flush, and had not been simulated on gates. ``signoff run
+signoff/ame.toml --only gatesim -D build=build/r18 -j 2`` ran beside the
+detailed route, at commit 223ce1c, on run 18's synthesized netlist. Every one of the
+twelve runs passed from all four starts (three random and all ones), in
+585 s for the check. ``fabric_then_core`` took 66.0 s of wall time a start
+(60.5 s of CPU, 459 us simulated). The check stopped with an error on the
+final netlist, which did not exist yet, so that half was not run.
+
+4. Detailed Routing
+===================
+
+The driver started the detailed route 2 h 15 min after synthesis began
+(``make build/r18/5_route.odb BUILD=build/r18 THREADS=8``, 14 router
+threads). The passes are given in the following table (router's log), with
+run 17's beside them.
+
+===== ============ ========== ============ ============ ==========
+Pass  Violations   Time       Run 17       Run 17 time  Peak (GB)
+===== ============ ========== ============ ============ ==========
+0     44,998       84.2 min   44,998       47.3 min     47.8
+1     not ended    -          5,728        67.8 min   -
+===== ============ ========== ============ ============ ==========
+
+The first pass left the same count as run 17's, so the router repeats
+too, and took 37 min longer. The host took 11.5% of the cores' time (steal, read by ``top`` during the pass), and the gate-level
+simulation of section 3 ran beside it on two threads. The router's peak
+of 47.8 GB nearly fills the machine's 48.3 GB of memory.
+
+The second pass had reached 80% with 12,521 violations after 92 min when
+this record was written, and it dies with the working period. The driver
+goes on to the final stage only where the route ends at least 50 min
+before the period does, since a stage stopped while it writes leaves a database that make
+takes as made. So the route, the ECO stage, the final database, the
+leakage ECO, the views and both sign-off runs are still to be made.

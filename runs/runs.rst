@@ -77,6 +77,7 @@ Run   Stage       WNS (ps)  TNS (ns)    Hold (ps) Overflow   DRC    Area (um2)  
 18    4_cts       -12.0     -0.320      -17.6     not run    -      22,259      147,802
 18    5_0_grt     -58.0     -19.4       -26.0     0          -      22,259      147,802
 18    5_1_grt     -16.8     -0.198      10.0      0          -      22,361      148,745
+18    5_route_1   -         -           -         -          44,998 22,361      148,745
 ===== =========== ========= =========== ========= ========== ====== =========== =========
 
 Run 2 changed two flow settings against run 1 at once and was slower, so both
@@ -198,7 +199,9 @@ trials of its RTL at placement.
 
 Run 18 makes run 17's stages again from an empty folder at commit aa5924b,
 whose RTL, flow and constraints equal run 17's. Every stage up to the
-global route gave run 17's figures. It is recorded in ``run18.rst``.
+global route gave run 17's figures, and so did the detailed route's first
+pass. Its second pass had not ended when the working period did. It is
+recorded in ``run18.rst``.
 
 Synthesized cell counts against CAND_SLOTS are given in the next table
 (``make synth``, figures from ``build/ame/reports/1_synth_summary.txt``).

@@ -26,21 +26,30 @@ DR-24 to DR-29, `doc/design_review.rst`):
 
 **Main's RTL is not laid out or signed off yet.** Release 1.0's databases,
 views and sign-off figures below come from run 16, whose netlist was made
-from the RTL before these mends, so they do not describe main. Run 17 lays
-out main's RTL from an empty folder (`runs/run17.rst`, commit 2ebe7d3).
-It has been placed (-10.4 ps of setup at SS on the flow's estimate, 48.3%
-utilization), has built its trees (clk insertion 437.7 ps and skew 29.1 ps
-on the tree stage's estimate, so the 400 ps limit is missed again) and is
-routed globally with no overflow, -16.8 ps of setup, hold at its +10.0 ps
-margin and 52.9% utilization; on the guides the clk skew is 66.7 ps
-(run 17 record, sections 3 and 4). Its detailed route, at 14 threads, left 44,998 violations after its first
-pass and 5,728 after its second (run 16: 44,158 and 5,683), and had not
-finished when this work landed, so it has no routed database yet. The ECO stage, the final
-database, the leakage ECO, the views and both sign-off runs of main's RTL
-have not been made, so DR-24 to DR-29 are not yet signed off.
+from the RTL before these mends, so they do not describe main. Run 17 laid
+out main's RTL as far as the detailed route (`runs/run17.rst`), and its
+build folder did not outlast its working period. Run 18
+(`runs/run18.rst`) makes every stage again from an empty folder at commit
+aa5924b, whose RTL, flow and constraints equal run 17's, and every stage
+up to the global route gave run 17's figures:
+
+| Stage | Setup WNS at SS | Hold WNS at FF | Other figures |
+|---|---|---|---|
+| Placement | -10.4 ps | +8.7 ps | 48.3% utilization |
+| Clock tree | -12.0 ps | -17.6 ps | clk insertion 437.7 ps, skew 29.1 ps (tree stage's estimate) |
+| Global route | -16.8 ps | +10.0 ps | no overflow, 52.9% utilization, clk skew 66.7 ps on the guides |
+
+The figures are the flow's own. The tree misses the 400 ps insertion limit
+again. The detailed route, at 14 threads, left 44,998 violations after its
+first pass (as run 17's) and was in its second pass when this work landed,
+so there is no routed database. The ECO stage, the final database, the leakage ECO, the
+views and both sign-off runs of main's RTL have not been made, so DR-24 to
+DR-29 are not yet signed off. Run 18's synthesized netlist passes the
+sign-off command's gate-level simulation in all twelve runs from four
+starts (`runs/run18.rst`, section 3).
 
 On main's RTL, `make test` passes (12 bench runs, 99.4% of lines and 98.9%
-of branches covered, in a CI rehearsal at commit 0859abc) and the sign-off
+of branches covered, in a CI rehearsal at commit 8ab0200) and the sign-off
 mutant draw catches 24 of 30 (survivor 19 is new and changes no port
 trace, `tb/README.rst` section 4).
 
@@ -124,9 +133,9 @@ the control points".
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN on both (only `mutants` open); `--release` SIGNOFF FAIL | sign-off, final and ECO |
 | CTU interval | at most 5,514 cycles | 3,847 cycles in the workload case; up to 4,141 for a CTU of sixty-four intra 8x8 CUs | sign-off `goals`, final and ECO; the worst case from a bench copy with a pass monitor (run 17 record, section 1) |
-| Bench, coverage, gate-level simulation | pass | 12 runs pass, 99.3% of lines and 98.8% of branches, 24 of 24 runs on the final netlist; main's RTL: 12 runs pass, 99.4% of lines and 98.9% of branches, no netlist simulated | sign-off, final and ECO; main: `make test` in CI at 0859abc |
-| Mutants | 26 of 30, 14 of 20 in control | **25 of 30 (miss)**, 20 of 20 (0 and 14 proved equivalent by `make mutant-proofs`); main's RTL: **24 of 30 (miss)**, 20 of 20 | sign-off `mutants`, final and ECO; main: `signoff run --only mutants` at c6f7798 and in CI at 0859abc |
-| Cells | about 50,000 | 124,111 at synthesis, 146,667 routed; main's RTL: 126,998 at synthesis, 148,745 at global route (run 17) | sign-off `size`, final; run 17's stage reports |
+| Bench, coverage, gate-level simulation | pass | 12 runs pass, 99.3% of lines and 98.8% of branches, 24 of 24 runs on the final netlist; main's RTL: 12 runs pass, 99.4% of lines and 98.9% of branches, 12 of 12 runs from four starts on run 18's synthesized netlist, final netlist not simulated | sign-off, final and ECO; main: `make test` in CI at 8ab0200, `signoff run --only gatesim` on run 18 |
+| Mutants | 26 of 30, 14 of 20 in control | **25 of 30 (miss)**, 20 of 20 (0 and 14 proved equivalent by `make mutant-proofs`); main's RTL: **24 of 30 (miss)**, 20 of 20 | sign-off `mutants`, final and ECO; main: `signoff run --only mutants` at c6f7798 and aa5924b, and in CI at 8ab0200 |
+| Cells | about 50,000 | 124,111 at synthesis, 146,667 routed; main's RTL: 126,998 at synthesis, 148,745 at global route (runs 17 and 18) | sign-off `size`, final; run 17's and run 18's stage reports |
 | Equivalence, RTL against the final netlist | pass | pass, pass (7 of 7 items) | sign-off `equiv` and `rtl`, final and ECO |
 | Setup WNS at SS | met | +0.67 ps in func, +690.0 ps in shift | sign-off `slack`, ECO (final: +0.67, +690.3) |
 | Hold WNS at FF | met | +4.97 ps in both modes | sign-off `slack`, final and ECO |
@@ -292,13 +301,17 @@ documents' statements on the configuration switch point, the schedule over
 Open, each listed in `signoff/pending` with its figure where it fails a
 check:
 
-- Layout and sign-off of main's RTL. Run 17 has been routed globally, and
-  its detailed route did not finish in the working period (its record,
-  section 4). The route, the ECO stage, the final database, the leakage
-  ECO, the views and both sign-off runs are still to be made, and the
-  README's figures below are release 1.0's until then. Run 17's tree
-  misses the 400 ps insertion limit on the stage's estimate, and its clk
-  skew on the guides is 66.7 ps.
+- Layout and sign-off of main's RTL. Run 18 repeats run 17's stages to
+  the global route with equal figures, and its detailed route was in its
+  second pass when this work landed (its record, section 4). The ECO stage, the final
+  database, the leakage ECO, the views and both sign-off runs are still to
+  be made, and the README's figures below are release 1.0's until then.
+  The tree misses the 400 ps insertion limit on the stage's estimate, and
+  the clk skew on the guides is 66.7 ps. A whole pass of the flow with
+  both sign-off runs takes longer than one working period on this machine
+  (run 18: 2 h 15 min to the global route, and the detailed route's first
+  pass alone 84 min), so it finishes only where the build folder outlasts
+  the working period.
 - Sign-off of release 1.0. Neither database is signed off: both runs give
   SIGNOFF OPEN, and `signoff run --release` gives SIGNOFF FAIL, on
   `mutants` alone.
@@ -411,5 +424,7 @@ On main's RTL the placement's repair takes longer, and a rehearsal at commit
 0859abc ("CI runs the status crossing sweep") passed in 44 minutes with run
 17's tree and global route beside it, and one at 9df97f1 ("README,
 integration notes and run records: main's RTL against release 1.0") in 55
-minutes beside run 17's detailed route; the commits after it change only
-documents and run records.
+minutes beside run 17's detailed route. One at 8ab0200 ("Pending: the
+mutant draw was made again at aa5924b") passed in 66 minutes beside run
+18's placement and tree stage; the commits after it change only documents,
+run records and the text of a pending row.
