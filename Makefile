@@ -144,9 +144,13 @@ include eco/leakage.mk
 # ----------------------------------------------------------------------------
 
 # Every stage to GDS, the sign-off command on the final database and the
-# project's checks on it. Every part runs, and any failure fails the target.
+# project's checks on it. The checks run one after another beside the
+# sign-off command, into a log of their own that is shown when both end.
+# Every part runs, and any failure fails the target: a check that did not
+# reach the end of the list counts as failed.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_OUT  ?= $(BUILD)/signoff
+SIGNOFF_CHECKS_LOG = $(BUILD)/signoff_checks.log
 FINAL_DB      = $(BUILD)/6_final.odb
 FINAL_CHECKS  = "check-floorplan FLOORPLAN_STAGE=6_final" "scan-shift SCAN_DB=$(FINAL_DB)" \
                 "xcheck" "vt-share-exit CELLS_DB=$(FINAL_DB)" \
@@ -156,12 +160,17 @@ FINAL_CHECKS  = "check-floorplan FLOORPLAN_STAGE=6_final" "scan-shift SCAN_DB=$(
 
 signoff:
 	$(MAKE) final
-	@failed=""; \
+	@rm -f $(SIGNOFF_CHECKS_LOG) $(SIGNOFF_CHECKS_LOG).failed $(SIGNOFF_CHECKS_LOG).done; \
+	( for check in $(FINAL_CHECKS); do \
+	    $(MAKE) $$check >> $(SIGNOFF_CHECKS_LOG) 2>&1 || echo "$${check%% *}" >> $(SIGNOFF_CHECKS_LOG).failed; \
+	  done; touch $(SIGNOFF_CHECKS_LOG).done ) & checks=$$!; \
+	failed=""; \
 	signoff run signoff/ame.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) \
 	  || failed="$$failed signoff"; \
-	for check in $(FINAL_CHECKS); do \
-	  $(MAKE) $$check || failed="$$failed $${check%% *}"; \
-	done; \
+	wait $$checks; \
+	cat $(SIGNOFF_CHECKS_LOG); \
+	test -f $(SIGNOFF_CHECKS_LOG).done || failed="$$failed project-checks-unfinished"; \
+	if [ -f $(SIGNOFF_CHECKS_LOG).failed ]; then failed="$$failed $$(tr '\n' ' ' < $(SIGNOFF_CHECKS_LOG).failed)"; fi; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	verdict=$$($(PYTHON) -c "import json, sys; print(json.load(open(sys.argv[1]))['verdict'])" $(SIGNOFF_OUT)/report.json); \
 	echo "make signoff: SIGNOFF $$verdict from the sign-off command, and every project check passed"
