@@ -33,8 +33,11 @@ Main's RTL differs from release 1.0's by four mends that change what the
 block does at its ports (design review rows DR-24 to DR-27): control points
 and stored vectors at exact halves, the left state after a CU whose subblock
 vectors spread over the bandwidth limit, and STATUS after a core reset or an
-``hresetn``. Release 1.0's views lack them. No views of main's RTL have been
-written, and its layout (run 17) has not been signed off.
+``hresetn``. Release 1.0's views lack them. Main's RTL is laid out as run 19
+(``runs/run19.rst``) through the detailed route and the ECO stage's swaps,
+and its final database, leakage ECO, views and sign-off runs had not been
+made when this issue of the notes was written, so no view of main's RTL is
+handed off and every figure below is release 1.0's (run 16).
 
 ===================================== ===================================================
 Source                                Figures

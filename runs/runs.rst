@@ -78,6 +78,12 @@ Run   Stage       WNS (ps)  TNS (ns)    Hold (ps) Overflow   DRC    Area (um2)  
 18    5_0_grt     -58.0     -19.4       -26.0     0          -      22,259      147,802
 18    5_1_grt     -16.8     -0.198      10.0      0          -      22,361      148,745
 18    5_route_1   -         -           -         -          44,998 22,361      148,745
+19    3_place     -10.4     -0.016      8.7       not run    -      19,506      126,573
+19    4_cts       -12.0     -0.320      -17.6     not run    -      22,259      147,802
+19    5_0_grt     -58.0     -19.6       -35.3     0          -      22,259      147,802
+19    5_1_grt     -16.8     -0.197      9.7       0          -      22,358      148,712
+19    5_route     -48.6     -0.315      -7.8      -          1      22,358      148,712
+19    5_2_eco_set 2.0       0.0         2.4       -          -      22,358      148,712
 ===== =========== ========= =========== ========= ========== ====== =========== =========
 
 Run 2 changed two flow settings against run 1 at once and was slower, so both
@@ -202,6 +208,16 @@ whose RTL, flow and constraints equal run 17's. Every stage up to the
 global route gave run 17's figures, and so did the detailed route's first
 pass. Its second pass had not ended when the working period did. It is
 recorded in ``run18.rst``.
+
+Run 19 makes the stages of main's RTL again from an empty folder, with the
+machine to itself. Synthesis to global route took 1 h 37 min and the
+detailed route 2 h 11 min, which left one violation after seven passes.
+Its global route differs slightly from run 18's (hold, cell count and clk
+skew on the guides), though every earlier stage is equal. The ECO stage's
+Vt swaps met setup and hold with no net changed. Its route, run for the
+one marker, stopped twice with DRT-1231 on scan enable pins that the ECO
+had not touched, and did not end in the working period. It
+is recorded in ``run19.rst``.
 
 Synthesized cell counts against CAND_SLOTS are given in the next table
 (``make synth``, figures from ``build/ame/reports/1_synth_summary.txt``).

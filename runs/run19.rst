@@ -1,0 +1,160 @@
+.. ============================================================================
+.. run19.rst  Third layout of the RTL with its four mends
+.. ============================================================================
+
+================================================
+Run 19: Main's RTL Laid Out in One Working Period
+================================================
+
+1. Purpose
+==========
+
+Run 18's build folder did not outlast its working period either, so its
+route was lost in the second pass. Run 19 makes every stage again from an
+empty folder (``build/r19``) in a worktree of commit a00184c, whose RTL,
+flow scripts, settings and constraints equal those of runs 17 and 18. The
+worktree moved to commit 9daeb66 before the detailed route started; that
+commit changes only the ``signoff`` recipe of the Makefile, which no stage
+reads. The stages run at 8 threads and the detailed route at 14, as the
+settings pin them, with nothing else on the machine. After the global
+route, a driver outside the repository makes, in turn, the detailed route,
+the ECO stage and the final stage, then both sign-off runs side by side
+(``make signoff`` and ``make signoff-leakage``, each with ``SIGNOFF_JOBS=6``),
+the views from the leakage ECO's database and the pictures.
+
+2. Stages
+=========
+
+The stage figures of the flow's own timing (SS for setup, FF for hold) are
+given in the following table, with run 18's beside them. Times are
+wall-clock, from each stage's report.
+
+=================== ========= ========= ========= ========= ========== ========
+Stage               WNS (ps)  Run 18    TNS (ns)  Hold (ps) Cells      Time
+=================== ========= ========= ========= ========= ========== ========
+1_synth             -         -         -         -         126,998    5 min
+2_floorplan         +57.4     +57.4     0.0       -7.9      126,998    3 min
+3_place             -10.4     -10.4     -0.016    8.7       126,573    32 min
+4_cts               -12.0     -12.0     -0.320    -17.6     147,802    28 min
+5_0_global_route    -58.0     -58.0     -19.59    -35.3     147,802    4 min
+5_1_global_route    -16.8     -16.8     -0.197    9.7       148,712    30 min
+=================== ========= ========= ========= ========= ========== ========
+
+* Synthesis began at 17:22 and the global route ended at 18:59 (1 h 37 min),
+  against 2 h 15 min for run 18, which shared the machine with a CI
+  rehearsal.
+* Every figure up to the tree stage equals run 18's (tree clk insertion
+  437.7 ps, skew 29.1 ps). The global route does not: its first routing
+  gave -35.3 ps of hold against run 18's -26.0 ps and a TNS of -19.59 ns
+  against -19.38 ns, and after repair it ended with 148,712 cells against
+  148,745, +9.7 ps of hold against +10.0 ps, and 72.4 ps of clk skew on the
+  guides against 66.7 ps (453.7 ps of insertion). Setup (-16.8 ps), the
+  overflow (none) and utilization (52.9%) are as before. The cause was not
+  traced; the global router runs at 8 threads, and its results were equal
+  in runs 17 and 18.
+* The global route uses 43.9% of M2's capacity, 34.2% of M3's, 25.8% of
+  M4's, 10.1% of M5's, 16.4% of M6's and 0.8% of M7's (first routing), so
+  no layer is crowded.
+
+3. Detailed Routing
+===================
+
+The driver started the detailed route at 18:59, as the global route ended
+(``make build/r19/5_route.odb BUILD=build/r19 THREADS=8``, 14 router
+threads, nothing else on the machine). Pin access took 4.7 min. The passes
+are given in the following table (router's log), with run 16's counts
+beside them.
+
+===== ============ ========== ============
+Pass  Violations   Time       Run 16
+===== ============ ========== ============
+0     45,126       38.1 min   44,158
+1     5,771        42.4 min   5,683
+2     3,775        28.7 min   3,664
+3     119          17.8 min   100
+4     3            3.0 min    5
+5     1            0.4 min    5
+6     1            0.3 min    0
+===== ============ ========== ============
+
+The route took 2 h 11 min in all. Run 17's first two passes had taken
+47.3 and 67.8 min beside a CI rehearsal, and run 16's seven passes 3 h
+50 min at 8 threads. The peak
+of 47.8 GB was reached in the first pass; the machine's swap held at most
+0.4 GB during the second, and the cores were about 92% busy. The wire is
+1,012,967 um, most of it on M3 (290,619 um) and M4 (277,209 um). One M3
+metal spacing marker is left after the last pass, so the database goes to
+the ECO stage with one violation, and the ECO stage's detailed route runs
+on it even where no net changes.
+
+The stage's own timing on the extracted database (``5_route`` figures,
+constraints read before the parasitics as ``route.tcl`` does) is -48.6 ps
+of setup at SS with a TNS of -0.315 ns, and -7.8 ps of hold at FF, against
+run 16's -22.5 ps, -0.703 ns and -2.4 ps. The clk insertion is 421.1 ps
+with 90.4 ps of skew (hclk 195.6 ps and 27.7 ps). No antenna net is
+reported, and utilization stays at 52.9%. The stage took 2 h 20 min with
+its extraction and reports.
+
+4. ECO Stage
+============
+
+The driver started the ECO stage at 21:20 (``make build/r19/5_eco.odb
+BUILD=build/r19 THREADS=8``). The routed database read with the
+parasitics first gave -48.6 ps of setup (TNS -0.462 ns) and -7.8 ps of
+hold. The worst path runs from ``u_merge_list.corner_pick[5]`` through the
+duplicate compare to ``u_merge_list.slot_compare[11]``; 169.7 ps of it is
+one ``BUFx3`` placement buffer driving 20 loads. The project's Vt swaps
+(``flow/vt_swap.tcl``) made 74 setup swaps, 36 faster capture registers,
+653 hold swaps and one slew swap, and ended at +2.0 ps of setup (TNS 0) and
++2.4 ps of hold, LVT 24.7%, RVT 59.1% and SLVT 16.2% of cells. Sizing found
+no setup violation, and hold needed no buffer at the stage's margin of 0,
+so no net changed (``changed_nets 0``) and the cell count stayed at
+148,712.
+
+The route's one marker made the stage's detailed route run although no net
+had changed. Its first try stopped after 22 min with DRT-1231 on the scan
+enable pins of three flops that the ECO had not touched
+(``u_merge_list.left_unit[1107]``, ``u_mode_decision.decision_write_data[110]``,
+``u_motion_ingest.g_table[8].stored[2]``). The route driver's second and last
+try routes every signal net again from its guides, which takes about as long
+as the detailed route itself, so it was stopped after 5 min, and the route
+was restarted at 22:07 by the recipe's own command with those three pins as
+the seed (``ECO_SEED_PINS``), so that its first try frees their nets. The
+stage's first two steps were not run again, since their databases were
+complete; a rebuild with ``make`` runs them again.
+
+5. State When the Work Landed
+=============================
+
+The restarted route stopped again with DRT-1231 at 60% of its first pass,
+26 min in, on the scan enable pin of a fourth flop that the ECO had not
+touched (``u_cost_store.g_row[13].row_value[61]``), with 2,254 violations
+counted so far in that pass against the one it started from. Its driver
+then began its second and last try, which routes every signal net again
+from its guides and takes about as long as the detailed route. That try
+was stopped at once, since it could not end before the work had to land,
+so run 19 has no ECO database and no final database. The four flops lie in four units, and each is an
+``SDFHx1_ASAP7_75t_L`` with the same master, place and orientation in the
+routed database and the ECO's (read from both by a short OpenROAD query),
+so the ECO did not touch them. Why the ECO's detailed route finds no
+access point on their scan enable pins, where the detailed route did, was
+not traced.
+
+After the ECO stage, a driver outside the repository makes the final stage,
+then ``make signoff BUILD=build/r19 THREADS=8 SIGNOFF_JOBS=12`` beside
+``make leakage`` and the pictures, then ``make signoff-leakage`` and the
+views. None of these started.
+
+The times of this run give the length of a whole pass on this machine:
+1 h 37 min to the global route, 2 h 20 min for the detailed route and its
+extraction, 20 min for the ECO stage's swaps and sizing, and a route of
+the ECO stage that did not end here (run 16's stage, with nothing to route,
+took 20 min in all). With about 10 min for the final stage and, from run
+16, 70 to 100 min for each sign-off run, the two running side by side, a
+whole pass takes at least 5 h 10 min, and about 6 h 40 min where the ECO
+stage must route. That is more than a working period allows before its
+work must land. If ``build/r19`` is kept, ``make signoff BUILD=build/r19 THREADS=8``
+and then ``make signoff-leakage BUILD=build/r19 THREADS=8`` from a worktree
+of commit 9daeb66 or later continue it from its last finished stage; the
+ECO stage's route must first be finished by its own command with the seed
+of section 4, or ``make`` makes the whole ECO stage again.

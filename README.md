@@ -24,29 +24,36 @@ DR-24 to DR-29, `doc/design_review.rst`):
 | DR-28 | The floorplan check judges utilization | `make check-floorplan-bad` |
 | DR-29 | The leakage sign-off has no table of removed registers | `make signoff-leakage` (not yet run on the new RTL) |
 
-**Main's RTL is not laid out or signed off yet.** Release 1.0's databases,
-views and sign-off figures below come from run 16, whose netlist was made
-from the RTL before these mends, so they do not describe main. Run 17 laid
-out main's RTL as far as the detailed route (`runs/run17.rst`), and its
-build folder did not outlast its working period. Run 18
-(`runs/run18.rst`) makes every stage again from an empty folder at commit
-aa5924b, whose RTL, flow and constraints equal run 17's, and every stage
-up to the global route gave run 17's figures:
+**Main's RTL is laid out but not signed off yet.** Release 1.0's
+databases, views and sign-off figures below come from run 16, whose netlist
+was made from the RTL before these mends, so they do not describe main.
+Run 19 (`runs/run19.rst`) laid out main's RTL from an empty build folder in
+a worktree of commit 9daeb66, whose RTL, flow and constraints equal main's,
+through the detailed route and the ECO stage in one working period (runs
+17 and 18 lost their folders before their routes ended). The flow's own
+figures by stage:
 
 | Stage | Setup WNS at SS | Hold WNS at FF | Other figures |
 |---|---|---|---|
-| Placement | -10.4 ps | +8.7 ps | 48.3% utilization |
-| Clock tree | -12.0 ps | -17.6 ps | clk insertion 437.7 ps, skew 29.1 ps (tree stage's estimate) |
-| Global route | -16.8 ps | +10.0 ps | no overflow, 52.9% utilization, clk skew 66.7 ps on the guides |
+| Placement | -10.4 ps | +8.7 ps | 48.3% utilization, 32 min |
+| Clock tree | -12.0 ps | -17.6 ps | clk insertion 437.7 ps, skew 29.1 ps (tree stage's estimate), 28 min |
+| Global route | -16.8 ps | +9.7 ps | no overflow, 52.9% utilization, clk skew 72.4 ps on the guides, 30 min |
+| Detailed route | -48.6 ps | -7.8 ps | 1 violation (M3 spacing) after seven passes in 2 h 11 min, no antenna net; clk mean insertion 421.1 ps, skew 90.4 ps |
+| ECO stage, Vt swaps | +2.0 ps | +2.4 ps | 74 setup, 36 register, 653 hold and 1 slew swaps; no net changed |
 
-The figures are the flow's own. The tree misses the 400 ps insertion limit
-again. The detailed route, at 14 threads, left 44,998 violations after its
-first pass (as run 17's) and was in its second pass when this work landed,
-so there is no routed database. The ECO stage, the final database, the leakage ECO, the
-views and both sign-off runs of main's RTL have not been made, so DR-24 to
-DR-29 are not yet signed off. Run 18's synthesized netlist passes the
-sign-off command's gate-level simulation in all twelve runs from four
-starts (`runs/run18.rst`, section 3).
+The ECO stage's swaps met setup and hold on the flow's own timing, but the
+route's one marker makes the stage route again. Its first try stopped with
+DRT-1231 on three scan enable pins that the ECO had not touched, and it was
+restarted with their nets freed (`runs/run19.rst`, section 4). The
+restarted route stopped again with DRT-1231 on the scan enable pin of a
+fourth untouched flop, 26 min in, and its driver's last try, which routes
+every signal net again, could not end in the working period. So run 19
+has no ECO or final database. The final stage, the leakage ECO, the views, both sign-off
+runs and the project's checks on the final database have not been made on
+main's RTL, so DR-24 to DR-29 are not yet signed off. Run 18's synthesized
+netlist, with run 19's cell, flop and clock gate counts, passes the sign-off command's gate-level
+simulation in all twelve runs from four starts (`runs/run18.rst`, section
+3).
 
 On main's RTL, `make test` passes (12 bench runs, 99.4% of lines and 98.9%
 of branches covered, in a CI rehearsal at commit 8ab0200) and the sign-off
@@ -135,14 +142,14 @@ the control points".
 | CTU interval | at most 5,514 cycles | 3,847 cycles in the workload case; up to 4,141 for a CTU of sixty-four intra 8x8 CUs | sign-off `goals`, final and ECO; the worst case from a bench copy with a pass monitor (run 17 record, section 1) |
 | Bench, coverage, gate-level simulation | pass | 12 runs pass, 99.3% of lines and 98.8% of branches, 24 of 24 runs on the final netlist; main's RTL: 12 runs pass, 99.4% of lines and 98.9% of branches, 12 of 12 runs from four starts on run 18's synthesized netlist, final netlist not simulated | sign-off, final and ECO; main: `make test` in CI at 8ab0200, `signoff run --only gatesim` on run 18 |
 | Mutants | 26 of 30, 14 of 20 in control | **25 of 30 (miss)**, 20 of 20 (0 and 14 proved equivalent by `make mutant-proofs`); main's RTL: **24 of 30 (miss)**, 20 of 20 | sign-off `mutants`, final and ECO; main: `signoff run --only mutants` at c6f7798 and aa5924b, and in CI at 8ab0200 |
-| Cells | about 50,000 | 124,111 at synthesis, 146,667 routed; main's RTL: 126,998 at synthesis, 148,745 at global route (runs 17 and 18) | sign-off `size`, final; run 17's and run 18's stage reports |
+| Cells | about 50,000 | 124,111 at synthesis, 146,667 routed; main's RTL: 126,998 at synthesis, 148,712 routed and after the ECO stage's swaps (run 19) | sign-off `size`, final; run 19's stage reports |
 | Equivalence, RTL against the final netlist | pass | pass, pass (7 of 7 items) | sign-off `equiv` and `rtl`, final and ECO |
 | Setup WNS at SS | met | +0.67 ps in func, +690.0 ps in shift | sign-off `slack`, ECO (final: +0.67, +690.3) |
 | Hold WNS at FF | met | +4.97 ps in both modes | sign-off `slack`, final and ECO |
-| Clock skew, insertion on clk at SS | under 35 ps, under 400 ps | **44.5 ps, 391.2 to 435.7 ps (miss)** | `make clock-skew` in `make signoff`, final; equal arrivals on ECO |
+| Clock skew, insertion on clk at SS | under 35 ps, under 400 ps | **44.5 ps, 391.2 to 435.7 ps (miss)**; main's RTL: 90.4 ps of skew and a mean insertion of 421.1 ps on the routed database by the route stage's own report (run 19) | `make clock-skew` in `make signoff`, final; equal arrivals on ECO; main: `5_route` stage figures |
 | Clock checks | pass | port register skew 18.7 ps; clock slew 46.5 ps at TT (limit 60) | sign-off `clocks`, final and ECO |
 | Slew and capacitance | pass | no pin over; worst slew 313.8 ps at SS (limit 320) | sign-off `electrical`, final and ECO |
-| Global and detailed route | no overflow, no violation | 0 overflow; 0 violations after seven passes; no net routed again by the ECO stage or the leakage ECO | flow and sign-off `routing`, final and ECO |
+| Global and detailed route | no overflow, no violation | 0 overflow; 0 violations after seven passes; no net routed again by the ECO stage or the leakage ECO; main's RTL: 0 overflow, 1 violation after seven passes, ECO route stopped twice with DRT-1231 (run 19) | flow and sign-off `routing`, final and ECO |
 | Frozen against the final database | logic, pins, outline, placement kept | 0 changes in each | sign-off `frozen`, ECO |
 | DRC, LVS | pass | pass | sign-off, final and ECO |
 | Static IR drop | under 3% per rail | 2.39% on VDD, 2.28% on VSS | sign-off `ir`, final and ECO |
@@ -150,7 +157,7 @@ the control points".
 | Leakage | reported | 4.71 to 4.03 mW at SS, 1.54 to 1.43 mW at TT | leakage ECO reports, ECO |
 | RVT share at exit | at least 30% | 72.0% of cells (46.6% of area); 58.9% before the leakage ECO | `make leakage-vt-share`, ECO; `make vt-share-exit`, final |
 | SLVT share | at most 32% | 8.7% of cells (8.7% of area); 16.5% before the leakage ECO | `make leakage-vt-share`, ECO; `make vt-share-exit`, final |
-| Utilization | 54% within one point routed (53.0 to 55.0%), 45.8 to 50.7% placed in CI | **52.5% with taps and macros (miss)**; main's RTL: 48.3% placed, 52.9% at global route (run 17) | `make check-floorplan FLOORPLAN_STAGE=6_final` in `make signoff`, final; main: `make check-floorplan` in CI |
+| Utilization | 54% within one point routed (53.0 to 55.0%), 45.8 to 50.7% placed in CI | **52.5% with taps and macros (miss)**; main's RTL: 48.3% placed, 52.9% routed with no final database yet (run 19) | `make check-floorplan FLOORPLAN_STAGE=6_final` in `make signoff`, final; main: `make check-floorplan` in CI |
 | Floorplan on the routed database | keep-out, pin sides, macro orientation, layers | pass | `make check-floorplan FLOORPLAN_STAGE=6_final`, final |
 | Four-state simulation | no unknown control output | pass | `make xcheck` in `make signoff`, final |
 | Scan shift | all 16 chains | pass on the routed database | `make scan-shift` in `make signoff`, final |
@@ -297,21 +304,23 @@ table of removed registers (DR-29), `make crossing-sweep` with its bad input
 in CI, a bench check of a COMMIT during the fabric reset flush, and the
 documents' statements on the configuration switch point, the schedule over
 8x8 CUs, the reset bypass, the clock gates in scan and the register rules.
+`make signoff` now runs the project's checks beside the sign-off command
+rather than after it.
 
 Open, each listed in `signoff/pending` with its figure where it fails a
 check:
 
-- Layout and sign-off of main's RTL. Run 18 repeats run 17's stages to
-  the global route with equal figures, and its detailed route was in its
-  second pass when this work landed (its record, section 4). The ECO stage, the final
-  database, the leakage ECO, the views and both sign-off runs are still to
-  be made, and the README's figures below are release 1.0's until then.
-  The tree misses the 400 ps insertion limit on the stage's estimate, and
-  the clk skew on the guides is 66.7 ps. A whole pass of the flow with
-  both sign-off runs takes longer than one working period on this machine
-  (run 18: 2 h 15 min to the global route, and the detailed route's first
-  pass alone 84 min), so it finishes only where the build folder outlasts
-  the working period.
+- Sign-off of main's RTL. Run 19 made every stage through the ECO stage
+  in one working period (synthesis to global route 1 h 37 min, detailed
+  route 2 h 20 min with its extraction, and the ECO stage's swaps); its ECO route
+  stopped twice with DRT-1231 on scan enable pins that the ECO had not
+  touched and could not end in the working period (`runs/run19.rst`).
+  Both sign-off runs (`make signoff`, `make signoff-leakage`), the leakage
+  ECO's checks and the views of main's RTL have not ended, and the README's
+  sign-off figures below are release 1.0's until they do. The whole flow
+  with both sign-off runs takes about 6 h 40 min on this machine, longer
+  than a working period allows before its work must land, so it finishes
+  only where the build folder outlasts the working period.
 - Sign-off of release 1.0. Neither database is signed off: both runs give
   SIGNOFF OPEN, and `signoff run --release` gives SIGNOFF FAIL, on
   `mutants` alone.
@@ -341,11 +350,24 @@ check:
   with four slots it never decides a write. The miss is listed in
   `tb/README.rst`.
 - Routed utilization is 52.5% on run 16 against 53.0 to 55.0% (pending
-  key `utilization`). Run 17 placed main's RTL at 48.3%, inside the placed
-  band of 45.8 to 50.7%; its routed figure is not known yet.
+  key `utilization`). Main's RTL placed at 48.3%, inside the placed band
+  of 45.8 to 50.7%, and its global and detailed routes hold 52.9% (run 19),
+  where the ECO stage added no cell; the check has not yet read a final
+  database of main's RTL.
 
 Weaknesses noticed and left:
 
+- Run 19's global route differs from runs 17 and 18's (hold +9.7 against
+  +10.0 ps, 148,712 cells against 148,745, clk skew on the guides 72.4
+  against 66.7 ps), though every earlier stage is equal. The cause was not
+  traced, so a rebuild repeats the stages to the tree exactly, but not
+  always the routes.
+- The ECO route driver's second and last try routes every signal net again
+  from its guides, which on this design takes about as long as the
+  detailed route. A DRT-1231 stop in the first try therefore costs hours
+  unless the route is restarted with the stop's pins as its seed
+  (`ECO_SEED_PINS`), as run 19's was. Run 19's first try stopped on scan
+  enable pins of flops that the ECO had not touched.
 - After `hresetn`, a COMMIT can load the commit register during the fabric
   reset flush, no sooner than 4 ns after the reset edge, and only the clock
   ratio keeps that after the core side's last possible load for an aborted
@@ -384,7 +406,7 @@ KLayout.
 | `make checks` | four-state simulation, Vt shares, clock skew, scan shift, the DRT-1231 log reader, the ECO route driver, the mutant proofs and the status crossing sweep |
 | `make crossing-sweep`, `make crossing-sweep-bad` | `config_crossing` alone with `hclk` moved against `clk` in 1 ps steps around a core reset (48,000 trials), and the same on the crossing before its reset flush, where it must fail |
 | `make checks-bad` | each of those checks on its bad input, which must fail |
-| `make signoff` | every stage to GDS, `signoff run --record` on it and the project's checks on the final database; prints the command's verdict, and fails on any failure |
+| `make signoff` | every stage to GDS, then `signoff run --record` on it with the project's checks on the final database beside it (their output in `signoff_checks.log` of the build folder, shown at the end); prints the command's verdict, and fails on any failure |
 | `make pictures` | the placement and final pictures coloured by unit |
 | `make views` | GDS, LEF, SS and FF Liberty (one session each), netlist, SPEF and SDC into `$(BUILD)/views` |
 | `make leakage` | the leakage recovery ECO on a copy of the final database, into `$(BUILD)/leakage` |
@@ -395,10 +417,11 @@ KLayout.
 Runs outside `build/ame` take `BUILD=FOLDER`, and sign-off
 `-D build=FOLDER`; run 10 is in `build/next`, run 13 in `build/r13`, run
 13b in `build/t_band`, run 14 in `build/r14`, run 15 in `build/r15`, run
-16 in `build/r16` and run 17 in `build/r17`. Main's RTL differs from run
-16's, so release 1.0's sign-off runs must be made from a worktree of commit
-8680b55, and `make signoff BUILD=build/r17 THREADS=8` on main continues run
-17 from its last finished stage. Run
+16 in `build/r16`, run 17 in `build/r17`, run 18 in `build/r18` and run 19
+in `build/r19`. Main's RTL differs from run 16's, so release 1.0's sign-off
+runs must be made from a worktree of commit 8680b55, and `make signoff
+BUILD=build/r19 THREADS=8` on main continues run 19 from its last finished
+stage, where its folder is kept. Run
 14's ECO stage ran from commit "ECO route retry reads the script's own
 DRT-1231 stop line", and `make signoff BUILD=build/r14` must run from such a
 worktree, or it would rebuild every stage. `make mutant-proofs` and
