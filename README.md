@@ -310,17 +310,19 @@ rather than after it.
 Open, each listed in `signoff/pending` with its figure where it fails a
 check:
 
-- Sign-off of main's RTL. Run 19 made every stage through the ECO stage
-  in one working period (synthesis to global route 1 h 37 min, detailed
-  route 2 h 20 min with its extraction, and the ECO stage's swaps); its ECO route
-  stopped twice with DRT-1231 on scan enable pins that the ECO had not
-  touched and could not end in the working period (`runs/run19.rst`).
-  Both sign-off runs (`make signoff`, `make signoff-leakage`), the leakage
-  ECO's checks and the views of main's RTL have not ended, and the README's
-  sign-off figures below are release 1.0's until they do. The whole flow
-  with both sign-off runs takes about 6 h 40 min on this machine, longer
-  than a working period allows before its work must land, so it finishes
-  only where the build folder outlasts the working period.
+- Sign-off of main's RTL. Run 19 made every stage up to the ECO stage's
+  swaps in one working period (synthesis to global route 1 h 37 min,
+  detailed route 2 h 20 min with its extraction, swaps 20 min). Its ECO
+  route stopped twice with DRT-1231 on scan enable pins that the ECO had
+  not touched and could not end in the working period (`runs/run19.rst`).
+  The final database, both sign-off runs (`make signoff`, `make
+  signoff-leakage`), the leakage ECO's checks and the views of main's RTL
+  have not been made, and the README's sign-off figures below are release
+  1.0's until they are. A whole pass with both sign-off runs takes at least
+  5 h 10 min on this machine, and about 6 h 40 min where the ECO stage must
+  route, which is more than a working period allows before its work must
+  land; it finishes only where the build folder outlasts the working
+  period or the ECO stage has nothing to route.
 - Sign-off of release 1.0. Neither database is signed off: both runs give
   SIGNOFF OPEN, and `signoff run --release` gives SIGNOFF FAIL, on
   `mutants` alone.
