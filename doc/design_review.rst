@@ -128,8 +128,8 @@ DR-26   moderate  A core reset while the last CTU's status crossed   After each 
 DR-27   minor     STATUS read 0x00000002 in the first ``hclk`` cycle The core reset state's synchronizer on ``hclk``    bench ``fabric`` (STATUS after ``hresetn``
                   after ``hresetn`` with the core running.           resets to 0.                                       low for 1 to 5 cycles)
 DR-28   moderate  The floorplan check printed utilization and judged The check holds a routed database to 54% within    ``make check-floorplan-bad`` in CI; run
-                  nothing, so 40% or 70% passed.                     one point and a placed one to 45.8 to 50.7%        19's placement (48.3%); its final
-                                                                     (specification section 15).                        database is not made yet
+                  nothing, so 40% or 70% passed.                     one point and a placed one to 45.8 to 50.7%        19's placement (48.3%) and a final
+                                                                     (specification section 15).                        database of its route (52.85%, fails)
 DR-29   minor     The leakage sign-off kept a table of 16 registers  The table is removed.                              ``make signoff-leakage`` on run 19, not
                   as removed by synthesis, which keeps them, so the                                                     ended when this was written
                   ``rtl`` check ran random cycles where it could

@@ -140,6 +140,48 @@ so the ECO did not touch them. Why the ECO's detailed route finds no
 access point on their scan enable pins, where the detailed route did, was
 not traced.
 
+6. Project Checks on a Final Database of the Route
+==================================================
+
+So that the project's own checks could read a final database of main's RTL
+in the working period, the final stage was made from the routed database
+without the ECO stage (``make build/r19/6_final.odb BUILD=build/r19
+THREADS=8 FINAL_SOURCE=5_route``, 2 min, 832,182 fill cells), and four of
+the checks that ``make signoff`` runs were run on it side by side, each as
+its own ``make`` target with ``FINAL_SOURCE=5_route`` (8 min in all;
+excerpts in ``run19/checks.txt``). The four-state simulation reads the RTL,
+not the database, and was not run here. This database keeps
+the route's timing (-48.6 ps of setup, -7.8 ps of hold) and is not a
+candidate for sign-off. The ECO stage's swaps keep every cell's area and
+place and swap no clock cell, so utilization would be the same on the
+ECO's database; its 36 faster capture registers change the clock pin loads
+slightly, so its clock arrivals would differ only by those loads.
+
+====================== ================================================ ========
+Check                  Result                                           Verdict
+====================== ================================================ ========
+``check-floorplan``    utilization 52.85% at ``6_final``, against       fail
+                       53.0 to 55.0%; its only failure, so keep-out,
+                       pin sides, macro orientation and layers pass
+``vt-share-exit``      RVT 58.7% and SLVT 16.2% of 148,712 cells        pass
+                       (36.8% and 14.5% of area), utilization 52.9%
+``clock-skew``         clk at SS: 26,265 sinks, insertion 394.6 to      fail
+                       485.1 ps, skew 90.4 ps; hclk 184.3 to 212.0 ps,
+                       skew 27.7 ps
+``scan-shift``         16 chains (1,750 to 1,751 clk flops, 996 hclk),      pass
+                       0 of 512 pattern bits wrong in each
+====================== ================================================ ========
+
+The clk tree misses both of the project's limits (under 35 ps of skew and
+under 400 ps of insertion) by more than run 16's did (44.5 ps, up to
+435.7 ps); its earliest sink is a ``merge_list`` register and its latest a
+``tile_align`` register. Utilization misses the routed band by 0.15 point,
+since the routed cells (22,358 um2) came in under the outline's estimate,
+as in run 16. Both stay under their pending rows with these figures.
+
+7. What Was Left
+================
+
 After the ECO stage, a driver outside the repository makes the final stage,
 then ``make signoff BUILD=build/r19 THREADS=8 SIGNOFF_JOBS=12`` beside
 ``make leakage`` and the pictures, then ``make signoff-leakage`` and the

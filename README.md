@@ -48,7 +48,13 @@ restarted with their nets freed (`runs/run19.rst`, section 4). The
 restarted route stopped again with DRT-1231 on the scan enable pin of a
 fourth untouched flop, 26 min in, and its driver's last try, which routes
 every signal net again, could not end in the working period. So run 19
-has no ECO or final database. The final stage, the leakage ECO, the views, both sign-off
+has no ECO database. A final database made from the route without the
+ECO stage (`FINAL_SOURCE=5_route`, not a sign-off candidate) was read by
+four of the project's checks: utilization 52.85% (fail, against 53.0 to
+55.0%, every other floorplan item met), RVT 58.7% and SLVT 16.2% of cells
+(pass), clk skew 90.4 ps and insertion 394.6 to 485.1 ps at SS (fail,
+against under 35 and 400 ps), and all sixteen scan chains shift with no bit wrong (pass) (`runs/run19.rst`,
+section 6). The final stage, the leakage ECO, the views, both sign-off
 runs and the project's checks on the final database have not been made on
 main's RTL, so DR-24 to DR-29 are not yet signed off. Run 18's synthesized
 netlist, with run 19's cell, flop and clock gate counts, passes the sign-off command's gate-level
@@ -146,7 +152,7 @@ the control points".
 | Equivalence, RTL against the final netlist | pass | pass, pass (7 of 7 items) | sign-off `equiv` and `rtl`, final and ECO |
 | Setup WNS at SS | met | +0.67 ps in func, +690.0 ps in shift | sign-off `slack`, ECO (final: +0.67, +690.3) |
 | Hold WNS at FF | met | +4.97 ps in both modes | sign-off `slack`, final and ECO |
-| Clock skew, insertion on clk at SS | under 35 ps, under 400 ps | **44.5 ps, 391.2 to 435.7 ps (miss)**; main's RTL: 90.4 ps of skew and a mean insertion of 421.1 ps on the routed database by the route stage's own report (run 19) | `make clock-skew` in `make signoff`, final; equal arrivals on ECO; main: `5_route` stage figures |
+| Clock skew, insertion on clk at SS | under 35 ps, under 400 ps | **44.5 ps, 391.2 to 435.7 ps (miss)**; main's RTL: **90.4 ps, 394.6 to 485.1 ps (miss)** on a final database of the route without the ECO stage (run 19) | `make clock-skew` in `make signoff`, final; equal arrivals on ECO; main: `make clock-skew` on run 19's `FINAL_SOURCE=5_route` database |
 | Clock checks | pass | port register skew 18.7 ps; clock slew 46.5 ps at TT (limit 60) | sign-off `clocks`, final and ECO |
 | Slew and capacitance | pass | no pin over; worst slew 313.8 ps at SS (limit 320) | sign-off `electrical`, final and ECO |
 | Global and detailed route | no overflow, no violation | 0 overflow; 0 violations after seven passes; no net routed again by the ECO stage or the leakage ECO; main's RTL: 0 overflow, 1 violation after seven passes, ECO route stopped twice with DRT-1231 (run 19) | flow and sign-off `routing`, final and ECO |
@@ -157,10 +163,10 @@ the control points".
 | Leakage | reported | 4.71 to 4.03 mW at SS, 1.54 to 1.43 mW at TT | leakage ECO reports, ECO |
 | RVT share at exit | at least 30% | 72.0% of cells (46.6% of area); 58.9% before the leakage ECO | `make leakage-vt-share`, ECO; `make vt-share-exit`, final |
 | SLVT share | at most 32% | 8.7% of cells (8.7% of area); 16.5% before the leakage ECO | `make leakage-vt-share`, ECO; `make vt-share-exit`, final |
-| Utilization | 54% within one point routed (53.0 to 55.0%), 45.8 to 50.7% placed in CI | **52.5% with taps and macros (miss)**; main's RTL: 48.3% placed, 52.9% routed with no final database yet (run 19) | `make check-floorplan FLOORPLAN_STAGE=6_final` in `make signoff`, final; main: `make check-floorplan` in CI |
-| Floorplan on the routed database | keep-out, pin sides, macro orientation, layers | pass | `make check-floorplan FLOORPLAN_STAGE=6_final`, final |
+| Utilization | 54% within one point routed (53.0 to 55.0%), 45.8 to 50.7% placed in CI | **52.5% with taps and macros (miss)**; main's RTL: 48.3% placed, **52.85% (miss)** on a final database of the route without the ECO stage (run 19) | `make check-floorplan FLOORPLAN_STAGE=6_final` in `make signoff`, final; main: `make check-floorplan` in CI |
+| Floorplan on the routed database | keep-out, pin sides, macro orientation, layers | pass; main's RTL: pass on a final database of the route without the ECO stage (run 19) | `make check-floorplan FLOORPLAN_STAGE=6_final`, final |
 | Four-state simulation | no unknown control output | pass | `make xcheck` in `make signoff`, final |
-| Scan shift | all 16 chains | pass on the routed database | `make scan-shift` in `make signoff`, final |
+| Scan shift | all 16 chains | pass on the routed database; main's RTL: pass on a final database of the route without the ECO stage (run 19) | `make scan-shift` in `make signoff`, final |
 
 The SRAMs' power is only what their Liberty states, so the power, leakage
 and IR drop figures are estimates, as are the slacks of paths through the
@@ -353,9 +359,8 @@ check:
   `tb/README.rst`.
 - Routed utilization is 52.5% on run 16 against 53.0 to 55.0% (pending
   key `utilization`). Main's RTL placed at 48.3%, inside the placed band
-  of 45.8 to 50.7%, and its global and detailed routes hold 52.9% (run 19),
-  where the ECO stage added no cell; the check has not yet read a final
-  database of main's RTL.
+  of 45.8 to 50.7%, and a final database of its route (run 19, without the
+  ECO stage, whose swaps add no area) reads 52.85%, also a miss.
 
 Weaknesses noticed and left:
 
