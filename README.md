@@ -54,7 +54,15 @@ four of the project's checks: utilization 52.85% (fail, against 53.0 to
 55.0%, every other floorplan item met), RVT 58.7% and SLVT 16.2% of cells
 (pass), clk skew 90.4 ps and insertion 394.6 to 485.1 ps at SS (fail,
 against under 35 and 400 ps), and all sixteen scan chains shift with no bit wrong (pass) (`runs/run19.rst`,
-section 6). The final stage, the leakage ECO, the views, both sign-off
+section 6).
+
+<img src="doc/figures/ame_r19_route_final.png" width="560" alt="Run 19's final database of the route without the ECO stage, cells by unit">
+
+The picture shows that database of main's RTL, drawn by `make pictures
+BUILD=build/r19 FINAL_SOURCE=5_route` (`scripts/dump_layout.tcl`,
+`scripts/layout_picture.py`) in the same way as release 1.0's picture
+below. The ECO stage changes no placement, so it stands for main's
+placement too. The final stage, the leakage ECO, the views, both sign-off
 runs and the project's checks on the final database have not been made on
 main's RTL, so DR-24 to DR-29 are not yet signed off. Run 18's synthesized
 netlist, with run 19's cell, flop and clock gate counts, passes the sign-off command's gate-level
