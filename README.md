@@ -62,9 +62,11 @@ The picture shows that database of main's RTL, drawn by `make pictures
 BUILD=build/r19 FINAL_SOURCE=5_route` (`scripts/dump_layout.tcl`,
 `scripts/layout_picture.py`) in the same way as release 1.0's picture
 below. The ECO stage changes no placement, so it stands for main's
-placement too. The final stage, the leakage ECO, the views, both sign-off
-runs and the project's checks on the final database have not been made on
-main's RTL, so DR-24 to DR-29 are not yet signed off. Run 18's synthesized
+placement too.
+
+The final database from the ECO stage, the leakage ECO, the views and both
+sign-off runs have not been made on main's RTL, so DR-24 to DR-29 are not
+yet signed off. Run 18's synthesized
 netlist, with run 19's cell, flop and clock gate counts, passes the sign-off command's gate-level
 simulation in all twelve runs from four starts (`runs/run18.rst`, section
 3).
