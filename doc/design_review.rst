@@ -134,6 +134,12 @@ DR-29   minor     The leakage sign-off kept a table of 16 registers  The table i
                   as removed by synthesis, which keeps them, so the                                                     ended when this was written
                   ``rtl`` check ran random cycles where it could
                   prove.
+DR-30   moderate  Main's clk tree read 90.4 ps of skew and 394.6 to  Not mended. Cause traced: the tree stage balances  ``make clock-skew`` in ``make signoff``;
+                  485.1 ps of insertion at SS on run 19's route,     on wire estimates, and the routed delay of its     run 19's route fails it (pending row
+                  worse than release 1.0's listed 44.5 and 435.7 ps. slow nets differs by up to 22 ps a net (run19.rst  ``clock-skew``)
+                                                                     section 9). A balance of the routed tree and three
+                                                                     tree and route changes were tried and dropped
+                                                                     (sections 10 and 11).
 ======= ========= ================================================== ================================================== ==========================================
 
 2. Budgets Recomputed

@@ -419,6 +419,11 @@ The items below are open at release 1.0.
 * Run 16's ``clk`` tree misses the project's limits at SS, with 44.5 ps of
   skew against under 35 ps and insertion up to 435.7 ps against under
   400 ps. The top sees this as the spread of section 4.
+* Main's RTL has a wider ``clk`` spread than release 1.0's: on run 19's
+  route its ``clk`` sinks arrive at 394.6 to 485.1 ps at SS (mean
+  421.1 ps, skew 90.4 ps), against 391.2 to 435.7 ps in section 4. No view
+  of main's RTL is handed off, and a top built to release 1.0's figures
+  would see main's ``tile_align`` registers up to 49.4 ps later.
 * The timing models, the leakage totals and the IR drop rest on the fakeram
   macros' typical-only views and are estimates.
 * Setup at SS is met by 0.7 ps on the ``result_ready`` input path, so the

@@ -2,9 +2,9 @@
 .. run19.rst  Third layout of the RTL with its four mends
 .. ============================================================================
 
-================================================
+=================================================
 Run 19: Main's RTL Laid Out in One Working Period
-================================================
+=================================================
 
 1. Purpose
 ==========
@@ -200,3 +200,148 @@ and then ``make signoff-leakage BUILD=build/r19 THREADS=8`` from a worktree
 of commit 9daeb66 or later continue it from its last finished stage; the
 ECO stage's route must first be finished by its own command with the seed
 of section 4, or ``make`` makes the whole ECO stage again.
+
+8. The ECO Stage's Route in the Next Working Period
+===================================================
+
+The build folder outlasted the working period, so the ECO stage's route
+was continued on ``build/r19`` from the stage's incremental global route
+(``5_2_eco_grt.odb``), with the recipe's own driver
+(``scripts/eco_route.py``) in a folder of its own that links to that
+database. The stage's first two steps were not run again.
+
+* Try A, with the four pins of the earlier stops as the seed: its first
+  pass met DRT-1231 at 85%, on the scan enable pin of a fifth untouched
+  flop (``u_motion_ingest.g_table[12].stored[1]``), and the try ended with
+  that pass after 41 min, as the router stops on that error at the end of
+  a pass.
+* Try B, with those five pins freed: the first pass ended with 3,881
+  violations (41 min) and the second with 3,716 (40 min), both without a
+  stop; the third met DRT-1231 on the scan enable pin of a sixth untouched
+  flop (``u_merge_list.left_unit[277]``) and was stopped, since the try
+  would have ended with that pass.
+
+All six pins are scan enable pins of ``SDFHx1`` flops that the ECO did not
+touch, on the 420 nets that the tree stage's ``repair_design`` made from
+``scan_en``. Each try finds one more, further into the route, so a try a
+pin cannot end in a working period. Try C therefore frees the wires of all
+420 scan enable nets from its start: the seed file lists one scan enable
+pin of each (``run19/eco_seed_pins.txt``, generated from the ECO's
+database by ``eco/scan_enable_seed.tcl``).
+
+9. The clk Tree From the Tree Stage to the Route
+=================================================
+
+Every pin of the clk tree was dumped with its late rise arrival and slew at
+SS from three databases of this run (``eco/clock_trial/tree_dump.tcl``):
+the tree stage's database on that stage's own wire estimate (M5
+resistance for clock wires), the global route's database on its guides,
+and the routed database with its extracted parasitics. The comparison
+(``eco/clock_trial/tree_report.py``) is committed as
+``run19/clock_tree.txt``.
+
+============ =================== ========= ================================
+Database     clk sinks (ps)      Skew (ps) Tree nets with a load slew
+                                           over 60 ps
+============ =================== ========= ================================
+Tree stage   424.4 to 453.4      29.1      23, slowest 116.2 ps
+Guides       430.1 to 502.5      72.4      30, slowest 156.1 ps
+Route        394.6 to 485.1      90.4      31, slowest 153.2 ps
+============ =================== ========= ================================
+
+From the tree stage to the route the sinks moved by -16.6 ps on average,
+but the ``tile_align`` registers below ``clknet_3_1_0_clk`` moved by up to
++46.3 ps and ``merge_list`` registers by down to -41.4 ps. Along the path of
+the latest sink (``u_tile_align.tile[224]``) three nets make the
+difference; the table gives each net's wire delay (latest load arrival
+less the driver's output arrival) and its slowest load slew, in ps.
+
+====== ================================================ ===== ============ ============ ============
+Net    Name                                             Loads Tree stage   Guides       Route
+====== ================================================ ===== ============ ============ ============
+A      ``clknet_3_1_0_clk``                             9     33.7 / 111.1 50.7 / 156.1 49.9 / 153.2
+B      ``clknet_leaf_74_clk``                           4     6.7 / 33.1   16.9 / 60.4  20.1 / 68.5
+C      ``clknet_1_1__leaf_u_tile_align.transfer_clk_``  11    5.2 / 28.0   21.3 / 70.9  27.4 / 87.9
+       ``copy2``
+====== ================================================ ===== ============ ============ ============
+
+These three nets take 52 ps more wire delay on the route than the tree
+stage estimated, and their slow slews make the delay cells and buffers
+after them slower too. On the path of the earliest sink
+(``u_merge_list.s2_side_term[151]``) the trunk and ``clknet_3_6_0_clk``
+came out 6 and 12 ps faster than estimated. So the cause is the tree
+stage's balance: it evens out the arrivals on wire estimates, and the
+routed delay of its long, slow nets (clock nets of 4 to 22 loads with load
+slews of 80 to 153 ps at SS on the route) differs from that estimate by up
+to 22 ps a net, in both directions. The delay cells that the balance put
+in (1,526 of them, 5,224 tree cells in all) are fixed by then and follow
+none of it. Run 16's tree could not be compared, since its build folder is
+gone, so why the same flow gave 34.8 ps on run 16's guides and 72.4 ps
+here is not known beyond the placement of the new RTL.
+
+10. Trial: Balance on the Routed Parasitics
+===========================================
+
+A balance of the routed tree was tried on this run's routed database
+(``eco/clock_trial/run.sh``, outside the flow and CI): delay cells on branches
+whose latest sink is later than 428 ps swap to SLVT, grow to
+``BUFx4f`` where they drive registers, or are bypassed where they drive one
+tree cell, while each branch's earliest sink stays at or above 394 ps. The
+bypasses' parasitics were written into a copy of the route's SPEF
+(``spef_bypass.py``) and the result timed with both corners.
+
+=============================== ============== ==============
+Figure at SS (flow's timing)    Route          Trial
+=============================== ============== ==============
+clk sinks                       394.6-485.1 ps 394.6-478.5 ps
+clk skew                        90.4 ps        83.8 ps
+Setup WNS / TNS                 -48.6 / -462.2 -67.2 / -1,698
+                                ps             ps
+Setup / hold endpoints failing  44 / 36        169 / 184
+Hold WNS at FF                  -7.8 ps        -15.9 ps
+=============================== ============== ==============
+
+The trial swapped 24 delay cells (27 more were reverted by the floor),
+resized one and bypassed 169. The latest sinks came only 6.6 ps earlier,
+where the bypassed cell had taken 27.1 ps: a delay cell after a slow net
+restores the slew, and without it the tree buffer that follows takes the
+slow edge itself. The data paths were closed around the routed skew, so
+moving their clocks opened 125 more setup and 148 more hold endpoints,
+which the ECO stage's swaps could not be expected to close. The trial was
+not taken further; a mend belongs before the route.
+
+11. Trials at the Tree Stage
+============================
+
+Two changes to the tree stage were tried on this run's placement, in a
+worktree at 4 threads, and stopped at the tree stage's balance, since both
+put the latest sink so late before balancing that the balance, which
+delays every branch to the latest, would have raised the insertion of the
+whole tree by as much.
+
+* Tree nets whose slowest load sees over 60 ps split in two like the leaf
+  nets, with a buffer of the driver's kind for the far half, in two
+  rounds after the leaf nets' split: 44 nets were split. The latest sink
+  before the balance came at 586.4 ps, against 444.2 ps on this run, since
+  each split adds a buffer level to its far half. Stopped in the balance.
+* The tree builder's buffer distance set to 50 um
+  (``clock_tree_synthesis -distance_between_buffers 50``): the latest sink
+  before the balance came at 479.3 ps, and the balance's target rose to
+  479.0 ps against 444.1 ps. Stopped in the balance's third pass.
+
+Neither was routed, so their skew on the guides is not known. A mend that
+keeps the insertion has to correct the balance where the delays are better
+known than at the tree stage, and before the route, since the trial of
+section 10 shows that the routed tree cannot be balanced without undoing
+the closed timing. The guides are not enough on their own: on this run
+they put the latest sinks within 17 ps of the route (502.5 against
+485.1 ps) but the earliest 36 ps off (430.1 against 394.6 ps). No such
+mend was made in this working period.
+
+One change of the global route was tried from this run's tree database:
+clock nets on M5 to M7 in place of M4 to M7 (``set_routing_layers
+-clock``), since the platform's M6 and M7 have about 40% less resistance
+than M4 and M5. The first global route gave a clk mean of 446.2 ps and a
+skew of 71.4 ps on the guides, against 453.7 and 72.4 ps here, with no
+overflow, so the layers are not what sets the skew; the trial was stopped
+there.
