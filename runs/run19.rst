@@ -345,3 +345,36 @@ than M4 and M5. The first global route gave a clk mean of 446.2 ps and a
 skew of 71.4 ps on the guides, against 453.7 and 72.4 ps here, with no
 overflow, so the layers are not what sets the skew; the trial was stopped
 there.
+
+Try C, with the 420 scan enable nets freed, ended its first pass with
+15,314 violations (46 min) and its second with 5,486 (43 min), without a
+stop on any scan enable pin. Its third pass met DRT-1231 within 6 min on
+the data pins (``D``) of two more untouched ``SDFHx1`` flops
+(``u_affine_fit.acc_sum_y[22]``,
+``u_merge_list.g_next_slot[3].slot[191]``), and the try ended with that
+pass. Its driver's next try, with those nets freed too, was stopped at
+once, since it could not end before the work had to land. So run 19
+still has no ECO database.
+
+``pin_access`` run on its own on the routed database and on the ECO's
+database gives each of the eight pins one access point, as stored by the
+detailed route, and no pin without one in either (``#stdCellPinNoAp =
+0``), so the stops do not come from pin access itself but from the
+router's passes over wires it has taken up; why was not traced.
+
+12. State When This Working Period Landed
+=========================================
+
+``build/r19`` holds every stage's database up to the ECO stage's
+incremental global route, as before. No final database of the ECO stage
+exists, and neither sign-off run has been made on main's RTL. Two ways on
+are open, neither tried:
+
+* The detailed route stage again from ``5_1_global_route.odb`` with more
+  passes (``ROUTE_END_ITERATION``), so that it ends with no marker. The
+  ECO stage then routes nothing when its swaps change no net, as on run
+  16. This costs the route stage's 2 h 20 min, and the marker is not
+  sure to go.
+* A new layout from the tree stage with a mend of the clk tree
+  (sections 9 to 11), once one is found, so that the RTL's mends and the
+  tree are signed off on one layout.
