@@ -4,10 +4,11 @@
 
 # The tree stage balances the tree with delay cells (clktrim_buf*) on its own
 # wire estimates. Some clock nets are then routed much slower than estimated:
-# on run 19 the net clknet_3_1_0_clk (10 loads over 170 um) took 47 ps of
-# wire delay and reached a slew of 147 ps at SS, where the tree stage had
-# 28 ps and 98 ps, and the tile_align registers below it came 46 ps later
-# than the tree stage had them. These procs move the late branches earlier
+# on run 19's route the net clknet_3_1_0_clk (9 loads over 170 um) took
+# 49.9 ps of wire delay to its latest load, with a load slew of 153 ps at
+# SS, where the tree stage had 33.7 ps and 111 ps, and the tile_align
+# registers below it came up to 46 ps later than the tree stage had them
+# (runs/run19/clock_tree.txt). These procs move the late branches earlier
 # on the routed parasitics, with three kinds of change to the delay cells:
 #   - a flavour swap to SLVT, which keeps every wire,
 #   - a larger buffer in SLVT where a delay cell drives registers itself,
