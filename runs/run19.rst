@@ -283,7 +283,8 @@ here is not known beyond the placement of the new RTL.
 ===========================================
 
 A balance of the routed tree was tried on this run's routed database
-(``eco/clock_trial/run.sh``, outside the flow and CI): delay cells on branches
+(``eco/clock_trial/run.sh`` at commit 7c05483, outside the flow and CI):
+delay cells on branches
 whose latest sink is later than 428 ps swap to SLVT, grow to
 ``BUFx4f`` where they drive registers, or are bypassed where they drive one
 tree cell, while each branch's earliest sink stays at or above 394 ps. The
@@ -291,14 +292,14 @@ bypasses' parasitics were written into a copy of the route's SPEF
 (``spef_bypass.py``) and the result timed with both corners.
 
 =============================== ============== ==============
-Figure at SS (flow's timing)    Route          Trial
+Figure (flow's timing)          Route          Trial
 =============================== ============== ==============
-clk sinks                       394.6-485.1 ps 394.6-478.5 ps
-clk skew                        90.4 ps        83.8 ps
-Setup WNS / TNS                 -48.6 / -462.2 -67.2 / -1,698
+clk sinks at SS                 394.6-485.1 ps 394.6-478.5 ps
+clk skew at SS                  90.4 ps        83.8 ps
+Setup WNS / TNS at SS           -48.6 / -462.2 -67.2 / -1,698
                                 ps             ps
 Setup / hold endpoints failing  44 / 36        169 / 184
-Hold WNS at FF                  -7.8 ps        -15.9 ps
+Hold WNS, both corners          -7.8 ps        -15.9 ps
 =============================== ============== ==============
 
 The trial swapped 24 delay cells (27 more were reverted by the floor),
@@ -307,8 +308,9 @@ where the bypassed cell had taken 27.1 ps: a delay cell after a slow net
 restores the slew, and without it the tree buffer that follows takes the
 slow edge itself. The data paths were closed around the routed skew, so
 moving their clocks opened 125 more setup and 148 more hold endpoints,
-which the ECO stage's swaps could not be expected to close. The trial was
-not taken further; a mend belongs before the route.
+which the ECO stage would have had to close by swaps, sizing and hold
+buffers; that was not tried. For a gain of 6.6 ps the trial was not taken
+further, and a mend is sought before the route.
 
 11. Trials at the Tree Stage
 ============================
