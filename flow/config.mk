@@ -88,9 +88,12 @@ export GRT_REPAIR_ROUNDS = 2
 # The router's peak memory, about 44 GB, does not follow its thread count
 # (runs 9 and 10), so it takes 14 of the 15 cores, the longest stage by far
 export ROUTE_THREADS    = 14
-# At 4 threads run 9 took 73, 94 and about 65 minutes for its first three
-# passes, so the router stops after its sixth
-export ROUTE_END_ITERATION = 6
+# The first three passes take most of the route (38 to 42 min each at 14
+# threads, runs 16 and 19); the later ones work on a few markers and take
+# under a minute. Run 19 stopped after its sixth with one marker left, which
+# made the ECO stage route again, so the router may go on to its twentieth.
+# It stops at the first pass that ends clean.
+export ROUTE_END_ITERATION = 20
 # The ECO routes again after a DRT-1231 stop, at most this often, and the
 # last try routes every net from its guides. Run 14's incremental tries took
 # an hour a pass and stopped on new DRT-1231 pins, while its route stage
