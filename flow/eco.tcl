@@ -81,7 +81,7 @@ set file [open $build/5_2_eco_changed.txt w]
 puts $file $changed
 close $file
 
-global_route -end_incremental -congestion_report_file $build/reports/5_2_eco_congestion.rpt
+global_route -end_incremental -resistance_aware -congestion_report_file $build/reports/5_2_eco_congestion.rpt
 global_connect
 
 # The detailed route runs in a session of its own (eco_route.tcl), driven by

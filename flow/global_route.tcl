@@ -24,10 +24,14 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
 # ----------------------------------------------------------------------------
 
 # The router reports overflow in a table, and stops on it. The stage stops
-# too, and keeps the database for the congestion map.
+# too, and keeps the database for the congestion map. Without
+# -resistance_aware its congestion step detoured six clk nets that cross the
+# macro row, and put leaf nets on M2 and M3, which took the skew on the
+# guides from the tree stage's 29.1 ps to 72.4 ps (run 20's tree). Every
+# global_route call takes the option again, since it does not persist.
 proc route_globally {report} {
   global build
-  set command [list global_route -verbose \
+  set command [list global_route -verbose -resistance_aware \
     -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
     -congestion_report_file $build/reports/5_route_congestion.rpt]
   set failed [catch {tee -file $report $command} message]
@@ -135,7 +139,7 @@ proc legalize_and_route {round} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
-  global_route -end_incremental \
+  global_route -end_incremental -resistance_aware \
     -congestion_report_file $build/reports/5_route_congestion_incremental.rpt
   estimate_parasitics -global_routing
   report_stage_figures 5_1_global_route_round_$round [clock_figures]
