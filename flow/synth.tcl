@@ -80,7 +80,11 @@ opt_clean
 alumacc
 share
 opt -keepdc
-memory -nomap
+
+# The case tables of mode_decision become ROMs, and merging their address
+# registers into the read ports moved those registers to the ROMs' outputs
+# under new names, which the sign-off rtl check cannot pair with the RTL
+memory -nomap -nordff
 opt_clean
 
 opt -fast -full -keepdc
