@@ -128,18 +128,29 @@ DR-26   moderate  A core reset while the last CTU's status crossed   After each 
 DR-27   minor     STATUS read 0x00000002 in the first ``hclk`` cycle The core reset state's synchronizer on ``hclk``    bench ``fabric`` (STATUS after ``hresetn``
                   after ``hresetn`` with the core running.           resets to 0.                                       low for 1 to 5 cycles)
 DR-28   moderate  The floorplan check printed utilization and judged The check holds a routed database to 54% within    ``make check-floorplan-bad`` in CI; run
-                  nothing, so 40% or 70% passed.                     one point and a placed one to 45.8 to 50.7%        19's placement (48.3%) and a final
-                                                                     (specification section 15).                        database of its route (52.85%, fails)
-DR-29   minor     The leakage sign-off kept a table of 16 registers  The table is removed.                              ``make signoff-leakage`` on run 19, not
-                  as removed by synthesis, which keeps them, so the                                                     ended when this was written
-                  ``rtl`` check ran random cycles where it could
+                  nothing, so 40% or 70% passed.                     one point and a placed one to 45.8 to 50.7%        20's placement (48.3%) and final
+                                                                     (specification section 15).                        database (52.85%, fails)
+DR-29   minor     The leakage sign-off kept a table of 16 registers  The table is removed.                              ``make signoff-leakage`` on run 20, not
+                  as removed by synthesis, which keeps them, so the                                                     ended; its ``rtl`` check failed there on
+                  ``rtl`` check ran random cycles where it could                                                        the registers of DR-31
                   prove.
-DR-30   moderate  Main's clk tree read 90.4 ps of skew and 394.6 to  Not mended. Cause traced: the tree stage balances  ``make clock-skew`` in ``make signoff``;
-                  485.1 ps of insertion at SS on run 19's route,     on wire estimates, and the routed delay of its     run 19's route fails it (pending row
-                  worse than release 1.0's listed 44.5 and 435.7 ps. slow nets differs by up to 22 ps a net (run19.rst  ``clock-skew``)
-                                                                     section 9). A balance of the routed tree and three
-                                                                     tree and route changes were tried and dropped
-                                                                     (sections 10 and 11).
+DR-30   moderate  Main's clk tree read 91.8 ps of skew and 394.0 to  Not mended. The global route detoured six clk nets ``make clock-skew`` in ``make signoff``
+                  485.8 ps of insertion at SS on run 20's final      across the macro row and routed the leaf nets on   and sign-off ``clocks``; run 20 fails both
+                  database, worse than release 1.0's listed 44.5 and M2 and M3 (run20.rst section 6). Resistance-aware  (pending row ``clock-skew``)
+                  435.7 ps, and 49 register clock pins reach up to   global routing took the guides from 72.4 to 47.6
+                  108.2 ps of slew at TT against 60 ps.              ps on run 20's tree and is in main, not yet
+                                                                     routed.
+DR-31   moderate  Sign-off's ``rtl`` check failed on run 20:         Synthesis runs ``memory -nomap -nordff``, so       ``signoff run --only rtl`` on a
+                  synthesis merged two address registers of          registers stay where the RTL puts them.            synthesized and floorplanned netlist
+                  mode_decision's ROM tables into their read ports,                                                     passes (7 of 7); run 20's fails (run20.rst
+                  and the fallback registers read eight unnamed data                                                    section 7)
+                  registers instead.
+DR-32   moderate  Sign-off's ``electrical`` check failed on run 20:  Not mended. The scan enable buffering needs fewer  sign-off ``electrical`` on run 20 fails it
+                  four ``scan_en`` pins of ``u_cost_store`` row      loads a net or a slew margin that holds after the  (run20.rst section 5)
+                  clock gates reach 326.7 ps at FF against 320 ps,   detailed route.
+                  at the far end of an 83-load scan enable net
+                  (105.7 fF) that the tree stage buffered and the
+                  ECO stage's slew swaps could not speed up.
 ======= ========= ================================================== ================================================== ==========================================
 
 2. Budgets Recomputed

@@ -17,27 +17,20 @@ place. The views below are written from the database that is handed off.
 Figures that rest on the fakeram macros' typical-only Liberty are estimates,
 and are marked so.
 
-This issue of the notes goes with release 1.0, which hands off run 16's
-leakage ECO database (``build/r16/leakage/6_leakage.odb``). Neither it nor
-the final database it was made from is signed off (section 12). At commit
-8680b55, ``make signoff BUILD=build/r16`` gave SIGNOFF OPEN on the final
-database, with only the ``mutants`` row open and a failing clock skew
-check, and ``make signoff-leakage BUILD=build/r16`` gave SIGNOFF OPEN on
-the ECO's database, with only the ``mutants`` row open and the Vt share
-check passed. The ECO swaps no register and no clock cell, and keeps every
-cell's place and every wire, so the pins, clock arrivals, supply pins and
-IR drop of the two databases agree. The figures come from the sources
-below.
+These notes describe release 1.0, which hands off run 16's leakage ECO
+database (``build/r16/leakage/6_leakage.odb``). Neither it nor the final
+database it was made from is signed off (section 12). The ECO swaps no
+register and no clock cell, and keeps every cell's place and every wire, so
+the pins, clock arrivals, supply pins and IR drop of the two databases
+agree.
 
-Main's RTL differs from release 1.0's by four mends that change what the
-block does at its ports (design review rows DR-24 to DR-27): control points
-and stored vectors at exact halves, the left state after a CU whose subblock
-vectors spread over the bandwidth limit, and STATUS after a core reset or an
-``hresetn``. Release 1.0's views lack them. Main's RTL is laid out as run 19
-(``runs/run19.rst``) through the detailed route and the ECO stage's swaps,
-and its final database, leakage ECO, views and sign-off runs had not been
-made when this issue of the notes was written, so no view of main's RTL is
-handed off and every figure below is release 1.0's (run 16).
+Release 1.0's RTL lacks four mends that change what the block does at its
+ports (design review rows DR-24 to DR-27): control points and stored
+vectors at exact halves, the left state after a CU whose subblock vectors
+spread over the bandwidth limit, and STATUS after a core reset or an
+``hresetn``. Main's RTL holds them. Its layout, run 20, is not handed off,
+since its sign-off fails (section 12), so every figure below is release
+1.0's. The figures come from the sources below.
 
 ===================================== ===================================================
 Source                                Figures
@@ -410,20 +403,26 @@ output, so the chains invert.
 12. Open Items
 ==============
 
-The items below are open at release 1.0.
+The items below are open.
 
-* The block is not signed off. Both sign-off runs at commit 8680b55 gave
+* Release 1.0 is not signed off. Both sign-off runs at commit 8680b55 gave
   SIGNOFF OPEN, with every check passed but ``mutants`` (25 of 30 caught,
   against 26), whose row is a ``tool:`` row, and ``signoff run --release``
   gave SIGNOFF FAIL on that check alone.
+* Release 1.0's views hold the four RTL defects of design review rows
+  DR-24 to DR-27, two of them serious.
+* Main's layout, run 20, fails sign-off on the ``rtl`` check, where
+  synthesis moved two registers of ``mode_decision`` (DR-31), and on the
+  ``electrical`` check, where four ``scan_en`` pins reach 326.7 ps at FF
+  against 320 ps (DR-32), and on the ``clocks`` check, where 49 register
+  clock pins reach up to 108.2 ps of slew at TT against 60 ps (DR-30). Its
+  views are not handed off.
 * Run 16's ``clk`` tree misses the project's limits at SS, with 44.5 ps of
   skew against under 35 ps and insertion up to 435.7 ps against under
-  400 ps. The top sees this as the spread of section 4.
-* Main's RTL has a wider ``clk`` spread than release 1.0's: on run 19's
-  route its ``clk`` sinks arrive at 394.6 to 485.1 ps at SS (mean
-  421.1 ps, skew 90.4 ps), against 391.2 to 435.7 ps in section 4. No view
-  of main's RTL is handed off, and a top built to release 1.0's figures
-  would see main's ``tile_align`` registers up to 49.4 ps later.
+  400 ps. The top sees this as the spread of section 4. Run 20's is wider,
+  394.0 to 485.8 ps at SS (mean 420.8 ps, skew 91.8 ps), so a top built to
+  release 1.0's figures would see main's ``tile_align`` registers up to
+  50.1 ps later.
 * The timing models, the leakage totals and the IR drop rest on the fakeram
   macros' typical-only views and are estimates.
 * Setup at SS is met by 0.7 ps on the ``result_ready`` input path, so the

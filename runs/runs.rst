@@ -84,6 +84,15 @@ Run   Stage       WNS (ps)  TNS (ns)    Hold (ps) Overflow   DRC    Area (um2)  
 19    5_1_grt     -16.8     -0.197      9.7       0          -      22,358      148,712
 19    5_route     -48.6     -0.315      -7.8      -          1      22,358      148,712
 19    5_2_eco_set 2.0       0.0         2.4       -          -      22,358      148,712
+20    3_place     -10.4     -0.016      8.7       not run    -      19,506      126,573
+20    4_cts       -12.0     -0.320      -17.6     not run    -      22,259      147,802
+20    5_0_grt     -58.0     -19.6       -35.3     0          -      22,259      147,802
+20    5_1_grt     -16.8     -0.197      9.7       0          -      22,358      148,712
+20    5_route     -57.3     -0.389      -7.5      -          0      22,358      148,712
+20    5_2_eco     1.0       0.0         1.4       -          0      22,358      148,712
+20    6_final     0.4       0.0         3.0       -          -      22,358      148,712
+t23   5_0_grt     -54.0     -4.60       -22.8     0          -      22,259      147,802
+t23   5_1_grt     0.1       0.0         5.0       0          -      22,370      148,850
 ===== =========== ========= =========== ========= ========== ====== =========== =========
 
 Run 2 changed two flow settings against run 1 at once and was slower, so both
@@ -218,6 +227,14 @@ Vt swaps met setup and hold with no net changed. Its route, run for the
 one marker, stopped twice with DRT-1231 on scan enable pins that the ECO
 had not touched, and did not end in the working period. It
 is recorded in ``run19.rst``.
+
+Run 20 makes the stages of main's RTL again from an empty folder, with the
+router allowed twenty passes. Every stage to the global route equals run
+19's. The detailed route ended clean after six passes, so the ECO stage's
+Vt swaps met setup and hold with nothing to route, and the final database,
+the leakage ECO, both sign-off runs and the views followed in the same
+working period. Trial t23 is run 20's tree routed globally with
+``-resistance_aware``. Both are recorded in ``run20.rst``.
 
 Synthesized cell counts against CAND_SLOTS are given in the next table
 (``make synth``, figures from ``build/ame/reports/1_synth_summary.txt``).
