@@ -112,8 +112,10 @@ THREADS=8` on the final database (`final`), `make signoff-leakage
 BUILD=build/r20 THREADS=8` on the leakage ECO's database, which is handed
 off (`ECO`), or the project check named. Release 1.0's come from run 16 at
 commit 8680b55 in the same way (`runs/run16.rst`, sections 10 and 11).
-Sign-off's figures of each run are in `runs/signoff.csv`, written by its
-`--record`, and the excerpts are in `runs/run20/` and `runs/run16/`. The
+`runs/signoff.csv`, written by each sign-off run's `--record`, holds run
+20's figures for `ame` and run 16's for `ame_leakage`, since run 20's
+leakage sign-off did not end. The excerpts are in `runs/run20/` and
+`runs/run16/`. The
 results are given in the following table.
 
 | Target | Required | Main, run 20 | Release 1.0, run 16 | Source |
