@@ -151,6 +151,13 @@ DR-32   moderate  Sign-off's ``electrical`` check failed on run 20:  Not mended.
                   at the far end of an 83-load scan enable net
                   (105.7 fF) that the tree stage buffered and the
                   ECO stage's slew swaps could not speed up.
+DR-33   minor     A fault that drops the low nine bits of the width  No RTL change. Review CTUs 18 to 21: a             bench ``review`` (CTUs 18 to 21; with the
+                  term of a bi-predicted box                         six-parameter constructed candidate at the right   width fault it fails at CTU 19, with the
+                  (``next_across_low[l][0]`` of mode_decision)       edge with a 16 x 15 box in list 0, then a 13 x 18  height fault at CTU 21; tb/README.rst
+                  passed every bench run, and so did the same fault  box in list 1, each over 225 only with its         section 6); model test of the limits
+                  on the height term: no case had a right-edge CU    carries; the next CTU names the centre vector at
+                  whose box is over the limit of clause 8.5.5.9 only A2 and A1.
+                  through the carry of those bits.
 ======= ========= ================================================== ================================================== ==========================================
 
 2. Budgets Recomputed

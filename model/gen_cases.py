@@ -832,6 +832,8 @@ def case_review(root):
     # 13 to 17: H.266 rounding and the stored motion of fallback CUs
     vvc_entries, vvc_configs = vvc_motion_ctus(4)
     entries.extend(vvc_entries)
+    # 18 to 21: bi-predicted boxes over the limit only with the carry of their low bits
+    entries.extend(carry_ctus(4))
     write_case(root, "review", entries,
                [config, merge_first_config()] + duplicate_configs() + vvc_configs)
     results = [entry.result for entry in entries]
@@ -928,6 +930,33 @@ def case_review(root):
     assert (corner.mode, corner.merge_index) == (model.MODE_MERGE, 1)
     assert corner.entries[1].origin == "c012"
     assert corner.cp[0][0] == (-256, -128) and corner.cp[1][0] == (-16, 48), corner.cp
+
+    # With a box term one smaller each carry CU is not over the limit, so the
+    # next CTU reads the centre vector at A2 and A1 only if the carry is counted
+    for first, lst in ((18, 0), (20, 1)):
+        spread = find_cu(results[first], 32, 0)
+        assert (spread.mode, spread.merge_index, spread.dir) == (model.MODE_MERGE, 0, 3)
+        candidate = spread.entries[0]
+        assert candidate.origin == "c012" and candidate.six_param == 1
+        width, height = bi_boxes(candidate, lst)
+        terms = [(sum(width) >> 9) + 9, (sum(height) >> 9) + 9]
+        assert (width[0] & 511) + (width[1] & 511) >= 512, width
+        assert terms[0] * terms[1] > 225 >= (terms[0] - 1) * terms[1], terms
+        if lst == 1:
+            assert (height[0] & 511) + (height[1] & 511) >= 512, height
+            assert terms[0] * (terms[1] - 1) <= 225, terms
+        other = bi_boxes(candidate, 1 - lst)
+        assert ((sum(other[0]) >> 9) + 9) * ((sum(other[1]) >> 9) + 9) <= 225, other
+        assert spread.cu.size == 32
+        scale, horizontal, vertical = model.model_gradients(*candidate.cp[lst], 1, 5)
+        assert model.spread_over_limit(horizontal, vertical, 3)
+        centre = model.affine_point(scale, horizontal, vertical, 16, 16)
+        corner = find_cu(results[first + 1], 0, 0)
+        assert (corner.mode, corner.merge_index) == (model.MODE_MERGE, 1)
+        assert corner.entries[1].origin == "c012"
+        assert corner.cp[lst][0] == centre and corner.cp[lst][2] == centre, corner.cp
+        for j in (0, 7):
+            assert model.affine_point(scale, horizontal, vertical, 30, 4 * j + 2) != centre
 
     # The zero candidate repeats the entry in slot 3, two loads after it
     still = [d for d in results[12].decisions if d.cu.size == 16]
@@ -1033,6 +1062,53 @@ def vvc_motion_ctus(first_config):
         header = model.Header(1, ctu_y, seq + 1, 1920, 1080, slice_b=slice_b, left_avail=1)
         entries.append(CaseCtu(flat_ctu(header, records, 0x1, lambda z: still), first_config + 1))
     return entries, configs
+
+
+def bi_boxes(candidate, lst):
+    """Width and height terms of the bi-predicted box of one list (H.266 clause 8.5.5.9)."""
+    _, horizontal, vertical = model.model_gradients(*candidate.cp[lst], candidate.six_param, 5)
+    width = (abs(2048 + horizontal[0]), abs(horizontal[1]))
+    height = (abs(vertical[0]), abs(2048 + vertical[1]))
+    return width, height
+
+
+def carry_ctus(first_config):
+    """Bi-predicted right-edge CUs whose box is over the limit only with a carry."""
+    still = model.Motion(1, ((0, 0), (0, 0)), (0, 0))
+    # Corner vectors (B2, B1, A1) of the constructed candidate of the CU at
+    # (32, 0), by list, the line records' in 1/16 and the unit's in 1/4 pel.
+    # In the first pair list 0 has gradients (500, 1100) and (0, 1200): a
+    # width of |2048 + 500| + |1100| = 3,648, whose nine low bits carry
+    # (500 + 76), and a height of 3,248, a 16 x 15 box. In the second, list 1
+    # has (-100, -200) and (-800, 2000): a width of 2,148 (412 + 200 carry)
+    # and a height of 4,848 (288 + 464 carry), a 13 x 18 box.
+    # Each box is over 225, and would not be with its width one smaller.
+    corners = [
+        (((1, 0), (126, 0), (69, 75)), ((0, 0), (0, 0), (0, 0))),
+        (((0, 0), (0, 0), (0, 0)), ((2, -8), (-23, -208), (-12, 123))),
+    ]
+    entries = []
+    for pair, (list0, list1) in enumerate(corners):
+        ctu_y = 3 + pair
+        seq = 0x0425 + 2 * pair
+        b2, b1, a1 = [(list0[k], list1[k]) for k in range(3)]
+        records = [model.LineRecord() for _ in range(model.LINE_RECORDS)]
+        records[9] = model.LineRecord(3, b2, (0, 0))
+        records[17] = model.LineRecord(3, b1, (0, 0))
+        corner_a1 = model.Motion(3, a1, (0, 0))
+        header = model.Header(0, ctu_y, seq, 1920, 1080, slice_b=1, left_avail=0)
+
+        def unit_for(z, corner_a1=corner_a1):
+            if z == 63:
+                return corner_a1
+            return model.Motion() if z < 64 else still
+        entries.append(CaseCtu(flat_ctu(header, records, 0x1, unit_for), first_config))
+        records = [model.LineRecord() for _ in range(model.LINE_RECORDS)]
+        for index in (9, 10):
+            records[index] = model.LineRecord(3, ((64, 32), (64, 32)), (0, 0))
+        header = model.Header(1, ctu_y, seq + 1, 1920, 1080, slice_b=1, left_avail=1)
+        entries.append(CaseCtu(flat_ctu(header, records, 0x1, lambda z: still), first_config + 1))
+    return entries
 
 
 def spread_above(above, scene, row, rng):

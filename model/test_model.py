@@ -77,6 +77,13 @@ class HelperTest(unittest.TestCase):
         # both lists: 15 x 15 is on the limit, 17 x 17 over it
         self.assertFalse(model.spread_over_limit((0, -1024), (1024, 0), 3))
         self.assertTrue(model.spread_over_limit((0, -2048), (2048, 0), 3))
+        # both lists, a term's low nine bits counted in its sum: |2548| + |1100|
+        # gives 16 (15 with each part shifted alone), so 16 x 15 is over the limit
+        self.assertTrue(model.spread_over_limit((500, 1100), (0, 1200), 3))
+        self.assertFalse(model.spread_over_limit((500, 1000), (0, 1200), 3))
+        # |-800| + |4048| gives 18 (17 alone) beside |1948| + |-200|, 13 (12 alone)
+        self.assertTrue(model.spread_over_limit((-100, -200), (-800, 2000), 3))
+        self.assertFalse(model.spread_over_limit((-100, -50), (-800, 2000), 3))
 
     def test_stored_vector_fallback(self):
         candidate = model.Candidate(1, (0, 0), [[(0, -384), (0, 128), (0, 0)],

@@ -68,6 +68,7 @@ testbench that fails on the RTL before it. The review rows since release
 | DR-30 | Not mended. Main's clk tree misses release 1.0's listed skew and insertion | `make clock-skew` in `make signoff` |
 | DR-31 | Synthesis keeps the address registers of mode_decision's ROM tables out of their read ports, so the `rtl` check pairs every register | `signoff run --only rtl` on a netlist of main's synthesis (passes); run 20's sign-off (fails) |
 | DR-32 | Not mended. Four `scan_en` pins of `u_cost_store` clock gates are over the slew limit on run 20 | sign-off `electrical` on run 20 (fails) |
+| DR-33 | No RTL change. The review case holds bi-predicted boxes over the bandwidth limit only through the carry of the low bits of their terms, so dropping those bits in `mode_decision` changes the result | bench `review`, CTUs 18 to 21 |
 
 The stage figures of run 20 (the flow's own timing, SS for setup and FF for
 hold) are given in the following table.
